@@ -242,8 +242,10 @@ address         name               kind  reset       content
 
 A disabled port holds ``p<i>_req_ready`` at 0 and accepts nothing. Requests
 that were accepted before the disable took effect are processed in full.
-Disabling takes effect on the port's ``p_clk`` side within six ``p_clk``
-cycles of the write response; enabling, likewise.
+Disabling takes effect on the port's ``p_clk`` side within 20 ``p_clk``
+cycles of the write response, and enabling likewise. The enable crosses by a
+four-phase handshake, so a change written while the previous one is still
+crossing waits for it.
 
 ``PORT_IDLE`` bit ``i`` is 1 only when all of the following hold: the port is
 disabled, its ``p_clk`` side has acknowledged that ``p<i>_req_ready`` is held

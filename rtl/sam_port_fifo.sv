@@ -1,0 +1,120 @@
+// ============================================================================
+// sam_port_fifo.sv  port request FIFO from p_clk to core_clk
+// ============================================================================
+
+module sam_port_fifo (
+  // Write side
+  input  logic                         p_clk,
+  input  logic                         write_reset_n,
+  input  logic                         write_open,
+  input  logic                         scan_en,
+  input  logic                         req_valid,
+  output logic                         req_ready,
+  input  logic [sam_pkg::REQ_BITS-1:0] req_data,
+
+  // Read side
+  input  logic                         core_clk,
+  input  logic                         read_clk,
+  input  logic                         read_reset_n,
+  input  logic                         read_enable,
+  output logic [sam_pkg::REQ_BITS-1:0] read_data,
+  output logic                         empty
+);
+
+  localparam int ENTRIES = 8;
+
+  logic                         accept;
+  logic [3:0]                   write_bin;
+  logic [3:0]                   write_gray;
+  logic [3:0]                   write_bin_next;
+  logic [3:0]                   write_gray_next;
+  logic [3:0]                   write_gray_sync;
+  logic [3:0]                   read_bin;
+  logic [3:0]                   read_gray;
+  logic [3:0]                   read_bin_next;
+  logic [3:0]                   read_gray_sync;
+  logic [3:0]                   full_pattern;
+  logic                         full_next;
+  logic [sam_pkg::REQ_BITS-1:0] storage [ENTRIES];
+
+  // ==========================================================================
+  // Write side
+  // ==========================================================================
+
+  assign accept          = req_valid & req_ready;
+  assign write_bin_next  = write_bin + 4'd1;
+  assign write_gray_next = write_bin_next ^ (write_bin_next >> 1);
+  assign full_pattern    = {~read_gray_sync[3:2], read_gray_sync[1:0]};
+  assign full_next       = accept ? (write_gray_next == full_pattern) : (write_gray == full_pattern);
+
+  // Ready is registered for the output budget, so it looks one write ahead.
+  always_ff @(posedge p_clk) begin
+    if (!write_reset_n) begin
+      write_bin  <= '0;
+      write_gray <= '0;
+      req_ready  <= 1'b0;
+    end else begin
+      if (accept) begin
+        write_bin  <= write_bin_next;
+        write_gray <= write_gray_next;
+      end
+      req_ready <= write_open & !full_next;
+    end
+  end
+
+  // Storage behind per-entry clock gates
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic                         entry_write;
+    logic                         entry_clk;
+    logic [sam_pkg::REQ_BITS-1:0] word;
+
+    assign entry_write = accept & (write_bin[2:0] == 3'(i));
+
+    sam_clock_gate u_gate (
+      .clk         (p_clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= req_data;
+    end
+
+    assign storage[i] = word;
+  end
+
+  sam_sync #(.WIDTH(4)) u_read_sync (
+    .clk (p_clk),
+    .d   (read_gray),
+    .q   (read_gray_sync)
+  );
+
+  // ==========================================================================
+  // Read side
+  // ==========================================================================
+
+  assign read_bin_next = read_bin + 4'd1;
+
+  always_ff @(posedge read_clk) begin
+    if (!read_reset_n) begin
+      read_bin  <= '0;
+      read_gray <= '0;
+    end else if (read_enable) begin
+      read_bin  <= read_bin_next;
+      read_gray <= read_bin_next ^ (read_bin_next >> 1);
+    end
+  end
+
+  assign read_data = storage[read_bin[2:0]];
+
+  // Synchronizer and empty compare run on the ungated clock
+  sam_sync #(.WIDTH(4)) u_write_sync (
+    .clk (core_clk),
+    .d   (write_gray),
+    .q   (write_gray_sync)
+  );
+
+  assign empty = write_gray_sync == read_gray;
+
+endmodule

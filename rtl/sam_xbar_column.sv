@@ -1,0 +1,20 @@
+// ============================================================================
+// sam_xbar_column.sv  crossbar first level beside one partition column
+// ============================================================================
+
+module sam_xbar_column (
+  input  logic [15:0]   south_grant,
+  input  logic [1023:0] south_cmd,
+  input  logic [15:0]   north_grant,
+  input  logic [1023:0] north_cmd,
+  output logic [1023:0] column_cmd
+);
+
+  always_comb begin
+    for (int q = 0; q < 16; q++) begin
+      column_cmd[64*q +: 64] = (south_cmd[64*q +: 64] & {64{south_grant[q]}})
+                             | (north_cmd[64*q +: 64] & {64{north_grant[q]}});
+    end
+  end
+
+endmodule
