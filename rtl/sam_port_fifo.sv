@@ -24,6 +24,7 @@ module sam_port_fifo (
   localparam int ENTRIES = 8;
 
   logic                         accept;
+  logic                         ready_q;
   logic [3:0]                   write_bin;
   logic [3:0]                   write_gray;
   logic [3:0]                   write_bin_next;
@@ -52,15 +53,19 @@ module sam_port_fifo (
     if (!write_reset_n) begin
       write_bin  <= '0;
       write_gray <= '0;
-      req_ready  <= 1'b0;
+      ready_q    <= 1'b0;
     end else begin
       if (accept) begin
         write_bin  <= write_bin_next;
         write_gray <= write_gray_next;
       end
-      req_ready <= write_open & !full_next;
+      ready_q <= write_open & !full_next;
     end
   end
+
+  // The reset synchronizers assert asynchronously, so ready drops at once
+  // and no request is taken at the first edge inside a reset.
+  assign req_ready = ready_q & write_reset_n;
 
   // Storage behind per-entry clock gates
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry

@@ -1,0 +1,1641 @@
+// ============================================================================
+// sam_tb.sv  self-checking top-level testbench of sam_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module sam_tb;
+
+  import sam_model_pkg::*;
+  import sam_scoreboard_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real core_period = 0.941;
+  real port_period = 0.941;
+  real mem_period  = 1.0;
+  real port_phase [PORTS];
+  bit  clocks_ready = 1'b0;
+
+  logic             core_clk   = 1'b0;
+  logic             mem_clk    = 1'b0;
+  logic [PORTS-1:0] p_clk      = '0;
+  logic             core_rst_n = 1'b0;
+  logic             mem_rst_n  = 1'b0;
+  logic [PORTS-1:0] p_rst_n    = '0;
+
+  // Outputs are judged only once the first reset has had edges to act.
+  bit judge_outputs = 1'b0;
+
+  real core_reset_time = 0.0;
+  real port_reset_time [PORTS];
+
+  initial
+    for (int i = 0; i < PORTS; i++)
+      port_reset_time[i] = 0.0;
+
+  initial begin : core_clock
+    real high;
+
+    wait (clocks_ready);
+    high = $floor(core_period * 500.0) / 1000.0;
+    forever begin
+      #(core_period - high) core_clk = 1'b1;
+      #(high) core_clk = 1'b0;
+    end
+  end
+
+  initial begin : mem_clock
+    wait (clocks_ready);
+    forever begin
+      #(mem_period / 2.0) mem_clk = 1'b1;
+      #(mem_period / 2.0) mem_clk = 1'b0;
+    end
+  end
+
+  for (genvar i = 0; i < PORTS; i++) begin : port_clock
+    initial begin
+      real high;
+
+      wait (clocks_ready);
+      high = $floor(port_period * 500.0) / 1000.0;
+      #(port_phase[i]);
+      forever begin
+        #(port_period - high) p_clk[i] = 1'b1;
+        #(high) p_clk[i] = 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Errors
+  // ==========================================================================
+
+  sam_scoreboard sb;
+  sam_random     rng;
+  string         test_name = "workload";
+
+  function automatic void fail(string message);
+    sb.error($realtime, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE  %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic [PORTS-1:0]    req_valid  = '0;
+  wire  [PORTS-1:0]    req_ready;
+  logic [39:0]         req_addr   [PORTS];
+  logic [1:0]          req_len    [PORTS];
+  logic [PORTS-1:0]    req_write  = '0;
+  logic [11:0]         req_tag    [PORTS];
+  logic [PORTS-1:0]    req_parity = '0;
+
+  wire  [CHANNELS-1:0] cmd_valid;
+  wire  [63:0]         cmd_data   [CHANNELS];
+  logic [CHANNELS-1:0] credit     = '0;
+
+  wire                 cfg_clk_out;
+  logic                cfg_awvalid = 1'b0;
+  wire                 cfg_awready;
+  logic [11:0]         cfg_awaddr  = '0;
+  logic                cfg_wvalid  = 1'b0;
+  wire                 cfg_wready;
+  logic [31:0]         cfg_wdata   = '0;
+  logic [3:0]          cfg_wstrb   = 4'hF;
+  wire                 cfg_bvalid;
+  logic                cfg_bready  = 1'b0;
+  wire  [1:0]          cfg_bresp;
+  logic                cfg_arvalid = 1'b0;
+  wire                 cfg_arready;
+  logic [11:0]         cfg_araddr  = '0;
+  wire                 cfg_rvalid;
+  logic                cfg_rready  = 1'b0;
+  wire  [31:0]         cfg_rdata;
+  wire  [1:0]          cfg_rresp;
+
+  logic                scan_clk    = 1'b0;
+  logic                scan_mode   = 1'b0;
+  logic                scan_en     = 1'b0;
+  logic [35:0]         scan_in     = '0;
+  wire  [35:0]         scan_out;
+
+  initial begin
+    for (int i = 0; i < PORTS; i++) begin
+      req_addr[i] = '0;
+      req_len[i]  = '0;
+      req_tag[i]  = '0;
+    end
+  end
+
+  sam_top dut (
+    .p_clk0            (p_clk[0]),
+    .p_rst_n0          (p_rst_n[0]),
+    .p0_req_valid      (req_valid[0]),
+    .p0_req_ready      (req_ready[0]),
+    .p0_req_addr       (req_addr[0]),
+    .p0_req_len        (req_len[0]),
+    .p0_req_write      (req_write[0]),
+    .p0_req_tag        (req_tag[0]),
+    .p0_req_parity     (req_parity[0]),
+
+    .p_clk1            (p_clk[1]),
+    .p_rst_n1          (p_rst_n[1]),
+    .p1_req_valid      (req_valid[1]),
+    .p1_req_ready      (req_ready[1]),
+    .p1_req_addr       (req_addr[1]),
+    .p1_req_len        (req_len[1]),
+    .p1_req_write      (req_write[1]),
+    .p1_req_tag        (req_tag[1]),
+    .p1_req_parity     (req_parity[1]),
+
+    .p_clk2            (p_clk[2]),
+    .p_rst_n2          (p_rst_n[2]),
+    .p2_req_valid      (req_valid[2]),
+    .p2_req_ready      (req_ready[2]),
+    .p2_req_addr       (req_addr[2]),
+    .p2_req_len        (req_len[2]),
+    .p2_req_write      (req_write[2]),
+    .p2_req_tag        (req_tag[2]),
+    .p2_req_parity     (req_parity[2]),
+
+    .p_clk3            (p_clk[3]),
+    .p_rst_n3          (p_rst_n[3]),
+    .p3_req_valid      (req_valid[3]),
+    .p3_req_ready      (req_ready[3]),
+    .p3_req_addr       (req_addr[3]),
+    .p3_req_len        (req_len[3]),
+    .p3_req_write      (req_write[3]),
+    .p3_req_tag        (req_tag[3]),
+    .p3_req_parity     (req_parity[3]),
+
+    .p_clk4            (p_clk[4]),
+    .p_rst_n4          (p_rst_n[4]),
+    .p4_req_valid      (req_valid[4]),
+    .p4_req_ready      (req_ready[4]),
+    .p4_req_addr       (req_addr[4]),
+    .p4_req_len        (req_len[4]),
+    .p4_req_write      (req_write[4]),
+    .p4_req_tag        (req_tag[4]),
+    .p4_req_parity     (req_parity[4]),
+
+    .p_clk5            (p_clk[5]),
+    .p_rst_n5          (p_rst_n[5]),
+    .p5_req_valid      (req_valid[5]),
+    .p5_req_ready      (req_ready[5]),
+    .p5_req_addr       (req_addr[5]),
+    .p5_req_len        (req_len[5]),
+    .p5_req_write      (req_write[5]),
+    .p5_req_tag        (req_tag[5]),
+    .p5_req_parity     (req_parity[5]),
+
+    .p_clk6            (p_clk[6]),
+    .p_rst_n6          (p_rst_n[6]),
+    .p6_req_valid      (req_valid[6]),
+    .p6_req_ready      (req_ready[6]),
+    .p6_req_addr       (req_addr[6]),
+    .p6_req_len        (req_len[6]),
+    .p6_req_write      (req_write[6]),
+    .p6_req_tag        (req_tag[6]),
+    .p6_req_parity     (req_parity[6]),
+
+    .p_clk7            (p_clk[7]),
+    .p_rst_n7          (p_rst_n[7]),
+    .p7_req_valid      (req_valid[7]),
+    .p7_req_ready      (req_ready[7]),
+    .p7_req_addr       (req_addr[7]),
+    .p7_req_len        (req_len[7]),
+    .p7_req_write      (req_write[7]),
+    .p7_req_tag        (req_tag[7]),
+    .p7_req_parity     (req_parity[7]),
+
+    .ch0_cmd_valid     (cmd_valid[0]),
+    .ch0_cmd_data      (cmd_data[0]),
+    .ch0_credit        (credit[0]),
+    .ch1_cmd_valid     (cmd_valid[1]),
+    .ch1_cmd_data      (cmd_data[1]),
+    .ch1_credit        (credit[1]),
+    .ch2_cmd_valid     (cmd_valid[2]),
+    .ch2_cmd_data      (cmd_data[2]),
+    .ch2_credit        (credit[2]),
+    .ch3_cmd_valid     (cmd_valid[3]),
+    .ch3_cmd_data      (cmd_data[3]),
+    .ch3_credit        (credit[3]),
+    .ch4_cmd_valid     (cmd_valid[4]),
+    .ch4_cmd_data      (cmd_data[4]),
+    .ch4_credit        (credit[4]),
+    .ch5_cmd_valid     (cmd_valid[5]),
+    .ch5_cmd_data      (cmd_data[5]),
+    .ch5_credit        (credit[5]),
+    .ch6_cmd_valid     (cmd_valid[6]),
+    .ch6_cmd_data      (cmd_data[6]),
+    .ch6_credit        (credit[6]),
+    .ch7_cmd_valid     (cmd_valid[7]),
+    .ch7_cmd_data      (cmd_data[7]),
+    .ch7_credit        (credit[7]),
+    .ch8_cmd_valid     (cmd_valid[8]),
+    .ch8_cmd_data      (cmd_data[8]),
+    .ch8_credit        (credit[8]),
+    .ch9_cmd_valid     (cmd_valid[9]),
+    .ch9_cmd_data      (cmd_data[9]),
+    .ch9_credit        (credit[9]),
+    .ch10_cmd_valid    (cmd_valid[10]),
+    .ch10_cmd_data     (cmd_data[10]),
+    .ch10_credit       (credit[10]),
+    .ch11_cmd_valid    (cmd_valid[11]),
+    .ch11_cmd_data     (cmd_data[11]),
+    .ch11_credit       (credit[11]),
+    .ch12_cmd_valid    (cmd_valid[12]),
+    .ch12_cmd_data     (cmd_data[12]),
+    .ch12_credit       (credit[12]),
+    .ch13_cmd_valid    (cmd_valid[13]),
+    .ch13_cmd_data     (cmd_data[13]),
+    .ch13_credit       (credit[13]),
+    .ch14_cmd_valid    (cmd_valid[14]),
+    .ch14_cmd_data     (cmd_data[14]),
+    .ch14_credit       (credit[14]),
+    .ch15_cmd_valid    (cmd_valid[15]),
+    .ch15_cmd_data     (cmd_data[15]),
+    .ch15_credit       (credit[15]),
+
+    .cfg_clk_out       (cfg_clk_out),
+    .cfg_awvalid       (cfg_awvalid),
+    .cfg_awready       (cfg_awready),
+    .cfg_awaddr        (cfg_awaddr),
+    .cfg_wvalid        (cfg_wvalid),
+    .cfg_wready        (cfg_wready),
+    .cfg_wdata         (cfg_wdata),
+    .cfg_wstrb         (cfg_wstrb),
+    .cfg_bvalid        (cfg_bvalid),
+    .cfg_bready        (cfg_bready),
+    .cfg_bresp         (cfg_bresp),
+    .cfg_arvalid       (cfg_arvalid),
+    .cfg_arready       (cfg_arready),
+    .cfg_araddr        (cfg_araddr),
+    .cfg_rvalid        (cfg_rvalid),
+    .cfg_rready        (cfg_rready),
+    .cfg_rdata         (cfg_rdata),
+    .cfg_rresp         (cfg_rresp),
+
+    .core_clk          (core_clk),
+    .mem_clk           (mem_clk),
+    .core_rst_n        (core_rst_n),
+    .mem_rst_n         (mem_rst_n),
+    .scan_clk          (scan_clk),
+    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // ==========================================================================
+  // Register model
+  // ==========================================================================
+
+  logic [7:0]   model_enable   = '0;
+  real          disable_after  [PORTS];
+  int           depth_register [CHANNELS];
+  int           bad_accepted   [PORTS];
+
+  // Credit depth in use on the mem_clk side, old or new value while a change
+  // is on its way.
+  int  depth_old    [CHANNELS];
+  int  depth_new    [CHANNELS];
+  bit  depth_open   [CHANNELS];
+  real depth_settle [CHANNELS];
+
+  initial begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      depth_register[c] = DEPTH_RESET;
+      depth_old[c]      = DEPTH_RESET;
+      depth_new[c]      = DEPTH_RESET;
+      depth_open[c]     = 1'b0;
+      depth_settle[c]   = 0.0;
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      disable_after[i] = 0.0;
+      bad_accepted[i]  = 0;
+    end
+  end
+
+  function automatic int depth_allowed(int channel, real time_ns);
+    if (depth_open[channel] || time_ns <= depth_settle[channel])
+      return (depth_old[channel] > depth_new[channel]) ? depth_old[channel] : depth_new[channel];
+    return depth_new[channel];
+  endfunction
+
+  function automatic void depth_begin(int channel, int value);
+    depth_old[channel]  = depth_allowed(channel, $realtime);
+    depth_new[channel]  = value;
+    depth_open[channel] = 1'b1;
+  endfunction
+
+  // The mem_clk side may pick a new depth up to 24 cycles after its cause,
+  // plus the edge on which the bench sees it.
+  function automatic void depth_end(int channel);
+    depth_open[channel]   = 1'b0;
+    depth_settle[channel] = $realtime + 25.0 * mem_period;
+  endfunction
+
+  // ==========================================================================
+  // Host ports
+  // ==========================================================================
+
+  request_t         host_queue [PORTS][$];
+  int               ready_in_reset    = 0;
+  int               ready_latest_edge = 0;
+  int               reset_edges       [PORTS] = '{default: 0};
+  int               accepted_in_reset = 0;
+  logic [PORTS-1:0] stream          = '0;
+  int               bad_per_mille   = 0;
+  int               accept_count    [PORTS];
+  real              last_accept     [PORTS];
+  bit               watch_accept    [PORTS];
+  real              watched_accept  [PORTS];
+
+  initial begin
+    for (int i = 0; i < PORTS; i++) begin
+      accept_count[i]   = 0;
+      last_accept[i]    = 0.0;
+      watch_accept[i]   = 1'b0;
+      watched_accept[i] = 0.0;
+    end
+  end
+
+  for (genvar i = 0; i < PORTS; i++) begin : host
+    always @(posedge p_clk[i]) begin
+      if (!core_rst_n || !p_rst_n[i])
+        reset_edges[i]++;
+      else
+        reset_edges[i] = 0;
+      if (judge_outputs && req_ready[i] && (!core_rst_n || !p_rst_n[i])) begin
+        ready_in_reset++;
+        if (reset_edges[i] > ready_latest_edge)
+          ready_latest_edge = reset_edges[i];
+        if (ready_in_reset <= 4)
+          fail($sformatf("p%0d_req_ready is 1 at a p_clk edge %0.3f ns after %s was asserted (valid %0d)",
+                         i, !core_rst_n ? $realtime - core_reset_time : $realtime - port_reset_time[i],
+                         !core_rst_n ? "core_rst_n" : $sformatf("p_rst_n%0d", i), req_valid[i]));
+        else
+          sb.errors++;
+        if (req_valid[i])
+          accepted_in_reset++;
+      end
+
+      if (req_valid[i] && req_ready[i]) begin
+        if (!model_enable[i] && $realtime > disable_after[i] && core_rst_n)
+          fail($sformatf("port %0d accepted a request while disabled (disable took effect by %0.3f ns)",
+                         i, disable_after[i]));
+        if (!request_parity_ok(host_queue[i][0]))
+          bad_accepted[i]++;
+        sb.accept(i, host_queue[i][0], $realtime);
+
+        // Already failed above; the request may vanish with the reset.
+        if (!p_rst_n[i] || !core_rst_n)
+          sb.mark_pending(i, 1'b0, 0.0);
+        void'(host_queue[i].pop_front());
+        accept_count[i]++;
+        last_accept[i] = $realtime;
+        if (watch_accept[i]) begin
+          watch_accept[i]   = 1'b0;
+          watched_accept[i] = $realtime;
+        end
+      end
+
+    end
+
+    // Inputs change on the falling edge, away from every edge that samples
+    // them, clock muxes inside the block included.
+    always @(negedge p_clk[i]) begin
+      request_t next;
+
+      if (host_queue[i].size() == 0 && stream[i])
+        host_queue[i].push_back(rng.request(rng.below(1000) < bad_per_mille));
+
+      if (host_queue[i].size() != 0) begin
+        next          = host_queue[i][0];
+        req_valid[i]  = 1'b1;
+        req_addr[i]   = next.addr;
+        req_len[i]    = next.len;
+        req_write[i]  = next.write;
+        req_tag[i]    = next.tag;
+        req_parity[i] = next.parity;
+      end else begin
+        req_valid[i]  = 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Channel controllers
+  // ==========================================================================
+
+  // Each controller has eight slots and returns a credit within eight mem_clk
+  // cycles of taking a command, in order, one per cycle.
+  localparam int CONTROLLER_SLOTS = 8;
+
+  int                  outstanding      [CHANNELS];
+  int                  controller_fill  [CHANNELS];
+  real                 credit_due       [CHANNELS][$];
+  real                 last_due         [CHANNELS];
+  bit  [CHANNELS-1:0]  credit_hold      = '0;
+  logic [CHANNELS-1:0] credit_next      = '0;
+  bit  [CHANNELS-1:0]  launched_in_reset = '0;
+
+  initial begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      outstanding[c]     = 0;
+      controller_fill[c] = 0;
+      last_due[c]        = 0.0;
+    end
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : controller
+    always @(posedge mem_clk) begin
+      real launch;
+      real due;
+      int  limit;
+
+      launch = $realtime - mem_period;
+
+      // Command launched at the previous edge
+      if (cmd_valid[c] && judge_outputs) begin
+        if (launched_in_reset[c]) begin
+          fail($sformatf("ch%0d_cmd_valid launched at %0.3f ns while mem_rst_n was asserted", c, launch));
+        end else if (mem_rst_n) begin
+          limit = depth_allowed(c, launch);
+          if (outstanding[c] >= limit)
+            fail($sformatf("ch%0d: command sent with %0d outstanding, depth in use %0d: %s",
+                           c, outstanding[c], limit, describe(cmd_data[c])));
+          outstanding[c]++;
+          controller_fill[c]++;
+          if (controller_fill[c] > CONTROLLER_SLOTS)
+            fail($sformatf("ch%0d: controller overflow, %0d commands held with %0d slots (R4)",
+                           c, controller_fill[c], CONTROLLER_SLOTS));
+          due = $realtime + real'(1 + rng.below(8)) * mem_period;
+          if (due < last_due[c] + mem_period)
+            due = last_due[c] + mem_period;
+          last_due[c] = due;
+          credit_due[c].push_back(due);
+          sb.score(c, cmd_data[c], launch, $realtime);
+        end
+      end
+
+      // Credit sampled by the block at this edge, then the next one
+      if (!mem_rst_n) begin
+        outstanding[c]     = 0;
+        controller_fill[c] = 0;
+        credit_due[c].delete();
+        last_due[c]        = 0.0;
+        credit_next[c]     = 1'b0;
+      end else begin
+        if (credit[c] && outstanding[c] > 0)
+          outstanding[c]--;
+        if (!credit_hold[c] && credit_due[c].size() != 0 && credit_due[c][0] <= $realtime + 0.001) begin
+          void'(credit_due[c].pop_front());
+          controller_fill[c]--;
+          credit_next[c] = 1'b1;
+        end else begin
+          credit_next[c] = 1'b0;
+        end
+      end
+
+      launched_in_reset[c] = !mem_rst_n;
+    end
+
+    always @(negedge mem_clk)
+      credit[c] = credit_next[c];
+  end
+
+  // ==========================================================================
+  // Configuration outputs in reset
+  // ==========================================================================
+
+  int core_reset_edges = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n)
+      core_reset_edges = 0;
+    else
+      core_reset_edges++;
+    if (judge_outputs && core_reset_edges == 3 &&
+        (cfg_clk_out || cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid))
+      fail($sformatf("configuration outputs not at reset values in core reset: clk_out %0d awready %0d wready %0d arready %0d bvalid %0d rvalid %0d",
+                     cfg_clk_out, cfg_awready, cfg_wready, cfg_arready, cfg_bvalid, cfg_rvalid));
+    if (judge_outputs && core_reset_edges > 3 && cfg_clk_out)
+      fail("cfg_clk_out toggles while core_rst_n is asserted");
+  end
+
+  // ==========================================================================
+  // AXI4-Lite master on cfg_clk_out
+  // ==========================================================================
+
+  localparam int AXI_TIMEOUT = 400;
+
+  // The master drives on the falling edge of cfg_clk_out and samples shortly
+  // after it. cfg_clk_out comes out of the block behind its internal clock,
+  // so its rising edge would show outputs already updated.
+  localparam real AXI_SETTLE = 0.05;
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input int order,
+                           output logic [1:0] response);
+    bit address_done;
+    bit data_done;
+    bit address_taken;
+    bit data_taken;
+    bit response_taken;
+    int cycles;
+
+    response = 2'bxx;
+    @(negedge cfg_clk_out);
+    if (order != 2) begin
+      cfg_awvalid = 1'b1;
+      cfg_awaddr  = address;
+    end
+    if (order != 1) begin
+      cfg_wvalid  = 1'b1;
+      cfg_wdata   = data;
+    end
+    address_done = 1'b0;
+    data_done    = 1'b0;
+    cycles       = 0;
+    while (!(address_done && data_done)) begin
+      #(AXI_SETTLE);
+      if (cfg_bvalid)
+        fail($sformatf("cfg_bvalid before both write channels were taken (address %h)", address));
+      address_taken = cfg_awvalid && cfg_awready;
+      data_taken    = cfg_wvalid && cfg_wready;
+      @(negedge cfg_clk_out);
+      cycles++;
+      if (address_taken) begin
+        address_done = 1'b1;
+        cfg_awvalid  = 1'b0;
+      end
+      if (data_taken) begin
+        data_done  = 1'b1;
+        cfg_wvalid = 1'b0;
+      end
+      if (order == 1 && address_done && !data_done && !cfg_wvalid) begin
+        cfg_wvalid = 1'b1;
+        cfg_wdata  = data;
+      end
+      if (order == 2 && data_done && !address_done && !cfg_awvalid) begin
+        cfg_awvalid = 1'b1;
+        cfg_awaddr  = address;
+      end
+      if (cycles > AXI_TIMEOUT) begin
+        fail($sformatf("write to %h not taken (address %0d, data %0d)", address, address_done, data_done));
+        cfg_awvalid = 1'b0;
+        cfg_wvalid  = 1'b0;
+        return;
+      end
+    end
+
+    cfg_bready = 1'b1;
+    cycles     = 0;
+    do begin
+      #(AXI_SETTLE);
+      response_taken = cfg_bvalid;
+      response       = cfg_bresp;
+      @(negedge cfg_clk_out);
+      cycles++;
+      if (cycles > AXI_TIMEOUT) begin
+        fail($sformatf("write to %h got no response", address));
+        cfg_bready = 1'b0;
+        return;
+      end
+    end while (!response_taken);
+    cfg_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data,
+                          output logic [1:0] response);
+    bit address_taken;
+    bit data_taken;
+    int cycles;
+
+    data     = 'x;
+    response = 2'bxx;
+    @(negedge cfg_clk_out);
+    cfg_arvalid = 1'b1;
+    cfg_araddr  = address;
+    cycles      = 0;
+    do begin
+      #(AXI_SETTLE);
+      address_taken = cfg_arready;
+      @(negedge cfg_clk_out);
+      cycles++;
+      if (cycles > AXI_TIMEOUT) begin
+        fail($sformatf("read of %h not taken", address));
+        cfg_arvalid = 1'b0;
+        return;
+      end
+    end while (!address_taken);
+    cfg_arvalid = 1'b0;
+    cfg_rready  = 1'b1;
+    cycles      = 0;
+    do begin
+      #(AXI_SETTLE);
+      data_taken = cfg_rvalid;
+      data       = cfg_rdata;
+      response   = cfg_rresp;
+      @(negedge cfg_clk_out);
+      cycles++;
+      if (cycles > AXI_TIMEOUT) begin
+        fail($sformatf("read of %h got no data", address));
+        cfg_rready = 1'b0;
+        return;
+      end
+    end while (!data_taken);
+    cfg_rready = 1'b0;
+  endtask
+
+  // One write agent and one read agent run the channels, so every access
+  // elsewhere is a short job hand-off.
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] data;
+    int          order;
+  } cfg_job_t;
+
+  cfg_job_t    write_jobs     [$];
+  cfg_job_t    read_jobs      [$];
+  int          writes_issued  = 0;
+  int          writes_done    = 0;
+  int          reads_issued   = 0;
+  int          reads_done     = 0;
+  logic [1:0]  write_response [int];
+  logic [1:0]  read_response  [int];
+  logic [31:0] read_data      [int];
+
+  initial begin : write_agent
+    cfg_job_t   job;
+    logic [1:0] response;
+
+    forever begin
+      wait (writes_issued > writes_done);
+      job = write_jobs.pop_front();
+      axi_write(job.address, job.data, job.order, response);
+      write_response[writes_done] = response;
+      writes_done++;
+    end
+  end
+
+  initial begin : read_agent
+    cfg_job_t    job;
+    logic [31:0] data;
+    logic [1:0]  response;
+
+    forever begin
+      wait (reads_issued > reads_done);
+      job = read_jobs.pop_front();
+      axi_read(job.address, data, response);
+      read_data[reads_done]     = data;
+      read_response[reads_done] = response;
+      reads_done++;
+    end
+  end
+
+  task automatic cfg_write(input logic [11:0] address, input logic [31:0] data, input int order,
+                           output logic [1:0] response);
+    cfg_job_t job;
+    int       number;
+
+    job.address = address;
+    job.data    = data;
+    job.order   = order;
+    number      = writes_issued;
+    write_jobs.push_back(job);
+    writes_issued++;
+    wait (writes_done > number);
+    response = write_response[number];
+    write_response.delete(number);
+  endtask
+
+  task automatic cfg_read(input logic [11:0] address, output logic [31:0] data,
+                          output logic [1:0] response);
+    cfg_job_t job;
+    int       number;
+
+    job.address = address;
+    job.data    = '0;
+    job.order   = 0;
+    number      = reads_issued;
+    read_jobs.push_back(job);
+    reads_issued++;
+    wait (reads_done > number);
+    data     = read_data[number];
+    response = read_response[number];
+    read_data.delete(number);
+    read_response.delete(number);
+  endtask
+
+  // Register access with the model kept up to date. An expected response of
+  // -1 is not checked.
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data,
+                           input int expected_response = 0, output logic [1:0] response);
+    int channel;
+    int row;
+
+    channel = (address - REG_CREDIT_DEPTH) >> 2;
+    if (address >= REG_CREDIT_DEPTH && address < REG_CREDIT_DEPTH + 64)
+      depth_begin(channel, data[5:0]);
+
+    cfg_write(address, data, rng.below(3), response);
+    if (expected_response >= 0 && response !== 2'(expected_response))
+      fail($sformatf("write %h to %h: response %b, expected %b", data, address, response, 2'(expected_response)));
+
+    if (response == RESP_OKAY) begin
+      if (address[11:2] == REG_PORT_ENABLE[11:2]) begin
+        for (int i = 0; i < PORTS; i++)
+          if (model_enable[i] && !data[i])
+            disable_after[i] = $realtime + 6.0 * port_period;
+        model_enable = data[7:0];
+      end
+      if (address >= REG_HASH_MASK && address < REG_HASH_MASK + 4 * HASH_ROWS) begin
+        row = (address - REG_HASH_MASK) >> 2;
+        sb.set_row(row, data[22:0]);
+      end
+      if (address >= REG_PORT_ERR && address < REG_PORT_ERR + 4 * PORTS)
+        bad_accepted[(address - REG_PORT_ERR) >> 2] = 0;
+    end
+
+    if (address >= REG_CREDIT_DEPTH && address < REG_CREDIT_DEPTH + 64) begin
+      if (response == RESP_OKAY)
+        depth_register[channel] = data[5:0];
+      else
+        depth_new[channel] = depth_old[channel];
+      depth_end(channel);
+    end
+  endtask
+
+  task automatic write_ok(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+
+    reg_write(address, data, RESP_OKAY, response);
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] value,
+                             input logic [1:0] expected_response = RESP_OKAY);
+    logic [31:0] data;
+    logic [1:0]  response;
+
+    cfg_read(address, data, response);
+    if (response !== expected_response || data !== value)
+      fail($sformatf("read of %h gave %h (%b), expected %h (%b)", address, data, response,
+                     value, expected_response));
+  endtask
+
+  task automatic read_value(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+
+    cfg_read(address, data, response);
+    if (response !== RESP_OKAY)
+      fail($sformatf("read of %h gave response %b", address, response));
+  endtask
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+
+  task automatic wait_core(input int cycles);
+    #(real'(cycles) * core_period);
+  endtask
+
+  task automatic program_random_matrix(input bit duplicate_rows = 1'b0);
+    logic [22:0] value;
+
+    for (int h = 0; h < HASH_ROWS; h++) begin
+      value = 23'(rng.next());
+      if (duplicate_rows && h == 1)
+        value = sb.matrix[0];
+      write_ok(REG_HASH_MASK + 12'(4 * h), 32'(value));
+    end
+  endtask
+
+  task automatic enable_ports(input logic [7:0] mask);
+    write_ok(REG_PORT_ENABLE, 32'(mask));
+  endtask
+
+  // Enabling takes effect within six p_clk cycles of the response, so a
+  // waiting request is taken by the seventh edge.
+  task automatic enable_and_check(input logic [7:0] mask, input string label);
+    real response_time;
+
+    for (int i = 0; i < PORTS; i++)
+      watch_accept[i] = mask[i] && host_queue[i].size() != 0;
+    enable_ports(mask);
+    response_time = $realtime;
+    #(8.0 * port_period);
+    for (int i = 0; i < PORTS; i++) begin
+      if (watch_accept[i])
+        fail($sformatf("%s: port %0d took no waiting request within six p_clk cycles of enabling", label, i));
+      else if (mask[i] && watched_accept[i] > response_time + 7.0 * port_period + 0.001)
+        fail($sformatf("%s: port %0d took its waiting request %0.3f ns after the enable response",
+                       label, i, watched_accept[i] - response_time));
+      watch_accept[i] = 1'b0;
+    end
+  endtask
+
+  task automatic wait_ports_idle();
+    logic [31:0] idle;
+
+    for (int n = 0; n < 200; n++) begin
+      read_value(REG_PORT_IDLE, idle);
+      if (idle == 32'hFF)
+        return;
+    end
+    fail($sformatf("PORT_IDLE %h long after disabling every port", idle));
+  endtask
+
+  task automatic wait_hosts_empty(input int limit_cycles);
+    for (int n = 0; n < limit_cycles; n++) begin
+      bit empty;
+
+      empty = 1'b1;
+      for (int i = 0; i < PORTS; i++)
+        if (host_queue[i].size() != 0)
+          empty = 1'b0;
+      if (empty)
+        return;
+      wait_core(1);
+    end
+    fail("host requests not taken in time");
+  endtask
+
+  task automatic wait_drain(input int limit_cycles, input string label);
+    real start;
+
+    start = $realtime;
+    forever begin
+      wait_core(16);
+      if (sb.required_pending() == 0 && $realtime - sb.last_command_time > 32.0 * mem_period &&
+          $realtime - start > 16.0 * core_period)
+        return;
+      if ($realtime - start > real'(limit_cycles) * core_period) begin
+        fail($sformatf("%s: %0d bursts still pending after %0d core cycles", label,
+                       sb.required_pending(), limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic stop_streams();
+    stream = '0;
+    wait_core(4);
+  endtask
+
+  task automatic push_directed(input int per_channel);
+    for (int n = 0; n < per_channel; n++)
+      for (int c = 0; c < CHANNELS; c++)
+        host_queue[(c + n) % PORTS].push_back(rng.directed(c, 0, sb.matrix));
+  endtask
+
+  // Credits are held, so every channel must take exactly its depth.
+  task automatic check_credit_fill(input string label);
+    stop_streams();
+    wait_drain(3000, {label, " drain before credit fill"});
+    credit_hold = '1;
+    push_directed(DEPTH_RESET + 4);
+    wait_hosts_empty(2000);
+    wait_core(200);
+    for (int c = 0; c < CHANNELS; c++)
+      if (outstanding[c] != depth_allowed(c, $realtime))
+        fail($sformatf("%s: ch%0d took %0d commands with credits held, depth %0d (credit lost or gained)",
+                       label, c, outstanding[c], depth_allowed(c, $realtime)));
+    credit_hold = '0;
+    wait_drain(3000, {label, " drain after credit fill"});
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  function automatic void core_reset_model();
+    model_enable  = '0;
+    sb.clear_matrix();
+    for (int i = 0; i < PORTS; i++) begin
+      bad_accepted[i]  = 0;
+      disable_after[i] = $realtime;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      depth_register[c] = DEPTH_RESET;
+      depth_begin(c, DEPTH_RESET);
+    end
+  endfunction
+
+  // Commands in queues, tables, slots and FIFOs are discarded. Only an output
+  // register whose credit was taken may still send, within a few cycles.
+  task automatic core_reset_pulse();
+    core_rst_n      = 1'b0;
+    core_reset_time = $realtime;
+    sb.mark_pending(-1, 1'b0, $realtime + 4.0 * mem_period);
+    core_reset_model();
+    #(16.0 * core_period);
+    core_rst_n = 1'b1;
+    for (int c = 0; c < CHANNELS; c++)
+      depth_end(c);
+  endtask
+
+  task automatic mem_reset_pulse(input bit queues_settled);
+    mem_rst_n = 1'b0;
+    sb.mark_pending(-1, 1'b0, queues_settled ? $realtime : 0.0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      depth_begin(c, depth_register[c]);
+      depth_old[c] = DEPTH_RESET;
+    end
+    #(8.0 * mem_period);
+    mem_rst_n = 1'b1;
+    for (int c = 0; c < CHANNELS; c++)
+      depth_end(c);
+  endtask
+
+  task automatic port_reset_pulse(input int port);
+    p_rst_n[port]         = 1'b0;
+    port_reset_time[port] = $realtime;
+    sb.mark_pending(port, 1'b1, 0.0);
+    #(8.0 * port_period);
+    p_rst_n[port] = 1'b1;
+  endtask
+
+  // Every reset at its own minimum length, each starting up to 3 ns apart.
+  task automatic all_reset_pulse(input bit queues_settled);
+    real core_start;
+    real mem_start;
+    real port_start [PORTS];
+    real start;
+
+    start      = $realtime;
+    core_start = rng.fraction() * 3.0;
+    mem_start  = rng.fraction() * 3.0;
+    for (int i = 0; i < PORTS; i++)
+      port_start[i] = rng.fraction() * 3.0;
+
+    fork
+      begin
+        #(core_start);
+        core_reset_pulse();
+      end
+      begin
+        #(mem_start);
+        mem_reset_pulse(queues_settled);
+      end
+    join_none
+    for (int i = 0; i < PORTS; i++) begin
+      automatic int  port  = i;
+      automatic real delay = port_start[i];
+
+      fork
+        begin
+          #(delay);
+          port_reset_pulse(port);
+        end
+      join_none
+    end
+    #(3.0 + 16.0 * core_period + 1.0);
+  endtask
+
+  // Fills every queue with credits held and lets the partitions empty, so
+  // that all pending bursts sit in queues when the reset comes.
+  task automatic settle_into_queues(input int per_channel);
+    stop_streams();
+    wait_drain(3000, "drain before settling");
+    credit_hold = '1;
+    push_directed(per_channel);
+    wait_hosts_empty(3000);
+    wait_core(250);
+    for (int c = 0; c < CHANNELS; c++)
+      if (outstanding[c] != depth_allowed(c, $realtime))
+        fail($sformatf("ch%0d: %0d outstanding with credits held, depth %0d", c, outstanding[c],
+                       depth_allowed(c, $realtime)));
+  endtask
+
+  task automatic check_quiet_after_idle_reset(input string label, input int which);
+    int previous;
+
+    stop_streams();
+    wait_drain(3000, {label, " drain"});
+    wait_core(120);
+    previous = sb.commands_checked;
+    case (which)
+      0: core_reset_pulse();
+      1: mem_reset_pulse(1'b1);
+      default: port_reset_pulse(which - 2);
+    endcase
+    wait_core(300);
+    if (sb.commands_checked != previous)
+      fail($sformatf("%s: %0d commands came out after a reset from idle", label, sb.commands_checked - previous));
+  endtask
+
+  // ==========================================================================
+  // Start and end of a run
+  // ==========================================================================
+
+  task automatic start_run();
+    real release_at [PORTS + 2];
+
+    #(20.0 * core_period);
+    judge_outputs = 1'b1;
+    #(12.0 * core_period);
+    for (int i = 0; i < PORTS + 2; i++)
+      release_at[i] = rng.fraction() * 3.0;
+    for (int i = 0; i < PORTS + 2; i++) begin
+      automatic int  which = i;
+      automatic real delay = release_at[i];
+
+      fork
+        begin
+          #(delay);
+          if (which == PORTS)
+            core_rst_n = 1'b1;
+          else if (which == PORTS + 1)
+            mem_rst_n = 1'b1;
+          else
+            p_rst_n[which] = 1'b1;
+        end
+      join_none
+    end
+    #(3.5);
+    repeat (2) @(posedge cfg_clk_out);
+  endtask
+
+  task automatic finish_run();
+    sb.check_leftovers($realtime);
+    if (ready_in_reset != 0)
+      $display("ERROR req_ready was 1 at %0d p_clk edges inside a reset, %0d requests taken there, latest at edge %0d of the reset",
+               ready_in_reset, accepted_in_reset, ready_latest_edge);
+    $display("RUN %s: %0.0f ns, %0d requests, %0d with bad parity, %0d bursts expected, %0d commands checked, %0d discarded by resets, %0d errors",
+             test_name, $realtime, sb.requests_accepted, sb.bad_requests, sb.bursts_expected, sb.commands_checked,
+             sb.bursts_discarded, sb.errors);
+    if (sb.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    real rate;
+    real cycles;
+
+    program_random_matrix();
+    enable_ports(8'hFF);
+    stream = '1;
+    wait_core(500);
+
+    sb.window_start    = $realtime;
+    sb.window_commands = 0;
+    sb.window_end      = 1.0e12;
+    wait_core(4100);
+    sb.window_end = $realtime;
+    cycles     = (sb.window_end - sb.window_start) / core_period;
+
+    // Commands launched in the window's last cycle are seen one edge later.
+    wait_core(2);
+    rate = real'(sb.window_commands) / cycles;
+    $display("FIGURE bursts_per_cycle %0.4f", rate);
+    note($sformatf("%0d bursts in %0.0f core cycles", sb.window_commands, cycles));
+    if (rate < 7.95)
+      fail($sformatf("throughput %0.4f bursts per core cycle, below 7.95", rate));
+
+    stop_streams();
+    wait_drain(3000, "workload");
+  endtask
+
+  // ==========================================================================
+  // Run: latency
+  // ==========================================================================
+
+  task automatic test_latency();
+    program_random_matrix();
+    enable_ports(8'hFF);
+    sb.probe = 1'b1;
+    for (int port = 0; port < PORTS; port++)
+      for (int group = 0; group < GROUPS; group++) begin
+        wait_drain(2000, "latency gap");
+        wait_core(24);
+        host_queue[port].push_back(rng.directed(4 * group + rng.below(4), rng.below(4), sb.matrix));
+      end
+    wait_drain(2000, "latency");
+    sb.probe = 1'b0;
+
+    $display("FIGURE first_burst_cycles %0d", sb.latency_worst);
+    note($sformatf("%0d samples, mean %0.2f, worst %0d core cycles at %s", sb.latency_samples,
+                   sb.latency_sum / real'(sb.latency_samples), sb.latency_worst, sb.latency_worst_at));
+    if (sb.latency_samples != PORTS * GROUPS)
+      fail($sformatf("%0d latency samples, expected %0d", sb.latency_samples, PORTS * GROUPS));
+    if (sb.latency_worst > 13)
+      fail($sformatf("first burst %0d core cycles after acceptance, limit 13", sb.latency_worst));
+  endtask
+
+  // ==========================================================================
+  // Run: core reset
+  // ==========================================================================
+
+  task automatic test_reset_core();
+    program_random_matrix();
+    enable_ports(8'hFF);
+    bad_per_mille = 20;
+    stream = '1;
+
+    // Mid-traffic, from random start states
+    for (int n = 0; n < 3; n++) begin
+      wait_core(150 + rng.below(400));
+      #(rng.fraction() * core_period);
+      note("core reset in mid-traffic");
+      core_reset_pulse();
+      if (n == 1) begin
+        program_random_matrix();
+      end
+      enable_and_check(8'hFF, "first access after core reset");
+      wait_core(200);
+    end
+
+    // Credits outstanding and commands in queues
+    settle_into_queues(30);
+    note("core reset with credits outstanding and queues full");
+    core_reset_pulse();
+    credit_hold = '0;
+    wait_drain(3000, "after core reset with credits outstanding");
+    enable_ports(8'hFF);
+
+    // From idle with every gate closed
+    check_quiet_after_idle_reset("core reset from idle", 0);
+    enable_ports(8'hFF);
+    check_credit_fill("after core resets");
+  endtask
+
+  // ==========================================================================
+  // Run: memory reset
+  // ==========================================================================
+
+  task automatic test_reset_mem();
+    program_random_matrix();
+    enable_ports(8'hFF);
+    stream = '1;
+
+    // Mid-traffic, where bursts accepted during the reset must all come out
+    for (int n = 0; n < 3; n++) begin
+      wait_core(150 + rng.below(400));
+      credit_hold = 16'(rng.next());
+      wait_core(rng.below(20));
+      #(rng.fraction() * mem_period);
+      note("mem reset in mid-traffic");
+      mem_reset_pulse(1'b0);
+      credit_hold = '0;
+      wait_core(200);
+    end
+
+    // Credits outstanding and commands in queues
+    settle_into_queues(30);
+    note("mem reset with credits outstanding and queues full");
+    mem_reset_pulse(1'b1);
+    credit_hold = '0;
+    wait_drain(3000, "after mem reset with credits outstanding");
+
+    check_quiet_after_idle_reset("mem reset from idle", 1);
+    check_credit_fill("after mem resets");
+  endtask
+
+  // ==========================================================================
+  // Run: port resets
+  // ==========================================================================
+
+  task automatic test_reset_port();
+    int  order [PORTS];
+    int  previous;
+    int  swap;
+    int  other;
+    real released;
+
+    program_random_matrix();
+    enable_ports(8'hFF);
+    bad_per_mille = 10;
+    stream = '1;
+
+    for (int i = 0; i < PORTS; i++)
+      order[i] = i;
+    for (int i = PORTS - 1; i > 0; i--) begin
+      other        = rng.below(i + 1);
+      swap         = order[i];
+      order[i]     = order[other];
+      order[other] = swap;
+    end
+
+    for (int n = 0; n < PORTS; n++) begin
+      wait_core(60 + rng.below(200));
+      #(rng.fraction() * port_period);
+      port_reset_pulse(order[n]);
+      released = $realtime;
+      watch_accept[order[n]] = 1'b1;
+      wait_core(40);
+      if (watch_accept[order[n]])
+        fail($sformatf("port %0d took no request within 40 cycles of its reset", order[n]));
+      else
+        note($sformatf("p_rst_n%0d in mid-traffic, first access %0.1f p_clk cycles after it ended", order[n],
+                       (watched_accept[order[n]] - released) / port_period));
+      watch_accept[order[n]] = 1'b0;
+    end
+
+    // Each port reset alone from idle, with every gate closed
+    stop_streams();
+    wait_drain(3000, "port resets drain");
+    wait_core(60);
+    previous = sb.commands_checked;
+    for (int i = 0; i < PORTS; i++) begin
+      port_reset_pulse(i);
+      wait_core(24);
+    end
+    wait_core(100);
+    if (sb.commands_checked != previous)
+      fail($sformatf("%0d commands came out after port resets from idle", sb.commands_checked - previous));
+
+    stream = '1;
+    wait_core(200);
+    stop_streams();
+    wait_drain(3000, "port resets");
+  endtask
+
+  // ==========================================================================
+  // Run: all resets together
+  // ==========================================================================
+
+  task automatic test_reset_all();
+    program_random_matrix();
+    enable_ports(8'hFF);
+    bad_per_mille = 10;
+    stream = '1;
+
+    for (int n = 0; n < 2; n++) begin
+      wait_core(200 + rng.below(400));
+      #(rng.fraction() * core_period);
+      note("all resets together in mid-traffic");
+      all_reset_pulse(1'b0);
+      program_random_matrix();
+      enable_and_check(8'hFF, "first access after all resets");
+    end
+
+    settle_into_queues(30);
+    note("all resets together with credits outstanding");
+    all_reset_pulse(1'b1);
+    credit_hold = '0;
+    enable_and_check(8'hFF, "first access after all resets");
+    check_credit_fill("after all resets");
+  endtask
+
+  // ==========================================================================
+  // Run: reset swept over one request's passage
+  // ==========================================================================
+
+  task automatic test_reset_sweep();
+    int       steps;
+    int       port;
+    int       previous;
+    real      accepted;
+    request_t follower;
+
+    enable_ports(8'hFF);
+    for (int kind = 0; kind < 3; kind++) begin
+      steps = (kind == 2) ? 8 : 16;
+      for (int step = 0; step < steps; step++) begin
+        wait_drain(3000, "sweep gap");
+        wait_core(8);
+        port   = (step + kind) % PORTS;
+        previous = accept_count[port];
+        host_queue[port].push_back(rng.directed(rng.below(CHANNELS), 3, sb.matrix));
+        wait (accept_count[port] != previous);
+        accepted = last_accept[port];
+
+        // Assert the reset a given number of cycles into the passage, and
+        // present the next request so that it is taken as soon as possible.
+        case (kind)
+          0: #(accepted + (real'(step) + 0.3) * core_period - $realtime);
+          1: #(accepted + (real'(step) + 0.3) * mem_period - $realtime);
+          default: #(accepted + (real'(step) + 0.3) * port_period - $realtime);
+        endcase
+        follower = rng.directed(rng.below(CHANNELS), rng.below(4), sb.matrix);
+        host_queue[port].push_back(follower);
+        previous = accept_count[port];
+        case (kind)
+          0: begin
+            core_reset_pulse();
+            enable_ports(8'hFF);
+          end
+          1: mem_reset_pulse(1'b0);
+          default: port_reset_pulse(port);
+        endcase
+        wait_core(30);
+        if (accept_count[port] == previous)
+          fail($sformatf("sweep kind %0d step %0d: port %0d took no request after the reset", kind, step, port));
+      end
+    end
+    wait_drain(3000, "sweep");
+  endtask
+
+  // ==========================================================================
+  // Run: registers
+  // ==========================================================================
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [1:0]  response;
+    int          sent [PORTS];
+    real         response_time;
+    logic [11:0] unused [8] = '{12'h010, 12'h03C, 12'h060, 12'h0AC, 12'h0BC, 12'h100, 12'h800, 12'hFFC};
+
+    // Reset values
+    read_expect(REG_ID, ID_VALUE);
+    read_expect(REG_PORT_ENABLE, 32'h0);
+    read_expect(REG_PORT_IDLE, 32'hFF);
+    read_expect(REG_HASH_STATUS, 32'h1);
+    for (int i = 0; i < PORTS; i++)
+      read_expect(REG_PORT_ERR + 12'(4 * i), 32'h0);
+    for (int h = 0; h < HASH_ROWS; h++)
+      read_expect(REG_HASH_MASK + 12'(4 * h), 32'h0);
+    for (int c = 0; c < CHANNELS; c++)
+      read_expect(REG_CREDIT_DEPTH + 12'(4 * c), 32'(DEPTH_RESET));
+
+    // Address bits 1 and 0 are ignored
+    read_expect(12'h003, ID_VALUE);
+    read_expect(REG_HASH_STATUS | 12'h2, 32'h1);
+
+    // Unused addresses
+    foreach (unused[a]) begin
+      read_expect(unused[a], 32'h0, RESP_DECERR);
+      reg_write(unused[a], 32'hFFFF_FFFF, RESP_DECERR, response);
+    end
+    read_expect(REG_PORT_ENABLE, 32'h0);
+    read_expect(REG_HASH_MASK, 32'h0);
+    read_expect(REG_CREDIT_DEPTH, 32'(DEPTH_RESET));
+
+    // Write orders and reserved bits
+    for (int order = 0; order < 3; order++) begin
+      cfg_write(REG_HASH_MASK + 12'(4 * order), 32'hFFFF_FFFF, order, response);
+      if (response !== RESP_OKAY)
+        fail($sformatf("hash row %0d write with order %0d: response %b", order, order, response));
+      sb.set_row(order, 23'h7F_FFFF);
+      read_expect(REG_HASH_MASK + 12'(4 * order), 32'h007F_FFFF);
+    end
+    write_ok(REG_CREDIT_DEPTH + 12'd8, 32'hFFFF_FFC0);
+    read_expect(REG_CREDIT_DEPTH + 12'd8, 32'h0);
+    write_ok(REG_CREDIT_DEPTH + 12'd8, 32'hFFFF_FFFF);
+    read_expect(REG_CREDIT_DEPTH + 12'd8, 32'h3F);
+    write_ok(REG_CREDIT_DEPTH + 12'd8 | 12'h1, 32'(DEPTH_RESET));
+    read_expect(REG_CREDIT_DEPTH + 12'd8, 32'(DEPTH_RESET));
+    write_ok(REG_PORT_ENABLE, 32'hFFFF_FF00);
+    read_expect(REG_PORT_ENABLE, 32'h0);
+
+    // Read-only registers keep their values
+    cfg_write(REG_ID, 32'h0, 0, response);
+    cfg_write(REG_PORT_IDLE, 32'h0, 1, response);
+    cfg_write(REG_HASH_STATUS, 32'h0, 2, response);
+    read_expect(REG_ID, ID_VALUE);
+    read_expect(REG_PORT_IDLE, 32'hFF);
+    read_expect(REG_HASH_STATUS, 32'h1);
+
+    // A read and a write at once
+    fork
+      write_ok(REG_HASH_MASK + 12'd40, 32'h0012_3456);
+      read_expect(REG_ID, ID_VALUE);
+    join
+    read_expect(REG_HASH_MASK + 12'd40, 32'h0012_3456);
+
+    // Disabled ports take nothing
+    for (int i = 0; i < PORTS; i++)
+      host_queue[i].push_back(rng.directed(rng.below(CHANNELS), rng.below(4), sb.matrix));
+    wait_core(40);
+    for (int i = 0; i < PORTS; i++)
+      if (accept_count[i] != 0)
+        fail($sformatf("port %0d took a request while disabled after reset", i));
+
+    // Enable, then idle falls
+    enable_and_check(8'hFF, "enable");
+    read_expect(REG_PORT_IDLE, 32'h0);
+    read_expect(REG_HASH_STATUS, 32'h0);
+    reg_write(REG_HASH_MASK, 32'h1, RESP_SLVERR, response);
+    read_expect(REG_HASH_MASK, 32'(sb.matrix[0]));
+
+    // Parity errors counted per port
+    for (int i = 0; i < PORTS; i++) begin
+      sent[i] = 1 + rng.below(5);
+      for (int n = 0; n < sent[i]; n++) begin
+        host_queue[i].push_back(rng.request(1'b1));
+        host_queue[i].push_back(rng.request(1'b0));
+      end
+    end
+    wait_hosts_empty(1000);
+    wait_core(100);
+    for (int i = 0; i < PORTS; i++) begin
+      if (bad_accepted[i] != sent[i])
+        fail($sformatf("port %0d: bench counted %0d bad requests, sent %0d", i, bad_accepted[i], sent[i]));
+      read_expect(REG_PORT_ERR + 12'(4 * i), 32'(sent[i]));
+    end
+    for (int i = 0; i < PORTS; i += 2) begin
+      write_ok(REG_PORT_ERR + 12'(4 * i), rng.next());
+      read_expect(REG_PORT_ERR + 12'(4 * i), 32'h0);
+    end
+    read_expect(REG_PORT_ERR + 12'd4, 32'(sent[1]));
+
+    // Disable under traffic, then idle rises
+    bad_per_mille = 50;
+    stream = '1;
+    wait_core(200);
+    enable_ports(8'h00);
+    response_time = $realtime;
+    stop_streams();
+    for (int n = 0; n < 200; n++) begin
+      read_value(REG_PORT_IDLE, value);
+      if (value == 32'hFF)
+        break;
+    end
+    if (value != 32'hFF)
+      fail($sformatf("PORT_IDLE %h long after disabling every port", value));
+    read_expect(REG_HASH_STATUS, 32'h1);
+    note($sformatf("ports idle %0.1f core cycles after the disable response",
+                   ($realtime - response_time) / core_period));
+    wait_drain(3000, "registers");
+    for (int i = 0; i < PORTS; i++)
+      read_expect(REG_PORT_ERR + 12'(4 * i), 32'(bad_accepted[i]));
+    enable_and_check(8'h5A, "partial enable");
+    read_expect(REG_PORT_IDLE, 32'hA5);
+    enable_ports(8'h00);
+    wait_drain(3000, "registers end");
+  endtask
+
+  // ==========================================================================
+  // Run: hash matrix writes under traffic
+  // ==========================================================================
+
+  task automatic test_hash_guard();
+    logic [31:0] idle;
+    logic [31:0] status;
+    logic [1:0]  response;
+    int          row;
+    int          refused;
+    bit          accepted;
+    logic [22:0] value;
+
+    for (int round = 0; round < 3; round++) begin
+      program_random_matrix(round == 1);
+      enable_ports(8'hFF);
+      stream = '1;
+      wait_core(300 + rng.below(200));
+
+      // Refused until every port is disabled and idle
+      enable_ports(8'h00);
+      stream   = '0;
+      refused  = 0;
+      accepted = 1'b0;
+      row      = rng.below(HASH_ROWS);
+      value    = 23'(rng.next());
+      reg_write(REG_HASH_MASK + 12'(4 * row), 32'(value), RESP_SLVERR, response);
+      refused++;
+      for (int n = 0; n < 300 && !accepted; n++) begin
+        read_value(REG_PORT_IDLE, idle);
+        read_value(REG_HASH_STATUS, status);
+        if (status[0] != (idle[7:0] == 8'hFF))
+          fail($sformatf("HASH_STATUS %h disagrees with PORT_IDLE %h while disabled", status, idle));
+        reg_write(REG_HASH_MASK + 12'(4 * row), 32'(value), -1, response);
+        if (response == RESP_OKAY) begin
+          accepted = 1'b1;
+          read_expect(REG_PORT_IDLE, 32'hFF);
+        end else if (response == RESP_SLVERR) begin
+          refused++;
+          if (idle[7:0] == 8'hFF)
+            fail("hash write refused after PORT_IDLE read 0xFF");
+          read_expect(REG_HASH_MASK + 12'(4 * row), 32'(sb.matrix[row]));
+        end else begin
+          fail($sformatf("hash write response %b", response));
+        end
+      end
+      if (!accepted)
+        fail("hash write never accepted after disabling every port");
+      note($sformatf("round %0d: %0d hash writes refused before the ports were idle", round, refused));
+
+      // Refused while one idle port is enabled
+      if (round == 2) begin
+        stop_streams();
+        wait_drain(3000, "hash guard");
+        for (int i = 0; i < PORTS; i++)
+          host_queue[i].delete();
+        enable_ports(8'h10);
+        reg_write(REG_HASH_MASK, 32'h1, RESP_SLVERR, response);
+        enable_ports(8'h00);
+        wait_ports_idle();
+      end
+    end
+
+    program_random_matrix(1'b1);
+    enable_ports(8'hFF);
+    stream = '1;
+    wait_core(400);
+    stop_streams();
+    wait_drain(3000, "hash guard end");
+  endtask
+
+  // ==========================================================================
+  // Run: credit depth changes under traffic
+  // ==========================================================================
+
+  task automatic test_credit_depth();
+    program_random_matrix();
+    enable_ports(8'hFF);
+    stream = '1;
+    wait_core(300);
+
+    for (int c = 0; c < CHANNELS; c++)
+      write_ok(REG_CREDIT_DEPTH + 12'(4 * c), 32'd3);
+    wait_core(300);
+    for (int c = 0; c < CHANNELS; c++)
+      read_expect(REG_CREDIT_DEPTH + 12'(4 * c), 32'd3);
+    for (int c = 0; c < CHANNELS; c++)
+      write_ok(REG_CREDIT_DEPTH + 12'(4 * c), 32'(DEPTH_RESET));
+    wait_core(300);
+
+    // Lowered below the outstanding count
+    credit_hold[9] = 1'b1;
+    wait_core(60);
+    write_ok(REG_CREDIT_DEPTH + 12'd36, 32'd3);
+    credit_hold[9] = 1'b0;
+    wait_core(200);
+    write_ok(REG_CREDIT_DEPTH + 12'd36, 32'(DEPTH_RESET));
+
+    // Stopped, then one slot
+    write_ok(REG_CREDIT_DEPTH + 12'd20, 32'd0);
+    wait_core(200);
+    write_ok(REG_CREDIT_DEPTH + 12'd20, 32'd1);
+    wait_core(200);
+    write_ok(REG_CREDIT_DEPTH + 12'd20, 32'(DEPTH_RESET));
+    wait_core(200);
+
+    stop_streams();
+    wait_drain(3000, "credit depth");
+    check_credit_fill("credit depth");
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  real run_limit_ns = 8000.0;
+
+  initial begin : main
+    int unsigned seed;
+
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%f", core_period))
+      port_period = core_period;
+    rng = new(seed);
+    sb  = new(core_period, mem_period);
+    for (int i = 0; i < PORTS; i++)
+      port_phase[i] = rng.fraction() * port_period;
+    clocks_ready = 1'b1;
+
+    case (test_name)
+      "workload":     run_limit_ns = 8000.0;
+      "registers":    run_limit_ns = 4000.0;
+      "reset_all":    run_limit_ns = 5000.0;
+      default:        run_limit_ns = 6000.0;
+    endcase
+
+    $display("RUN %s: core_clk %0.3f ns, p_clk %0.3f ns, mem_clk %0.3f ns", test_name, core_period,
+             port_period, mem_period);
+
+    fork
+      begin
+        #(run_limit_ns);
+        fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, run_limit_ns));
+        finish_run();
+      end
+    join_none
+
+    start_run();
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "reset_core":   test_reset_core();
+      "reset_mem":    test_reset_mem();
+      "reset_port":   test_reset_port();
+      "reset_all":    test_reset_all();
+      "reset_sweep":  test_reset_sweep();
+      "registers":    test_registers();
+      "hash_guard":   test_hash_guard();
+      "credit_depth": test_credit_depth();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
