@@ -124,7 +124,8 @@ address are ignored. Every write writes the whole word.
 The response codes are OKAY (00) for a completed access, SLVERR (10) for a
 refused hash matrix write (section 5.2) and DECERR (11) for an address that
 holds no register. A refused or decoded-out write changes nothing, and a read
-from an unused address returns 0.
+from an unused address returns 0. A write to a read-only register gets OKAY
+and changes nothing.
 
 2.4 Clocks, resets and test
 ---------------------------
@@ -379,8 +380,11 @@ While any reset that covers either end of a port FIFO or a queue is asserted,
 and until its release has passed the synchronizers at both ends, that FIFO
 or queue takes no transfer: ``p<i>_req_ready`` is 0, a queue is not written
 and a channel is not read. The first access after a reset ends is accepted
-as soon as ``p<i>_req_ready`` is 1. The ``mem_clk`` side keeps ``ch<c>_cmd_valid`` at 0 while ``mem_rst_n``
-is asserted.
+as soon as ``p<i>_req_ready`` is 1. ``p<i>_req_ready`` falls as soon as a
+reset covering the port FIFO is asserted, without waiting for a clock edge.
+``ch<c>_cmd_valid`` is 0 from the first ``mem_clk`` edge after ``mem_rst_n`` is
+asserted. A command whose credit was taken before ``core_rst_n`` asserted
+leaves within two ``mem_clk`` cycles.
 
 The reset values seen at the outputs are ``p<i>_req_ready`` = 0,
 ``ch<c>_cmd_valid`` = 0, ``cfg_awready`` = ``cfg_wready`` = ``cfg_arready``
