@@ -1,0 +1,113 @@
+# ============================================================================
+# sam_top.toml  sign-off configuration of the block top
+# ============================================================================
+
+include  = "signoff/sam_top.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/sam_top/1_synth.v"
+odb   = "build/sam_top/6_final.odb"
+gds   = "build/sam_top/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sam_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sam_top.sdc"]
+
+# ----------------------------------------------------------------------------
+# Clocks and port budgets beyond the limits
+# ----------------------------------------------------------------------------
+
+# The forwarded configuration clock, on which the AXI4-Lite budgets count
+[[timing.clock]]
+name           = "cfg_clk_out"
+modes          = ["func"]
+period_ns      = 1.882
+uncertainty_ns = [0.008, 0.028]
+
+# Scan chain ends in functional mode, half a cycle of the chain's clock
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.47]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.47]
+
+# Shift mode: the tester drives and strobes every data port at mid-cycle
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit's behavioral model has the wrong ports.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "sam_port"
+lef  = "build/sam_port/views/sam_port.lef"
+gds  = "build/sam_port/6_final.gds"
+lib  = { slow = "build/sam_port/views/sam_port_slow.lib", typical = "build/sam_port/views/sam_port_typical.lib", fast = "build/sam_port/views/sam_port_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# p_rst_n0 to p_rst_n7 reach only the partitions, whose own runs judge them.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "mem_rst_n"]
+reason = "raw resets from outside pins, released through two-stage reset synchronizers in every domain they cover"
+
+# Synchronizers are named by their first stages, because synthesis names
+# each source register after any one of the nets it drives.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*"]
+to     = ["g_queue*.u_queue.u_write_gray_sync.stage1"]
+reason = "queue write pointers, Gray-coded, into the mem_clk read sides"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*"]
+to     = ["g_queue*.u_queue.u_read_gray_sync.stage1"]
+reason = "queue read pointers, Gray-coded, into the core_clk write sides"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*"]
+to     = ["u_depth_bridge.u_request_sync.stage1", "u_depth_bridge.u_acknowledge_sync.stage1"]
+reason = "toggle handshake that carries the credit depths into mem_clk, one level change at a time"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_depth_bridge.shadow"]
+reason = "credit depth shadow, held on core_clk for the whole handshake and loaded on mem_clk only when the synchronized request toggles"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched on the placed database"
