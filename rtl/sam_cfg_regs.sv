@@ -53,6 +53,7 @@ module sam_cfg_regs (
   localparam logic [1:0]  RESP_DECERR    = 2'b11;
 
   logic [22:0] hash_mask [11];
+  logic [5:0]  depth_reg [16];
   logic [7:0]  port_idle;
   logic        hash_allowed;
 
@@ -143,7 +144,9 @@ module sam_cfg_regs (
       hash_data <= '0;
       clear_toggle <= 1'b0;
       clear_port <= '0;
-      credit_depth <= {16{6'd8}};
+      for (int c = 0; c < 16; c++) begin
+        depth_reg[c] <= 6'd8;
+      end
       for (int h = 0; h < 11; h++) begin
         hash_mask[h] <= '0;
       end
@@ -165,9 +168,13 @@ module sam_cfg_regs (
       end
 
       if (write_to_depth) begin
-        credit_depth[6*write_word[3:0] +: 6] <= write_value[5:0];
+        depth_reg[write_word[3:0]] <= write_value[5:0];
       end
     end
+  end
+
+  for (genvar c = 0; c < 16; c++) begin : g_depth
+    assign credit_depth[6*c +: 6] = depth_reg[c];
   end
 
   // ==========================================================================
@@ -211,7 +218,7 @@ module sam_cfg_regs (
     end else if (read_from_hash) begin
       read_value[22:0] = hash_mask[read_index];
     end else if (read_from_depth) begin
-      read_value[5:0] = credit_depth[6*read_index +: 6];
+      read_value[5:0] = depth_reg[read_index];
     end else begin
       read_mapped = 1'b0;
     end

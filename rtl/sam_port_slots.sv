@@ -36,8 +36,10 @@ module sam_port_slots #(
   logic [CHANNELS-1:0]   slot_open;
   logic [INDEX_BITS-1:0] slot_entry [CHANNELS];
 
-  // The grant only opens a slot, everything else is decided earlier
-  assign slot_open   = ~slot_valid | slot_grant;
+  // The grant arrives late in the cycle, so it only clears slot_valid and is
+  // registered for the release. A slot is loaded only when it was empty at
+  // the start of the cycle, which leaves it empty for one cycle after a grant.
+  assign slot_open   = ~slot_valid;
   assign load_bypass = bypass_channel & slot_open;
   assign load_refill = refill_channel & slot_open;
 

@@ -206,7 +206,7 @@ module sam_port_table #(
   // ==========================================================================
 
   // A bypassed burst is still appended to its list and leaves it one cycle
-  // later, so the late slot_grant only reaches the bypass_pop flags.
+  // later, which keeps the bypass decision out of the list update.
   assign channel_open   = ~waiting | bypass_pop;
   assign bypass_channel = allocating ? (command_channel & channel_open) : '0;
   assign bypass_entry   = new_entry;
