@@ -414,7 +414,8 @@ port                  dir  width  description
 ``req_tag``           in   12
 ``req_parity``        in   1
 ``slot_valid``        out  16     bit q: slot for queue q holds a command
-``slot_cmd``          out  1024   bits 64q+63 to 64q: command in slot q
+``slot_cmd``          out  784    bits 49q+48 to 49q: command in slot q,
+                                  its bit 63 then bits 47 to 0
 ``slot_grant``        in   16     bit q: queue q takes slot q at this edge
 ``cfg_enable``        in   1      port enable (``core_clk``)
 ``cfg_hash_write``    in   1      one-cycle hash row write strobe
@@ -429,8 +430,10 @@ port                  dir  width  description
 ``scan_out``          out  4
 ====================  ===  =====  ============================================
 
-``slot_valid`` and ``slot_cmd`` come straight from registers. A slot whose
-``slot_grant`` bit is 1 at a rising edge of ``core_clk`` is empty after that
-edge, unless it is reloaded at the same edge. The top raises ``slot_grant``
+``slot_valid`` and ``slot_cmd`` come straight from registers. The reserved
+field of the command word (bits 62 to 48) is zero in every command and does
+not cross the partition boundary. A slot whose ``slot_grant`` bit is 1 at a
+rising edge of ``core_clk`` is empty after that edge and stays empty for at
+least one cycle. The top raises ``slot_grant``
 bit q only while ``slot_valid`` bit q is 1. All ``cfg_`` and ``stat_``
 signals are on ``core_clk``; the top moves them to and from ``cfg_clk``.

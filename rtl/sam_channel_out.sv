@@ -42,10 +42,17 @@ module sam_channel_out (
     end
   end
 
+  logic        cmd_parity;
+  logic [47:0] cmd_fields;
+
   always_ff @(posedge clk) begin
     if (read_pending) begin
-      cmd_data <= read_data;
+      cmd_parity <= read_data[63];
+      cmd_fields <= read_data[47:0];
     end
   end
+
+  // Reserved field, zero by definition of the command word
+  assign cmd_data = {cmd_parity, 15'd0, cmd_fields};
 
 endmodule

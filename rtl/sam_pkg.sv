@@ -13,6 +13,7 @@ package sam_pkg;
   localparam int TAG_BITS     = 12;
   localparam int REQ_BITS     = 56;
   localparam int CMD_BITS     = 64;
+  localparam int SLOT_BITS    = 49;
   localparam int HASH_ROWS    = 11;
   localparam int RC_BITS      = 23;
   localparam int QUEUE_DEPTH  = 64;

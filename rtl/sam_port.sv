@@ -23,7 +23,7 @@ module sam_port #(
 
   // Skid slots
   output logic [sam_pkg::CHANNELS-1:0]                 slot_valid,
-  output logic [sam_pkg::CHANNELS*sam_pkg::CMD_BITS-1:0] slot_cmd,
+  output logic [sam_pkg::CHANNELS*sam_pkg::SLOT_BITS-1:0] slot_cmd,
   input  logic [sam_pkg::CHANNELS-1:0]                 slot_grant,
 
   // Register bus
@@ -85,6 +85,7 @@ module sam_port #(
   logic [HASH_ROWS*RC_BITS-1:0]     hash_mask;
   logic                             command_valid;
   logic [CMD_BITS-1:0]              command;
+  logic [CHANNELS*CMD_BITS-1:0]     slot_word;
   logic [CHANNELS-1:0]              command_channel;
 
   // Table and slots
@@ -285,8 +286,14 @@ module sam_port #(
     .release_valid  (release_valid),
     .release_entry  (release_entry),
     .slot_valid     (slot_valid),
-    .slot_cmd       (slot_cmd)
+    .slot_cmd       (slot_word)
   );
+
+  // The reserved field is zero in every command, so it does not leave the
+  // partition. The top puts it back at the queue.
+  for (genvar q = 0; q < CHANNELS; q++) begin : g_slot_pins
+    assign slot_cmd[q*sam_pkg::SLOT_BITS +: sam_pkg::SLOT_BITS] = {slot_word[q*CMD_BITS + 63], slot_word[q*CMD_BITS +: 48]};
+  end
 
   // ==========================================================================
   // Status

@@ -297,7 +297,7 @@ module sam_top (
   // ==========================================================================
 
   logic [7:0][15:0]   slot_valid;
-  logic [7:0][1023:0] slot_cmd;
+  logic [7:0][783:0]  slot_cmd;
   logic [7:0][15:0]   slot_grant;
   logic [7:0]         cfg_enable;
   logic               cfg_hash_write;
@@ -561,9 +561,9 @@ module sam_top (
   // Crossbar
   // ==========================================================================
 
-  logic [3:0][1023:0] column_cmd;
-  logic [1023:0]      west_cmd;
-  logic [1023:0]      east_cmd;
+  logic [3:0][783:0] column_cmd;
+  logic [783:0]      west_cmd;
+  logic [783:0]      east_cmd;
 
   // First level beside each column
   for (genvar k = 0; k < 4; k++) begin : g_column
@@ -626,8 +626,8 @@ module sam_top (
     );
 
     sam_xbar_merge u_merge (
-      .west_cmd  (west_cmd[64*q +: 64]),
-      .east_cmd  (east_cmd[64*q +: 64]),
+      .west_cmd  (west_cmd[49*q +: 49]),
+      .east_cmd  (east_cmd[49*q +: 49]),
       .queue_cmd (queue_cmd[q])
     );
 

@@ -3,17 +3,17 @@
 // ============================================================================
 
 module sam_xbar_column (
-  input  logic [15:0]   south_grant,
-  input  logic [1023:0] south_cmd,
-  input  logic [15:0]   north_grant,
-  input  logic [1023:0] north_cmd,
-  output logic [1023:0] column_cmd
+  input  logic [15:0]  south_grant,
+  input  logic [783:0] south_cmd,
+  input  logic [15:0]  north_grant,
+  input  logic [783:0] north_cmd,
+  output logic [783:0] column_cmd
 );
 
   always_comb begin
     for (int q = 0; q < 16; q++) begin
-      column_cmd[64*q +: 64] = (south_cmd[64*q +: 64] & {64{south_grant[q]}})
-                             | (north_cmd[64*q +: 64] & {64{north_grant[q]}});
+      column_cmd[49*q +: 49] = (south_cmd[49*q +: 49] & {49{south_grant[q]}})
+                             | (north_cmd[49*q +: 49] & {49{north_grant[q]}});
     end
   end
 

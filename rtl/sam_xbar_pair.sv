@@ -3,9 +3,9 @@
 // ============================================================================
 
 module sam_xbar_pair (
-  input  logic [1023:0] west_cmd,
-  input  logic [1023:0] east_cmd,
-  output logic [1023:0] pair_cmd
+  input  logic [783:0] west_cmd,
+  input  logic [783:0] east_cmd,
+  output logic [783:0] pair_cmd
 );
 
   assign pair_cmd = west_cmd | east_cmd;
