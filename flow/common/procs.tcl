@@ -1,0 +1,48 @@
+# ============================================================================
+# procs.tcl  stage reports shared by every block
+# ============================================================================
+
+proc report_timing_summary {file} {
+  global corners
+  set channel [open $file a]
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    foreach check {max min} {
+      set wns [expr {min(0.0, [sta::worst_slack_scene $scene $check]) * 1e12}]
+      set tns [expr {[sta::total_negative_slack_scene_cmd $scene $check] * 1e12}]
+      puts $channel [format "%-8s %-4s wns %9.1f ps  tns %11.1f ps" $corner $check $wns $tns]
+    }
+  }
+  close $channel
+}
+
+proc write_stage_reports {stage} {
+  global build_dir corners
+  set file $build_dir/reports/$stage.rpt
+  set slow [lindex $corners 0]
+  set fast [lindex $corners end]
+  file delete $file
+
+  tee -file $file -append -quiet {report_design_area}
+  report_timing_summary $file
+  tee -file $file -append -quiet \
+    "report_checks -path_delay max -scenes $slow -group_path_count 10 -format end"
+  tee -file $file -append -quiet \
+    "report_checks -path_delay max -scenes $slow -group_path_count 3 -fields {capacitance slew fanout} -digits 1"
+  tee -file $file -append -quiet \
+    "report_checks -path_delay min -scenes $fast -group_path_count 3 -digits 1"
+  tee -file $file -append -quiet \
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  tee -file $file -append -quiet {report_cell_usage}
+}
+
+proc count_vt_cells {} {
+  set counts {LVT 0 RVT 0 SLVT 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> tag]} {
+      dict incr counts [dict get {L LVT R RVT SL SLVT} $tag]
+    }
+  }
+  return $counts
+}

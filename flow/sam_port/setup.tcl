@@ -1,0 +1,42 @@
+# ============================================================================
+# setup.tcl  sam_port settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set synth_period_ps  941
+set synth_parameters [list ORT_DEPTH $::env(ORT_DEPTH)]
+set synth_blackboxes {fakeregfile_64x64}
+set flop_flavour     LVT
+set synth_flavours   {LVT RVT}
+set macros           {}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set utilization      0.58
+set plan_width       104.0
+set plan_height      72.0
+set core_margin      1.08
+set north_layers     {M3 M5}
+set side_layer       M4
+set north_pin_pitch  0.144
+set tap_cell         TAPCELL_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set signal_layers    M2-M5
+set clock_layers     M4-M5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density    0.70
+set setup_margin_ps  0
+set max_slvt_share   0.28

@@ -1,0 +1,116 @@
+# ============================================================================
+# pdn.tcl  sam_top power grid on M6 and M7 with bump feeds
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard-cell grid, band, channels and strip
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.2
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen's default M6 to M7 cuts stand 34 nm apart, below the 45 nm spacing
+# of the rule deck, so the cut pitch is set here and in every grid below.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# The partitions' supply pins are their M5 straps. The top's M6 and M7 run
+# over them at the core grid's pitch and drop onto every M5 pin they cross.
+define_pdn_grid -name partitions -macro -cells sam_port -grid_over_boundary
+add_pdn_stripe -grid partitions -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.2
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid partitions -layers {M5 M6}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# ----------------------------------------------------------------------------
+# Queue macros
+# ----------------------------------------------------------------------------
+
+# The cluster draws 24 mW in 120 by 56 um, so its grid is the densest: M5
+# straps every 1.8 um cross the macros' M4 pins, and M6 straps every 2.7 um
+# carry the current out to the core grid's M7.
+define_pdn_grid -name queue_macros -macro -cells fakeregfile_64x64 -halo 1.0 -grid_over_boundary
+add_pdn_stripe -grid queue_macros -layer M5 -width 0.12  -spacing 0.072 -pitch 1.8 -offset 0.3
+add_pdn_stripe -grid queue_macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid queue_macros -layers {M4 M5}
+add_pdn_connect -grid queue_macros -layers {M5 M6}
+add_pdn_connect -grid queue_macros -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Bump feeds
+# ----------------------------------------------------------------------------
+
+# Each rail is fed from bumps on a 50 um square grid, VSS offset by half a
+# pitch both ways. A bump lands on the M7 straps of its net under a 16 um
+# pad, and those strap pieces are the block's supply pins.
+set bump_pitch 50.0
+set pad_size   16.0
+set m7         [[ord::get_db_tech] findLayer M7]
+
+proc strap_boxes {net_name layer} {
+  set boxes {}
+  set net [[ord::get_db_block] findNet $net_name]
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox getTechLayer] eq $layer && ![$sbox isVia]} {
+        lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+foreach {net_name signal_type offset} {VDD POWER 0.5 VSS GROUND 1.0} {
+  set net   [$block_db findNet $net_name]
+  set bterm [$block_db findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  $bterm setSigType $signal_type
+  $bterm setIoType INOUT
+  $net setSpecial
+
+  set straps [strap_boxes $net_name $m7]
+  set bumps 0
+  for {set x [expr {$offset * $bump_pitch / 2 + $bump_pitch / 4}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+    for {set y [expr {$offset * $bump_pitch / 2 + $bump_pitch / 4}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+      set pad_x0 [to_dbu [expr {$x - $pad_size / 2}]]
+      set pad_x1 [to_dbu [expr {$x + $pad_size / 2}]]
+      set pad_y0 [to_dbu [expr {max(0.0, $y - $pad_size / 2)}]]
+      set pad_y1 [to_dbu [expr {min($die_height, $y + $pad_size / 2)}]]
+      set landed 0
+      foreach box $straps {
+        lassign $box x0 y0 x1 y1
+        if {$x1 <= $pad_x0 || $x0 >= $pad_x1 || $y1 <= $pad_y0 || $y0 >= $pad_y1} {
+          continue
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $m7 $x0 [expr {max($y0, $pad_y0)}] $x1 [expr {min($y1, $pad_y1)}]
+        $bpin setPlacementStatus FIRM
+        set landed 1
+      }
+      incr bumps $landed
+    }
+  }
+  puts "bumps: $bumps on $net_name"
+}

@@ -1,0 +1,58 @@
+# ============================================================================
+# setup.tcl  sam_top settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The partitions keep their own ORT_DEPTH default, because a hardened copy
+# is instantiated without a parameter override.
+set synth_period_ps           941
+set synth_parameters          {}
+set synth_blackboxes          {sam_port fakeregfile_64x64}
+set synth_blackbox_parameters {sam_port ORT_DEPTH sam_port INDEX_BITS}
+set synth_kept_modules        {sam_arbiter sam_xbar_column sam_xbar_pair sam_xbar_merge}
+set flop_flavour              LVT
+set synth_flavours            {LVT RVT}
+set macros                    {fakeregfile_64x64}
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+
+set partitions                {sam_port}
+set partition_views           build/sam_port/views
+if {[info exists ::env(PARTITION_VIEWS)]} {
+  set partition_views         $::env(PARTITION_VIEWS)
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set edge_strip                12.0
+set column_channel            12.0
+set band_height               82.0
+set macro_halo                1.0
+set pair_channel              10.0
+set group_pitch               30.0
+set south_pin_layers          {M5 M7}
+set west_pin_layers           {M4 M6}
+set tap_cell                  TAPCELL_ASAP7_75t_R
+set row_min_width             2.0
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set signal_layers             M2-M7
+set clock_layers              M4-M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density             0.60
+set setup_margin_ps           0
+set max_slvt_share            0.28
