@@ -83,7 +83,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -159,7 +159,9 @@
       "+test=reset_sweep",
       "+test=registers",
       "+test=hash_guard",
-      "+test=credit_depth"
+      "+test=credit_depth",
+      "+test=hotspot",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",

@@ -58,6 +58,7 @@
       "rtl/sam_cfg_bridge.sv",
       "rtl/sam_top.sv",
       "tb/sam_model_pkg.sv",
+      "tb/sam_scoreboard_pkg.sv",
       "tb/sam_tb.sv"
     ],
     "inc": [],
@@ -74,7 +75,9 @@
       "+test=reset_sweep",
       "+test=registers",
       "+test=hash_guard",
-      "+test=credit_depth"
+      "+test=credit_depth",
+      "+test=hotspot",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",

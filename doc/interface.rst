@@ -147,7 +147,10 @@ port               dir  width  description
 =================  ===  =====  ===============================================
 
 In functional use ``scan_mode`` and ``scan_en`` are held at 0 and
-``scan_clk`` and ``scan_in`` may be left at 0. The scan chains are described
+``scan_clk`` and ``scan_in`` may be left at 0. With ``scan_mode`` at 1 and
+``scan_en`` at 0, every clock root takes ``scan_clk`` and the block works as in
+functional mode on that clock. Resets must be applied with ``scan_mode`` at 0,
+because shift mode holds every synchronous reset released. The scan chains are described
 in the plan.
 
 3 Command word
@@ -252,7 +255,9 @@ crossing waits for it.
 disabled, its ``p_clk`` side has acknowledged that ``p<i>_req_ready`` is held
 at 0, every request accepted before that has been read from the port FIFO,
 and no burst of the port is in the split, hash or table stages or in a skid
-slot. Once set while the port stays disabled, the bit stays set. It falls in
+slot. The bit rises within 250 ``core_clk`` cycles of the disable's write
+response, once the port's traffic has drained and its queues accept it. Once
+set while the port stays disabled, the bit stays set. It falls in
 the cycle after ``PORT_ENABLE`` bit ``i`` is written to 1. The acknowledgement
 needs running ``p_clk<i>``, so a port whose host clock is stopped never
 reports idle.
@@ -337,6 +342,16 @@ write is not visible at the ports. The read side puts a command on
 ``ch<c>_cmd_data`` no earlier than three ``mem_clk`` periods after its queue
 write, so a bench that measures at the channel ports and subtracts three
 ``mem_clk`` periods obtains an upper bound of the queue-write latency.
+
+Without contention, and with every clock gate closed beforehand, the first
+command of an accepted request leaves on ``ch<c>_cmd_valid`` no earlier than
+10.26 ns after the ``p_clk`` edge that accepted it, at the nominal clock
+periods. The lower bound holds because both regional gates take one cycle to
+open.
+
+A queue holds 64 commands. While a queue holds a command and its channel's
+outstanding count is below the depth in use, the read side sends one command
+in every ``mem_clk`` cycle.
 
 Each port takes one burst per ``core_clk`` cycle while its FIFO holds a
 request. With eight ports continuously valid under uniformly hashed addresses

@@ -55,6 +55,9 @@ package sam_scoreboard_pkg;
     int  latency_worst;
     real latency_sum;
     string latency_worst_at;
+    real latency_ns [$];
+    int  latency_port [$];
+    int  latency_channel [$];
 
     function new(real core_period, real mem_period);
       this.core_period       = core_period;
@@ -198,6 +201,9 @@ package sam_scoreboard_pkg;
         cycles = int'($ceil((launch - entry.accepted - 3.0 * mem_period) / core_period - 1.0e-6));
         latency_samples++;
         latency_sum += real'(cycles);
+        latency_ns.push_back(launch - entry.accepted);
+        latency_port.push_back(port);
+        latency_channel.push_back(channel);
         if (cycles > latency_worst || latency_samples == 1) begin
           latency_worst    = cycles;
           latency_worst_at = $sformatf("port %0d ch%0d accepted %0.3f ns", port, channel, entry.accepted);
@@ -324,15 +330,16 @@ package sam_scoreboard_pkg;
     endfunction
 
     // A request whose first burst goes to the given channel.
+    // Address bits 9 to 6 reach only the channel bits' own terms, so one XOR
+    // there moves the first burst to any channel under any matrix.
     function request_t directed(int channel, int len, hash_matrix_t matrix);
-      request_t result;
+      request_t   result;
+      logic [3:0] miss;
 
-      for (int attempt = 0; attempt < 4096; attempt++) begin
-        result     = request(1'b0);
-        result.len = 2'(len);
-        if (channel_of(burst_address(result.addr, 0), matrix) == 4'(channel))
-          break;
-      end
+      result           = request(1'b0);
+      result.len       = 2'(len);
+      miss             = channel_of(burst_address(result.addr, 0), matrix) ^ 4'(channel);
+      result.addr[9:6] = result.addr[9:6] ^ miss;
       result.parity = request_parity_bit(result.addr, result.len, result.write, result.tag);
       return result;
     endfunction

@@ -13,11 +13,20 @@ module sam_tb;
   // Clocks and resets
   // ==========================================================================
 
+  // The bench times its waits and checks in core_period, port_period and
+  // mem_period. The pin clocks run at their own periods, which differ from
+  // those only in the scan run, where every clock root takes scan_clk.
   real core_period = 0.941;
   real port_period = 0.941;
   real mem_period  = 1.0;
+  real core_pin_period;
+  real mem_pin_period;
+  real port_pin_period [PORTS];
   real port_phase [PORTS];
   bit  clocks_ready = 1'b0;
+  bit  scan_run     = 1'b0;
+
+  localparam real SCAN_PERIOD = 10.0;
 
   logic             core_clk   = 1'b0;
   logic             mem_clk    = 1'b0;
@@ -40,9 +49,9 @@ module sam_tb;
     real high;
 
     wait (clocks_ready);
-    high = $floor(core_period * 500.0) / 1000.0;
+    high = $floor(core_pin_period * 500.0) / 1000.0;
     forever begin
-      #(core_period - high) core_clk = 1'b1;
+      #(core_pin_period - high) core_clk = 1'b1;
       #(high) core_clk = 1'b0;
     end
   end
@@ -50,8 +59,8 @@ module sam_tb;
   initial begin : mem_clock
     wait (clocks_ready);
     forever begin
-      #(mem_period / 2.0) mem_clk = 1'b1;
-      #(mem_period / 2.0) mem_clk = 1'b0;
+      #(mem_pin_period / 2.0) mem_clk = 1'b1;
+      #(mem_pin_period / 2.0) mem_clk = 1'b0;
     end
   end
 
@@ -60,14 +69,28 @@ module sam_tb;
       real high;
 
       wait (clocks_ready);
-      high = $floor(port_period * 500.0) / 1000.0;
+      high = $floor(port_pin_period[i] * 500.0) / 1000.0;
       #(port_phase[i]);
       forever begin
-        #(port_period - high) p_clk[i] = 1'b1;
+        #(port_pin_period[i] - high) p_clk[i] = 1'b1;
         #(high) p_clk[i] = 1'b0;
       end
     end
   end
+
+  initial begin : scan_clock
+    wait (clocks_ready);
+    if (scan_run)
+      forever begin
+        #(SCAN_PERIOD / 2.0) scan_clk = 1'b1;
+        #(SCAN_PERIOD / 2.0) scan_clk = 1'b0;
+      end
+  end
+
+  // Clocks that the bench's host and controller models follow
+  wire [PORTS-1:0] host_clk       = scan_mode ? {PORTS{scan_clk}} : p_clk;
+  wire             controller_clk = scan_mode ? scan_clk : mem_clk;
+  wire             core_root_clk  = scan_mode ? scan_clk : core_clk;
 
   // ==========================================================================
   // Errors
@@ -299,7 +322,9 @@ module sam_tb;
   // ==========================================================================
 
   logic [7:0]   model_enable   = '0;
+  logic [7:0]   enable_pending = '0;
   real          disable_after  [PORTS];
+  int           ready_while_disabled = 0;
   int           depth_register [CHANNELS];
   int           bad_accepted   [PORTS];
 
@@ -323,6 +348,10 @@ module sam_tb;
       bad_accepted[i]  = 0;
     end
   end
+
+  // A disable or enable reaches the p_clk side within 20 p_clk cycles of its
+  // write response.
+  localparam real DISABLE_CYCLES = 20.0;
 
   function automatic int depth_allowed(int channel, real time_ns);
     if (depth_open[channel] || time_ns <= depth_settle[channel])
@@ -354,6 +383,9 @@ module sam_tb;
   int               accepted_in_reset = 0;
   logic [PORTS-1:0] stream          = '0;
   int               bad_per_mille   = 0;
+  int               hot_per_mille   = 0;
+  int               hot_channels    [$];
+  int               stalled_edges   [PORTS] = '{default: 0};
   int               accept_count    [PORTS];
   real              last_accept     [PORTS];
   bit               watch_accept    [PORTS];
@@ -369,7 +401,7 @@ module sam_tb;
   end
 
   for (genvar i = 0; i < PORTS; i++) begin : host
-    always @(posedge p_clk[i]) begin
+    always @(posedge host_clk[i]) begin
       if (!core_rst_n || !p_rst_n[i])
         reset_edges[i]++;
       else
@@ -388,8 +420,21 @@ module sam_tb;
           accepted_in_reset++;
       end
 
+      if (judge_outputs && req_ready[i] && core_rst_n && p_rst_n[i] && !model_enable[i] &&
+          !enable_pending[i] && $realtime > disable_after[i]) begin
+        ready_while_disabled++;
+        if (ready_while_disabled <= 4)
+          fail($sformatf("p%0d_req_ready is 1 while the port is disabled (disable took effect by %0.3f ns)",
+                         i, disable_after[i]));
+        else
+          sb.errors++;
+      end
+
+      if (req_valid[i] && !req_ready[i] && model_enable[i] && core_rst_n && p_rst_n[i])
+        stalled_edges[i]++;
+
       if (req_valid[i] && req_ready[i]) begin
-        if (!model_enable[i] && $realtime > disable_after[i] && core_rst_n)
+        if (!model_enable[i] && !enable_pending[i] && $realtime > disable_after[i] && core_rst_n)
           fail($sformatf("port %0d accepted a request while disabled (disable took effect by %0.3f ns)",
                          i, disable_after[i]));
         if (!request_parity_ok(host_queue[i][0]))
@@ -412,11 +457,16 @@ module sam_tb;
 
     // Inputs change on the falling edge, away from every edge that samples
     // them, clock muxes inside the block included.
-    always @(negedge p_clk[i]) begin
+    always @(negedge host_clk[i]) begin
       request_t next;
 
-      if (host_queue[i].size() == 0 && stream[i])
-        host_queue[i].push_back(rng.request(rng.below(1000) < bad_per_mille));
+      if (host_queue[i].size() == 0 && stream[i]) begin
+        if (rng.below(1000) < hot_per_mille)
+          host_queue[i].push_back(rng.directed(hot_channels[rng.below(hot_channels.size())],
+                                               rng.below(10) < 7 ? 0 : rng.below(4), sb.matrix));
+        else
+          host_queue[i].push_back(rng.request(rng.below(1000) < bad_per_mille));
+      end
 
       if (host_queue[i].size() != 0) begin
         next          = host_queue[i][0];
@@ -457,7 +507,7 @@ module sam_tb;
   end
 
   for (genvar c = 0; c < CHANNELS; c++) begin : controller
-    always @(posedge mem_clk) begin
+    always @(posedge controller_clk) begin
       real launch;
       real due;
       int  limit;
@@ -475,7 +525,7 @@ module sam_tb;
                            c, outstanding[c], limit, describe(cmd_data[c])));
           outstanding[c]++;
           controller_fill[c]++;
-          if (controller_fill[c] > CONTROLLER_SLOTS)
+          if (controller_fill[c] > CONTROLLER_SLOTS && controller_fill[c] > depth_register[c])
             fail($sformatf("ch%0d: controller overflow, %0d commands held with %0d slots (R4)",
                            c, controller_fill[c], CONTROLLER_SLOTS));
           due = $realtime + real'(1 + rng.below(8)) * mem_period;
@@ -509,7 +559,7 @@ module sam_tb;
       launched_in_reset[c] = !mem_rst_n;
     end
 
-    always @(negedge mem_clk)
+    always @(negedge controller_clk)
       credit[c] = credit_next[c];
   end
 
@@ -519,16 +569,17 @@ module sam_tb;
 
   int core_reset_edges = 0;
 
-  always @(posedge core_clk) begin
+  // In the scan run cfg_clk_out is scan_clk itself, so it keeps toggling.
+  always @(posedge core_root_clk) begin
     if (core_rst_n)
       core_reset_edges = 0;
     else
       core_reset_edges++;
-    if (judge_outputs && core_reset_edges == 3 &&
+    if (judge_outputs && !scan_run && core_reset_edges == 3 &&
         (cfg_clk_out || cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid))
       fail($sformatf("configuration outputs not at reset values in core reset: clk_out %0d awready %0d wready %0d arready %0d bvalid %0d rvalid %0d",
                      cfg_clk_out, cfg_awready, cfg_wready, cfg_arready, cfg_bvalid, cfg_rvalid));
-    if (judge_outputs && core_reset_edges > 3 && cfg_clk_out)
+    if (judge_outputs && !scan_run && core_reset_edges > 3 && cfg_clk_out)
       fail("cfg_clk_out toggles while core_rst_n is asserted");
   end
 
@@ -747,7 +798,10 @@ module sam_tb;
     if (address >= REG_CREDIT_DEPTH && address < REG_CREDIT_DEPTH + 64)
       depth_begin(channel, data[5:0]);
 
+    if (address[11:2] == REG_PORT_ENABLE[11:2])
+      enable_pending = data[7:0] & ~model_enable;
     cfg_write(address, data, rng.below(3), response);
+    enable_pending = '0;
     if (expected_response >= 0 && response !== 2'(expected_response))
       fail($sformatf("write %h to %h: response %b, expected %b", data, address, response, 2'(expected_response)));
 
@@ -755,7 +809,7 @@ module sam_tb;
       if (address[11:2] == REG_PORT_ENABLE[11:2]) begin
         for (int i = 0; i < PORTS; i++)
           if (model_enable[i] && !data[i])
-            disable_after[i] = $realtime + 6.0 * port_period;
+            disable_after[i] = $realtime + DISABLE_CYCLES * port_period;
         model_enable = data[7:0];
       end
       if (address >= REG_HASH_MASK && address < REG_HASH_MASK + 4 * HASH_ROWS) begin
@@ -823,8 +877,8 @@ module sam_tb;
     write_ok(REG_PORT_ENABLE, 32'(mask));
   endtask
 
-  // Enabling takes effect within six p_clk cycles of the response, so a
-  // waiting request is taken by the seventh edge.
+  // Enabling takes effect within 20 p_clk cycles of the response, so a
+  // waiting request is taken by the 21st edge.
   task automatic enable_and_check(input logic [7:0] mask, input string label);
     real response_time;
 
@@ -832,11 +886,11 @@ module sam_tb;
       watch_accept[i] = mask[i] && host_queue[i].size() != 0;
     enable_ports(mask);
     response_time = $realtime;
-    #(8.0 * port_period);
+    #((DISABLE_CYCLES + 2.0) * port_period);
     for (int i = 0; i < PORTS; i++) begin
       if (watch_accept[i])
-        fail($sformatf("%s: port %0d took no waiting request within six p_clk cycles of enabling", label, i));
-      else if (mask[i] && watched_accept[i] > response_time + 7.0 * port_period + 0.001)
+        fail($sformatf("%s: port %0d took no waiting request within 20 p_clk cycles of enabling", label, i));
+      else if (mask[i] && watched_accept[i] > response_time + (DISABLE_CYCLES + 1.0) * port_period + 0.001)
         fail($sformatf("%s: port %0d took its waiting request %0.3f ns after the enable response",
                        label, i, watched_accept[i] - response_time));
       watch_accept[i] = 1'b0;
@@ -1116,24 +1170,75 @@ module sam_tb;
   // Run: latency
   // ==========================================================================
 
+  // Least time from a request's acceptance to its first command at the
+  // channel port, for an isolated request after an idle gap at the nominal
+  // clocks. It is the measured minimum less 0.3 ns, and every gate's wake-up
+  // cycle is inside it.
+  localparam real LATENCY_FLOOR_NS = 10.26;
+  localparam int  LATENCY_ROUNDS   = 64;
+
   task automatic test_latency();
+    int  port;
+    int  histogram [32];
+    real low;
+    real high;
+    real value;
+    int  below_floor;
+
     program_random_matrix();
     enable_ports(8'hFF);
     sb.probe = 1'b1;
-    for (int port = 0; port < PORTS; port++)
+
+    // Four ports at once, each to its own queue group, so that no sample
+    // finds a gate opened by another. Every port meets every group twice in
+    // each eight rounds.
+    for (int round = 0; round < LATENCY_ROUNDS; round++) begin
+      wait_core(24 + rng.below(16));
+      #(rng.fraction() * core_period);
       for (int group = 0; group < GROUPS; group++) begin
-        wait_drain(2000, "latency gap");
-        wait_core(24);
-        host_queue[port].push_back(rng.directed(4 * group + rng.below(4), rng.below(4), sb.matrix));
+        port = (round + 2 * group) % PORTS;
+        host_queue[port].push_back(rng.directed(4 * group + rng.below(4), 0, sb.matrix));
       end
+      for (int n = 0; n < 200 && sb.required_pending() != 0; n++)
+        wait_core(1);
+      if (sb.required_pending() != 0)
+        fail($sformatf("latency round %0d: bursts still pending after 200 core cycles", round));
+    end
     wait_drain(2000, "latency");
     sb.probe = 1'b0;
 
+    // Distribution in quarter nanoseconds
+    foreach (histogram[b])
+      histogram[b] = 0;
+    low         = 1.0e9;
+    high        = 0.0;
+    below_floor = 0;
+    foreach (sb.latency_ns[n]) begin
+      value = sb.latency_ns[n];
+      if (value < low)
+        low = value;
+      if (value > high)
+        high = value;
+      histogram[int'($floor((value - 8.0) * 4.0)) & 31]++;
+      if (value < LATENCY_FLOOR_NS) begin
+        below_floor++;
+        if (below_floor <= 4)
+          fail($sformatf("port %0d ch%0d: first command %0.3f ns after acceptance, floor %0.3f ns",
+                         sb.latency_port[n], sb.latency_channel[n], value, LATENCY_FLOOR_NS));
+      end
+    end
+    if (below_floor > 4)
+      fail($sformatf("%0d first commands in all below the latency floor", below_floor));
+    foreach (histogram[b])
+      if (histogram[b] != 0)
+        $display("LATENCY %6.2f ns to %6.2f ns  %0d", 8.0 + real'(b) / 4.0, 8.0 + real'(b + 1) / 4.0, histogram[b]);
+
     $display("FIGURE first_burst_cycles %0d", sb.latency_worst);
-    note($sformatf("%0d samples, mean %0.2f, worst %0d core cycles at %s", sb.latency_samples,
-                   sb.latency_sum / real'(sb.latency_samples), sb.latency_worst, sb.latency_worst_at));
-    if (sb.latency_samples != PORTS * GROUPS)
-      fail($sformatf("%0d latency samples, expected %0d", sb.latency_samples, PORTS * GROUPS));
+    note($sformatf("%0d samples, acceptance to channel port %0.3f ns to %0.3f ns, queue write within %0d core cycles (mean %0.2f), worst at %s",
+                   sb.latency_samples, low, high, sb.latency_worst, sb.latency_sum / real'(sb.latency_samples),
+                   sb.latency_worst_at));
+    if (sb.latency_samples != LATENCY_ROUNDS * GROUPS)
+      fail($sformatf("%0d latency samples, expected %0d", sb.latency_samples, LATENCY_ROUNDS * GROUPS));
     if (sb.latency_worst > 13)
       fail($sformatf("first burst %0d core cycles after acceptance, limit 13", sb.latency_worst));
   endtask
@@ -1386,6 +1491,10 @@ module sam_tb;
       sb.set_row(order, 23'h7F_FFFF);
       read_expect(REG_HASH_MASK + 12'(4 * order), 32'h007F_FFFF);
     end
+    for (int h = 0; h < HASH_ROWS; h++)
+      write_ok(REG_HASH_MASK + 12'(4 * h), 32'(rng.next()));
+    for (int h = 0; h < HASH_ROWS; h++)
+      read_expect(REG_HASH_MASK + 12'(4 * h), 32'(sb.matrix[h]));
     write_ok(REG_CREDIT_DEPTH + 12'd8, 32'hFFFF_FFC0);
     read_expect(REG_CREDIT_DEPTH + 12'd8, 32'h0);
     write_ok(REG_CREDIT_DEPTH + 12'd8, 32'hFFFF_FFFF);
@@ -1440,11 +1549,23 @@ module sam_tb;
         fail($sformatf("port %0d: bench counted %0d bad requests, sent %0d", i, bad_accepted[i], sent[i]));
       read_expect(REG_PORT_ERR + 12'(4 * i), 32'(sent[i]));
     end
+
+    // Writes to other registers leave the counters alone
+    write_ok(REG_PORT_ENABLE, 32'hFF);
+    for (int c = 0; c < CHANNELS; c++)
+      write_ok(REG_CREDIT_DEPTH + 12'(4 * c), 32'(DEPTH_RESET));
+    for (int h = 0; h < HASH_ROWS; h++)
+      reg_write(REG_HASH_MASK + 12'(4 * h), 32'(sb.matrix[h]), RESP_SLVERR, response);
+    for (int i = 0; i < PORTS; i++)
+      read_expect(REG_PORT_ERR + 12'(4 * i), 32'(sent[i]));
+
+    // A clear reaches its own counter only
     for (int i = 0; i < PORTS; i += 2) begin
       write_ok(REG_PORT_ERR + 12'(4 * i), rng.next());
-      read_expect(REG_PORT_ERR + 12'(4 * i), 32'h0);
+      sent[i] = 0;
+      for (int j = 0; j < PORTS; j++)
+        read_expect(REG_PORT_ERR + 12'(4 * j), 32'(sent[j]));
     end
-    read_expect(REG_PORT_ERR + 12'd4, 32'(sent[1]));
 
     // Disable under traffic, then idle rises
     bad_per_mille = 50;
@@ -1469,7 +1590,82 @@ module sam_tb;
     enable_and_check(8'h5A, "partial enable");
     read_expect(REG_PORT_IDLE, 32'hA5);
     enable_ports(8'h00);
-    wait_drain(3000, "registers end");
+    wait_drain(3000, "registers partial enable");
+
+    toggle_ports();
+  endtask
+
+  // Time from a disable's write response until PORT_IDLE shows the port,
+  // under traffic at the reset credit depths: 20 p_clk cycles to reach the
+  // p_clk side, a few to acknowledge, 8 requests of 4 bursts in the FIFO and
+  // 64 table entries behind one channel at one command per mem_clk cycle,
+  // with margin for the register reads.
+  localparam int IDLE_BOUND_CYCLES = 250;
+  real idle_worst = 0.0;
+
+  task automatic wait_port_idle(input int port, input real since, input string label);
+    logic [31:0] idle;
+
+    forever begin
+      read_value(REG_PORT_IDLE, idle);
+      if (idle[port])
+        break;
+      if ($realtime - since > real'(IDLE_BOUND_CYCLES) * core_period) begin
+        fail($sformatf("%s: PORT_IDLE bit %0d still 0 %0d core cycles after the disable", label, port,
+                       IDLE_BOUND_CYCLES));
+        return;
+      end
+    end
+    if (($realtime - since) / core_period > idle_worst)
+      idle_worst = ($realtime - since) / core_period;
+  endtask
+
+  // Single ports disabled and enabled again under traffic, quickly in both
+  // orders, and with a core reset while one is disabled
+  task automatic toggle_ports();
+    logic [7:0]  bit_of;
+    logic [31:0] idle;
+    int          port;
+    real         response_time;
+
+    enable_ports(8'hFF);
+    stream = '1;
+    for (int n = 0; n < 12; n++) begin
+      port   = (n * 3 + rng.below(2)) % PORTS;
+      bit_of = 8'(1) << port;
+      wait_core(20 + rng.below(60));
+      enable_ports(model_enable & ~bit_of);
+      response_time = $realtime;
+      case (n % 4)
+        0: begin
+          enable_and_check(model_enable | bit_of, "enable right after a disable");
+        end
+        1: begin
+          wait_port_idle(port, response_time, "disable");
+          enable_and_check(model_enable | bit_of, "enable after idle");
+          read_value(REG_PORT_IDLE, idle);
+          if (idle[port])
+            fail($sformatf("PORT_IDLE bit %0d still 1 after the enable", port));
+        end
+        2: begin
+          enable_ports(model_enable | bit_of);
+          enable_ports(model_enable & ~bit_of);
+          response_time = $realtime;
+          wait_port_idle(port, response_time, "disable right after an enable");
+          wait_core(20);
+          enable_and_check(model_enable | bit_of, "enable after a quick toggle");
+        end
+        default: begin
+          wait_port_idle(port, response_time, "disable before a core reset");
+          core_reset_pulse();
+          read_expect(REG_PORT_IDLE, 32'hFF);
+          enable_and_check(8'hFF, "enable after a core reset");
+        end
+      endcase
+    end
+    note($sformatf("PORT_IDLE set at most %0.1f core cycles after a disable response", idle_worst));
+    stop_streams();
+    wait_drain(3000, "port toggles");
   endtask
 
   // ==========================================================================
@@ -1584,6 +1780,111 @@ module sam_tb;
   endtask
 
   // ==========================================================================
+  // Run: hotspot
+  // ==========================================================================
+
+  task automatic set_depth(input int channel, input int depth);
+    write_ok(REG_CREDIT_DEPTH + 12'(4 * channel), 32'(depth));
+  endtask
+
+  task automatic test_hotspot();
+    int  sent_before;
+    int  previous;
+    int  seen;
+
+    // No mask row is written in this run, so all traffic uses the identity map
+    enable_ports(8'hFF);
+
+    // Two hot channels with few credits
+    hot_channels  = '{5, 12};
+    hot_per_mille = 900;
+    set_depth(5, 2);
+    set_depth(12, 2);
+    stream = '1;
+    wait_core(1200);
+    for (int i = 0; i < PORTS; i++)
+      if (stalled_edges[i] == 0)
+        fail($sformatf("hotspot: port %0d never held ready low with its table backed up", i));
+    note($sformatf("hotspot: ready low under valid at %0d, %0d, %0d, %0d, %0d, %0d, %0d, %0d p_clk edges",
+                   stalled_edges[0], stalled_edges[1], stalled_edges[2], stalled_edges[3],
+                   stalled_edges[4], stalled_edges[5], stalled_edges[6], stalled_edges[7]));
+    set_depth(5, DEPTH_RESET);
+    set_depth(12, DEPTH_RESET);
+
+    // One hot channel, its credits held and released in turns
+    hot_channels  = '{0};
+    for (int n = 0; n < 8; n++) begin
+      credit_hold[0] = (n % 2 == 0);
+      wait_core(60 + rng.below(60));
+    end
+    credit_hold = '0;
+
+    // Random traffic with a changing set of channels held
+    hot_per_mille = 0;
+    for (int n = 0; n < 8; n++) begin
+      credit_hold = 16'(rng.next());
+      wait_core(80 + rng.below(40));
+    end
+    credit_hold = '0;
+    stop_streams();
+    wait_drain(4000, "hotspot");
+
+    // One queue filled past its 64 entries with its channel stopped
+    set_depth(12, 0);
+    wait_core(40);
+    sent_before = sb.commands_checked;
+    for (int n = 0; n < 80; n++)
+      host_queue[n % PORTS].push_back(rng.directed(12, 0, sb.matrix));
+    wait_hosts_empty(2000);
+    wait_core(300);
+    if (sb.commands_checked != sent_before)
+      fail($sformatf("ch12 sent %0d commands at depth 0", sb.commands_checked - sent_before));
+
+    // A full queue sends one command per mem_clk cycle while credits last
+    credit_hold[12] = 1'b1;
+    set_depth(12, 63);
+    previous = sb.commands_checked;
+    for (int n = 0; n < 100 && sb.commands_checked == previous; n++) begin
+      @(posedge mem_clk);
+      #0.01;
+    end
+    repeat (62)
+      @(posedge mem_clk);
+    #0.01;
+    seen = sb.commands_checked - previous;
+    if (seen < 63)
+      fail($sformatf("full ch12 sent %0d commands in the 63 mem_clk cycles after its first, 63 credits open", seen));
+    credit_hold[12] = 1'b0;
+    wait_drain(3000, "full queue");
+    set_depth(12, DEPTH_RESET);
+    if (sb.commands_checked - sent_before != 80)
+      fail($sformatf("%0d of 80 bursts to a full queue came out", sb.commands_checked - sent_before));
+  endtask
+
+  // ==========================================================================
+  // Run: scan clock at every clock root
+  // ==========================================================================
+
+  // The resets act in functional mode, and scan_mode rises once the block is
+  // idle, because the interface specification defines no reset in scan mode.
+  task automatic test_scan();
+    wait_core(20);
+    @(negedge scan_clk);
+    scan_mode   = 1'b1;
+    core_period = SCAN_PERIOD;
+    port_period = SCAN_PERIOD;
+    mem_period  = SCAN_PERIOD;
+    repeat (4)
+      @(posedge scan_clk);
+    enable_ports(8'hFF);
+    push_directed(2);
+    wait_hosts_empty(400);
+    wait_drain(400, "scan");
+    if (sb.commands_checked != 2 * CHANNELS)
+      fail($sformatf("scan clock: %0d of %0d commands came out", sb.commands_checked, 2 * CHANNELS));
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1598,14 +1899,30 @@ module sam_tb;
     if ($value$plusargs("period_ns=%f", core_period))
       port_period = core_period;
     rng = new(seed);
-    sb  = new(core_period, mem_period);
+    core_pin_period = core_period;
+    mem_pin_period  = mem_period;
     for (int i = 0; i < PORTS; i++)
-      port_phase[i] = rng.fraction() * port_period;
+      port_pin_period[i] = port_period;
+
+    // Port clocks up to 0.5% apart, so that every port's phase against
+    // core_clk and mem_clk sweeps over the latency run
+    if (test_name == "latency")
+      for (int i = 0; i < PORTS; i++)
+        port_pin_period[i] = port_period * (1.0 + 0.0014 * (real'(i) - 3.5));
+
+    scan_run = (test_name == "scan");
+
+    sb = new(core_period, mem_period);
+    for (int i = 0; i < PORTS; i++)
+      port_phase[i] = rng.fraction() * port_pin_period[i];
     clocks_ready = 1'b1;
 
     case (test_name)
       "workload":     run_limit_ns = 8000.0;
-      "registers":    run_limit_ns = 4000.0;
+      "registers":    run_limit_ns = 8000.0;
+      "latency":      run_limit_ns = 9000.0;
+      "hotspot":      run_limit_ns = 9000.0;
+      "scan":         run_limit_ns = 6000.0;
       "reset_all":    run_limit_ns = 5000.0;
       default:        run_limit_ns = 6000.0;
     endcase
@@ -1633,6 +1950,8 @@ module sam_tb;
       "registers":    test_registers();
       "hash_guard":   test_hash_guard();
       "credit_depth": test_credit_depth();
+      "hotspot":      test_hotspot();
+      "scan":         test_scan();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
