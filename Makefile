@@ -8,7 +8,9 @@ SHELL        := /bin/bash
 .SECONDARY:
 
 THREADS      ?= 4
-ORT_DEPTH    ?= 64
+# The table depth is the partition's parameter default, so that the RTL
+# and every netlist agree. ORT_DEPTH=N overrides it for a depth trial.
+ORT_DEPTH    ?= $(shell sed -n 's/.*parameter int ORT_DEPTH *= *\([0-9]*\).*/\1/p' rtl/sam_port.sv)
 BUILD        ?= build
 BLOCKS       := sam_port sam_top
 
@@ -133,3 +135,72 @@ $(BLOCKS:%=abstract-%):  abstract-%:  $(BUILD)/%/views/done ;
 .PHONY: $(BLOCKS:%=clean-%)
 $(BLOCKS:%=clean-%): clean-%:
 	rm -rf $(BUILD)/$*
+
+# ----------------------------------------------------------------------------
+# Checks of a placed level
+# ----------------------------------------------------------------------------
+
+# Constraints that match nothing, unconstrained endpoints, illegal macros and
+# unconnected supplies fail the level.
+.PHONY: $(BLOCKS:%=check-placed-%)
+$(BLOCKS:%=check-placed-%): check-placed-%: $(BUILD)/%/3_place.odb
+	BLOCK=$* ODB=$< SDC_FILE=$(SDC_$*) openroad -exit -no_init -no_splash -threads 1 \
+	  scripts/check_placed.tcl > $(BUILD)/$*/reports/check_placed.txt 2>&1 || \
+	  { grep -E '^(FAIL|\[)' $(BUILD)/$*/reports/check_placed.txt; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(BUILD)/$*/reports/check_placed.txt
+
+# Floorplan and scan rules
+.PHONY: $(BLOCKS:%=check-floorplan-%)
+$(BLOCKS:%=check-floorplan-%): check-floorplan-%: $(BUILD)/%/3_place.odb
+	BLOCK=$* ODB=$< START_ODB=$(BUILD)/$*/2_floorplan.odb CHAINS=$(BUILD)/$*/scan_chains.txt openroad -exit -no_init -no_splash -threads 1 \
+	  scripts/check_floorplan.tcl > $(BUILD)/$*/reports/check_floorplan.txt 2>&1 || \
+	  { grep -E '^(FAIL|Error)' $(BUILD)/$*/reports/check_floorplan.txt; exit 1; }
+	@grep -E '^(PASS|FAIL|INFO)' $(BUILD)/$*/reports/check_floorplan.txt
+
+# The floorplan check must fail on a bad input: a copy of the placed
+# partition with its band-edge pins moved to the south edge.
+.PHONY: check-floorplan-fails
+check-floorplan-fails: $(BUILD)/sam_port/3_place.odb
+	BLOCK=sam_port ODB=$< OUT=$(BUILD)/sam_port/bad_floorplan.odb openroad -exit -no_init -no_splash \
+	  -threads 1 tests/cases/bad_floorplan.tcl > $(BUILD)/sam_port/logs/bad_floorplan.log 2>&1
+	! BLOCK=sam_port ODB=$(BUILD)/sam_port/bad_floorplan.odb START_ODB=$(BUILD)/sam_port/2_floorplan.odb CHAINS=$(BUILD)/sam_port/scan_chains.txt \
+	  openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl \
+	  > $(BUILD)/sam_port/reports/check_floorplan_bad.txt 2>&1
+	grep -q '^FAIL  pin_sides' $(BUILD)/sam_port/reports/check_floorplan_bad.txt
+	@echo "floorplan check fails on the bad input as it must"
+
+# ----------------------------------------------------------------------------
+# Sign-off runs
+# ----------------------------------------------------------------------------
+
+SIGNOFF_JOBS ?= 6
+
+.PHONY: function-sam_top function-sam_port early-sam_port early-sam_top
+function-sam_top:
+	signoff run signoff/sam_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function-sam_top
+
+function-sam_port:
+	signoff run signoff/sam_port.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function-sam_port
+
+early-sam_port: $(BUILD)/sam_port/3_place.odb
+	signoff run signoff/sam_port.toml --early $< --out $(BUILD)/signoff/early-sam_port
+
+early-sam_top: $(BUILD)/sam_top/1_synth.v
+	signoff run signoff/sam_top.toml --early $< --out $(BUILD)/signoff/early-sam_top
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The function checks run beside the partition's flow; everything else
+# follows the placed partition.
+.PHONY: ci ci-flow
+ci:
+	$(MAKE) -j 2 function-sam_top ci-flow
+	$(MAKE) function-sam_port
+
+ci-flow:
+	$(MAKE) place-sam_port THREADS=8
+	$(MAKE) check-placed-sam_port check-floorplan-sam_port check-floorplan-fails
+	$(MAKE) early-sam_port synth-sam_top
+	$(MAKE) early-sam_top

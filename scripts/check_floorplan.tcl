@@ -147,24 +147,25 @@ result [expr {$grid_top == $max_level}] grid_top_layer "grid ends on $grid_top_n
 # ----------------------------------------------------------------------------
 if {$block eq "sam_port"} {
 
-  # Starting utilization
-  set cell_area 0.0
-  foreach inst [$dbblk getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE" && ![string match "CORE_*" [$master getType]]} {
-      continue
+  # Starting utilization, read from the floorplan database
+  if {[info exists ::env(START_ODB)]} {
+    set start_db [odb::dbDatabase_create]
+    odb::read_db $start_db $::env(START_ODB)
+    set start_block [[$start_db getChip] getBlock]
+    set cell_area 0.0
+    foreach inst [$start_block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] eq "CORE_WELLTAP"} {
+        continue
+      }
+      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
-    if {[string match "CORE_WELLTAP" [$master getType]]} {
-      continue
-    }
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  }
-  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-  set util [expr {100.0 * $cell_area / $core_area}]
-  if {[info exists ::env(STAGE)] && $::env(STAGE) eq "floorplan"} {
-    result [expr {abs($util - $start_util_pct) <= $start_util_tol}] start_utilization [format "%.1f%% of %.0f um2, plan %.0f%%" $util $core_area $start_util_pct]
+    set start_core [$start_block getCoreArea]
+    set core_area [expr {double([$start_core dx]) * [$start_core dy] / $dbu / $dbu}]
+    set util [expr {100.0 * $cell_area / $core_area}]
+    result [expr {abs($util - $start_util_pct) <= $start_util_tol}] start_utilization [format "%.1f%% of %.0f um2 at the floorplan, plan %.0f%%" $util $core_area $start_util_pct]
   } else {
-    puts [format "INFO  %-26s %.1f%% of %.0f um2" utilization $util $core_area]
+    result 0 start_utilization "no floorplan database given"
   }
 
   # Band-facing slots in channel order
@@ -324,18 +325,49 @@ if {$chains eq "none"} {
   set handle [open $chains]
   set text [read $handle]
   close $handle
+  # Each chain's section starts "chain N DOMAIN LENGTH" and lists its
+  # registers in shift order, a synchronizer's first stage marked.
   set count 0
   set bad {}
+  set domains {}
+  set current ""
   foreach line [split $text "\n"] {
-    if {[regexp {^chain\s+(\d+)\s+domain\s+(\S+)\s+length\s+(\d+)\s+last\s+(\S+)} $line -> id domain length last]} {
-      incr count
-      if {$length == 0 || [string match "*stage1*" $last]} {
-        lappend bad $id
+    if {[regexp {^chain\s+(\d+)\s+(\S+)\s+(\d+)\s*$} $line -> id domain size]} {
+      if {$current ne "" && $last_mark} {
+        lappend bad "$current:ends_on_first_stage"
       }
+      incr count
+      set current $id
+      set listed($id) 0
+      set chain_length($id) $size
+      dict lappend domains $domain $id
+      set last_mark 0
+    } elseif {$current ne "" && [regexp {^\s+(\S+)(\s+first_stage)?\s*$} $line -> name mark]} {
+      incr listed($current)
+      set last_mark [expr {$mark ne ""}]
     }
   }
-  set expect [expr {$block eq "sam_port" ? 4 : 4}]
-  result [expr {$count == $expect && [llength $bad] == 0}] scan_chains "$count chains, $expect expected, bad: $bad"
+  if {$current ne "" && $last_mark} {
+    lappend bad "$current:ends_on_first_stage"
+  }
+  foreach id [array names chain_length] {
+    if {$chain_length($id) == 0 || $listed($id) != $chain_length($id)} {
+      lappend bad "$id:length"
+    }
+  }
+  set lengths {}
+  foreach domain [dict keys $domains] {
+    set sizes {}
+    foreach id [dict get $domains $domain] {
+      lappend sizes $chain_length($id)
+    }
+    if {[tcl::mathfunc::max {*}$sizes] - [tcl::mathfunc::min {*}$sizes] > 1} {
+      lappend bad "$domain:unbalanced"
+    }
+    lappend lengths "$domain [join $sizes /]"
+  }
+  set expect 4
+  result [expr {$count == $expect && [llength $bad] == 0}] scan_chains "$count chains ([join $lengths {, }]), $expect expected, faults: [llength $bad] [lrange $bad 0 3]"
 }
 
 puts [format "%s: %d failures" $block $failures]

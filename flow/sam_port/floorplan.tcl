@@ -15,9 +15,10 @@ foreach inst [$block_db getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# The core keeps the planned aspect ratio, with the long edge facing the band.
+# The outline is wider than tall by the excess that makes the top 2:1, so
+# width - height is the same for core and die: w^2 - excess w - area = 0.
 set core_area   [expr {$cell_area / $utilization}]
-set core_width  [expr {sqrt($core_area * $plan_width / $plan_height)}]
+set core_width  [expr {($outline_excess + sqrt($outline_excess ** 2 + 4 * $core_area)) / 2}]
 set core_height [expr {$core_area / $core_width}]
 
 # Ports on the band edge, grouped by channel from west to east
@@ -65,8 +66,19 @@ if {$core_width < $pin_width} {
 
 # Die sizes are kept on a 0.432 um grid across and a 2.16 um grid up, so
 # that every copy lands on the top's site, track and rail grid in R0 or MX.
-set die_width  [expr {ceil(($core_width + 2 * $core_margin) / 0.432) * 0.432}]
-set die_height [expr {ceil(($core_height + 2 * $core_margin) / 2.16) * 2.16}]
+# The width follows the snapped height, so the outline keeps its excess.
+# Of the two heights on the grid, the one nearer the planned utilization wins.
+set best_error 1.0
+set rows [expr {($core_height + 2 * $core_margin) / 2.16}]
+foreach height [list [expr {floor($rows) * 2.16}] [expr {ceil($rows) * 2.16}]] {
+  set width  [expr {ceil(($height + $outline_excess) / 0.432) * 0.432}]
+  set error  [expr {abs($cell_area / (($width - 2 * $core_margin) * ($height - 2 * $core_margin)) - $utilization)}]
+  if {$error < $best_error && $width >= $pin_width + 2 * $core_margin} {
+    set best_error $error
+    set die_height $height
+    set die_width  $width
+  }
+}
 puts [format "die: %.3f x %.3f um, synthesized cell area %.1f um2" $die_width $die_height $cell_area]
 
 initialize_floorplan \

@@ -18,8 +18,9 @@ set macros           {}
 # ----------------------------------------------------------------------------
 
 set utilization      0.58
-set plan_width       104.0
-set plan_height      72.0
+# The top is 2:1 when 12 + 4 W + 3 x 12 + 12 = 2 (12 + 2 H + 82), so the
+# partition's outline must be 32 um wider than it is tall.
+set outline_excess   32.0
 set core_margin      1.08
 set north_layers     {M3 M5}
 set side_layer       M4
@@ -40,3 +41,10 @@ set clock_layers     M4-M5
 set place_density    0.70
 set setup_margin_ps  0
 set max_slvt_share   0.28
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 2 on core_clk, 3 on p_clk, as the scan ports are numbered
+set scan_chain_args  {-chains {core_clk {0 1 2} p_clk {3}}}

@@ -53,10 +53,11 @@ puts [format "die: %.3f x %.3f um, %.4f:1, band %.3f um, channels %.3f um" \
   $die_width $die_height [expr {$die_width / $die_height}] \
   [expr {$band_top - $band_bottom}] [expr {$column_pitch - $port_width}]]
 
+# Rows start two rows up, so the first ground rail lies wholly in the die
 initialize_floorplan \
   -site      asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 0.54 $die_width $die_height]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # ----------------------------------------------------------------------------

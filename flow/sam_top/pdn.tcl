@@ -32,27 +32,23 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 # Partitions
 # ----------------------------------------------------------------------------
 
-# The partitions' supply pins are their M5 straps. The top's M6 and M7 run
-# over them at the core grid's pitch and drop onto every M5 pin they cross.
+# The partitions' supply pins are their M5 straps. The core grid's M6 and
+# M7 run on over them, and this grid only drops M6 onto every pin it crosses.
 define_pdn_grid -name partitions -macro -cells sam_port -grid_over_boundary
-add_pdn_stripe -grid partitions -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.2
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid partitions -layers {M5 M6}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # ----------------------------------------------------------------------------
 # Queue macros
 # ----------------------------------------------------------------------------
 
-# The cluster draws 24 mW in 120 by 56 um, so its grid is the densest: M5
-# straps every 1.8 um cross the macros' M4 pins, and M6 straps every 2.7 um
-# carry the current out to the core grid's M7.
+# The cluster draws 24 mW in 120 by 56 um, so its grid is the densest. M5
+# straps every 1.8 um cross the macros' M4 pins and meet the core grid's M6
+# above them. Straps of the macro grid on M6 would cut the core grid's M6
+# and M7 there and leave each macro an island.
 define_pdn_grid -name queue_macros -macro -cells fakeregfile_64x64 -halo 1.0 -grid_over_boundary
-add_pdn_stripe -grid queue_macros -layer M5 -width 0.12  -spacing 0.072 -pitch 1.8 -offset 0.3
-add_pdn_stripe -grid queue_macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid queue_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
 add_pdn_connect -grid queue_macros -layers {M4 M5}
 add_pdn_connect -grid queue_macros -layers {M5 M6}
-add_pdn_connect -grid queue_macros -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 

@@ -11,7 +11,7 @@
 set synth_period_ps           941
 set synth_parameters          {}
 set synth_blackboxes          {sam_port fakeregfile_64x64}
-set synth_blackbox_parameters {sam_port ORT_DEPTH sam_port INDEX_BITS}
+set synth_blackbox_parameters {sam_port ORT_DEPTH sam_port INDEX_BITS sam_port q}
 set synth_kept_modules        {sam_arbiter sam_xbar_column sam_xbar_pair sam_xbar_merge}
 set flop_flavour              LVT
 set synth_flavours            {LVT RVT}
@@ -56,3 +56,12 @@ set clock_layers              M4-M7
 set place_density             0.60
 set setup_margin_ps           0
 set max_slvt_share            0.28
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains 32 and 33 on core_clk, 34 on cfg_clk behind the divider, 35 on
+# mem_clk. core_clk and cfg_clk are timed together, so their paths are no
+# crossings.
+set scan_chain_args  {-chains {core_clk {32 33} cfg_clk {34} mem_clk {35}} -generated cfg_clk -related {{core_clk cfg_clk}}}

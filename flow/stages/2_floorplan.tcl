@@ -14,7 +14,14 @@ link_design $block
 read_sdc $::env(SDC_FILE)
 source flow/common/parasitics.tcl
 
+# Scan flops replace plain flops first, so that the die is sized for them.
+if {[info exists scan_chain_args]} {
+  source flow/common/scan.tcl
+  scan_replace scan_en
+}
+
 source flow/$block/floorplan.tcl
+
 source flow/$block/pdn.tcl
 
 # ----------------------------------------------------------------------------

@@ -33,6 +33,12 @@ repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,vt_swap"
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Chains are stitched by location once cells have their global places.
+if {[info exists scan_chain_args]} {
+  source flow/common/scan.tcl
+  scan_stitch {*}$scan_chain_args -report $build_dir/scan_chains.txt
+}
+
 # ----------------------------------------------------------------------------
 # Electrical and timing repair
 # ----------------------------------------------------------------------------
@@ -65,10 +71,6 @@ check_placement -verbose -report_file_name $build_dir/reports/3_place_check.rpt
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 write_stage_reports 3_place
-if {[file exists flow/$block/reports.tcl]} {
-  set stage 3_place
-  source flow/$block/reports.tcl
-}
 
 set counts  [count_vt_cells]
 set total   [expr {[dict get $counts LVT] + [dict get $counts RVT] + [dict get $counts SLVT]}]
@@ -80,4 +82,13 @@ if {$share > $max_slvt_share} {
   error [format "SLVT share %.1f%% is over %.0f%%" [expr {100 * $share}] [expr {100 * $max_slvt_share}]]
 }
 
+# Buffers and ties added by repair need their supplies.
+global_connect
+
 write_db $build_dir/3_place.odb
+
+# Block reports that read the saved database's timing
+if {[file exists flow/$block/reports.tcl]} {
+  set stage 3_place
+  source flow/$block/reports.tcl
+}
