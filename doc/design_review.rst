@@ -25,9 +25,11 @@ revised one, and the table gives its fix and the run that covers it.
      - Synchronizer and empty compare stay ungated, FIFO reads and grants
        wait for the registered enable, and slot valids are in the group's
        idle term (plan, section 6.3). Latency stays at 10 of 13 cycles.
-     - ``+test=latency``, with isolated requests after idle gaps on each
-       port and queue group and an assertion that no grant is given while
-       its group's enable is low
+     - ``+test=latency``, with 256 isolated requests after idle gaps on every
+       port and queue group and a lower bound that fails if a gate never
+       closes. The rule that no grant is given while its group's enable is
+       low is not checked by an assertion, because the bench sees only the
+       ports.
    * - R2
      - Queue 5 has drained with both pointers at 37 and its gate closed.
        ``mem_rst_n`` alone resets the read pointer to 0, but the write
@@ -39,7 +41,7 @@ revised one, and the table gives its fix and the run that covers it.
        edges of its slowest clock (plan, sections 2.4 and 6.3).
      - ``+test=reset_core``, ``+test=reset_mem``, ``+test=reset_port`` and
        ``+test=reset_all`` from idle with the gates closed, at the minimum
-       length, and the four-state reset simulation
+       length. The four-state reset simulation is not built yet.
    * - R3
      - The AXI4-Lite master's divided edge falls 941 ps after the block's.
        An input arriving 900 ps after the master's edge leaves 41 ps for the
@@ -60,7 +62,7 @@ revised one, and the table gives its fix and the run that covers it.
        only by ``mem_rst_n``, which also resets the controllers (plan,
        section 3.2).
      - ``+test=reset_core`` with credits outstanding and
-       ``+test=reset_transfer``, with the channel model checking the depth
+       ``+test=reset_sweep``, with the channel model checking the depth
        and that each taken credit brings one command
    * - R5
      - ``u_port0`` and ``u_port3`` both read with tag 0x01A, and their first
@@ -79,7 +81,7 @@ revised one, and the table gives its fix and the run that covers it.
      - Each hashed bit is its own address bit XOR a masked parity of the row
        and column bits, which is one-to-one for any mask (interface,
        section 4).
-     - ``+test=hash_write`` with random masks, checking that distinct
+     - ``+test=hash_guard`` with random masks, checking that distinct
        addresses give distinct locations
    * - R7
      - One port can be granted by several queues in one cycle. A cycle-level
@@ -89,8 +91,9 @@ revised one, and the table gives its fix and the run that covers it.
      - moderate
      - Free state is a bit vector that grants clear, with a priority encoder
        for allocation (plan, section 3.1).
-     - ``+test=workload`` over at least 4,000 cycles, with an assertion that
-       table entries are conserved
+     - ``+test=workload`` over 4,100 cycles and ``+test=hotspot``, in which
+       the tables fill and the ports stall. Every accepted burst must leave
+       exactly once, which is how conservation is seen at the ports.
    * - R8
      - Software disables port 3 and writes a hash row one ``cfg_clk`` cycle
        later. A request accepted before the disable reached the ``p_clk``
@@ -99,7 +102,7 @@ revised one, and the table gives its fix and the run that covers it.
      - moderate
      - Disabled and idle is a handshake acknowledged from the ``p_clk`` side
        (interface, section 5.1).
-     - ``+test=hash_write``, writing the matrix right after a disable under
+     - ``+test=hash_guard``, writing the matrix right after a disable under
        traffic and expecting SLVERR until the port is idle
    * - R9
      - The worst loop, from the slot valid of ``u_port0`` to the arbiter of
@@ -139,7 +142,7 @@ revised one, and the table gives its fix and the run that covers it.
      - The idle condition includes the request, split and hash valids, and
        the acknowledgement counts only after the final write pointer is
        visible on ``core_clk`` (plan, section 3.1).
-     - ``+test=hash_write``
+     - ``+test=hash_guard``
    * - S2
      - Credit depth had no defined crossing into ``mem_clk`` and no time of
        effect. A change from 7 to 8 could be sampled as 15, and
@@ -150,7 +153,40 @@ revised one, and the table gives its fix and the run that covers it.
        a held shadow, so it uses only the old or the new value, within 24
        ``mem_clk`` cycles. It sends only while the outstanding count is below
        the copy (plan, section 3.2).
-     - ``+test=credits``
+     - ``+test=credit_depth``
+
+Two later changes to the architecture were reviewed the same way. Their rows
+are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - A grant reaching the table's list and refill logic left 250 ps for
+       nine gate levels and missed by 131 ps. With the grant feeding only
+       the slot valid, a slot stays empty for one cycle after each grant, so
+       one port streaming to one channel gets at most one burst every two
+       cycles.
+     - minor
+     - None needed. A queue takes one burst a cycle from eight ports, and
+       uniformly hashed traffic loses nothing (7.9993 bursts per cycle).
+     - ``+test=workload`` and ``+test=hotspot``
+   * - A2
+     - The reserved field (bits 62 to 48) is zero in every command, yet it
+       took 240 pins of each partition and 1,920 wires through the band. A
+       command that left the partition without it would lose nothing, but a
+       wrong reassembly at the queue would shift every field.
+     - minor
+     - The partition sends 49 bits a slot, and the field is put back as zero
+       at the queue write and at the channel pins.
+     - every run's scoreboard, which checks every field of every command,
+       the reserved field included
 
 The plan and the interface cited above are the Todmorden-SAM plan and the
 Todmorden-SAM interface specification. A later change to the architecture
