@@ -3,7 +3,7 @@
 // ============================================================================
 
 module sam_port #(
-  parameter int ORT_DEPTH = 68
+  parameter int ORT_DEPTH = 64
 ) (
   // Clocks and resets
   input  logic                                         core_clk,
