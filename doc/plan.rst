@@ -165,9 +165,18 @@ skid       16 slots of valid and command at the band edge, one per
 A slot is loaded by bypass only when nothing older waits in the table for its
 channel. This keeps the bursts of one port to one channel in order. Each
 burst holds a table entry until its command is written into a queue. One port
-can be granted by up to sixteen queues in one cycle, and each grant clears
-its slot and frees its entry at the next edge. Free state is therefore a bit
-vector and not a list.
+can be granted by up to sixteen queues in one cycle. Each grant clears its slot
+at the next edge and frees its entry one edge later, from a registered copy of
+the grant. Free state is therefore a bit vector and not a list. The grant
+arrives late in the cycle, so it reaches only the slot valid registers, and a
+slot is reloaded only when it is empty at the start of a cycle. A slot then
+stays empty for one cycle after each grant, which limits one port to one burst
+every two cycles on one channel and costs nothing under uniformly hashed
+traffic.
+
+The reserved field of the command word is zero and does not cross the
+partition boundary. A slot leaves the partition as 49 bits, and the top puts
+the field back at the queue write.
 
 The partition's ``stat_idle`` is raised when the port is disabled, its
 ``p_clk`` side has acknowledged that ready is held low, the FIFO is empty, the
@@ -308,7 +317,7 @@ the 72 um edges the horizontal M4 (48 nm).
 =================  ==============================================  ======
 edge               pins                                            count
 =================  ==============================================  ======
-band edge, M3, M5  ``slot_cmd`` 1,024, ``slot_valid`` 16,          1,094
+band edge, M3, M5  ``slot_cmd`` 784, ``slot_valid`` 16,            854
                    ``slot_grant`` 16, ``cfg_*`` 29, ``stat_*`` 2,
                    ``core_clk``, ``core_rst_n``, ``port_id`` 3,
                    ``scan_mode``, ``scan_en``
@@ -317,9 +326,9 @@ west edge, M4      ``scan_in`` 4, ``scan_out`` 4                    8
 =================  ==============================================  ======
 
 On the band edge a pin on every third track of M3 and M5 gives
-104 / 0.108 + 104 / 0.144 = 962 + 722 = 1,684 sites. The 1,094 pins use 65%
-of them and leave two free tracks between neighbours. Each slot's 66 pins
-(command, valid and grant) take 6.25 um in channel order. The 38 control,
+104 / 0.108 + 104 / 0.144 = 962 + 722 = 1,684 sites. The 854 pins use 51%
+of them and leave two free tracks between neighbours. Each slot's 51 pins
+(command, valid and grant) take 4.8 um in channel order. The 38 control,
 clock and scan enable pins take 4 um at the middle, with ``core_clk`` at the
 centre. The host port pins sit at the middle of the east edge, where 72 um of
 M4 has 1,500 tracks, and the scan chain pins at the middle of the west edge.
@@ -391,9 +400,9 @@ keep a 1 um placement halo on their three edges without pins.
 4.5 Routing
 -----------
 
-The crossbar carries at most 1,024 data bits each way across any vertical
+The crossbar carries at most 784 data bits each way across any vertical
 cut of the band. The worst cut, at the cluster's west edge, carries about
-1,460 wires: 1,024 data bits, 128 valids and grants, the register bus and the
+1,220 wires: 784 data bits, 128 valids and grants, the register bus and the
 command buses of channels 0 to 3. The band offers 1,281 M6 tracks and the two
 13 um strips 541 M4 tracks, and M6 over the partitions adds 2,250. The cut
 therefore uses under half of what remains after the top's grid.
