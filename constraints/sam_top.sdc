@@ -28,7 +28,9 @@ if {$timing_mode eq "func"} {
   # cfg_clk is defined on the first cell after the divider register, because
   # a generated clock on the register's own output stops the tree builder.
   # Cells on the register's feedback to its own inputs are not candidates.
-  set divider [get_cells -quiet {*cfg_clk_divided* *u_cfg_divider.divided_clk*}]
+  # Only a register is the divider: repair names its tie cells after the
+  # net they drive.
+  set divider [get_cells -quiet {*cfg_clk_divided* *u_cfg_divider.divided_clk*} -filter "ref_name =~ DFF*"]
   if {[llength $divider] != 1} {
     error "sam_top.sdc: [llength $divider] cells match the cfg_clk divider register"
   }
