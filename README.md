@@ -1,0 +1,100 @@
+# Todmorden-SAM
+
+Todmorden-SAM is the request decoder and stack address mapper of an HBM4 base
+die. It takes 56-bit memory requests from eight host ports, each on its own
+forwarded clock, splits them into aligned 64-byte bursts, maps every burst to
+one of sixteen channels through a programmable XOR hash, and writes the
+commands into sixteen two-clock queues that drain to the channel controllers
+under credit flow control. It is built in ASAP7 for 1.0625 GHz at the slow
+corner (SS, 0.63 V, 100 C) as one top level, `sam_top`, around eight copies
+of the hardened port partition `sam_port` and sixteen `fakeregfile_64x64`
+queue macros.
+
+![Placed top, placement density](runs/sam_top_place_density.png)
+
+The picture is the placed top of run T4 (eight partitions in two rows, the
+queue cluster at the band's centre).
+
+**Status: not signed off.** Both levels are placed at the full size with scan;
+routing, GDS and the sign-off runs of both levels are in progress, and every
+check that has not passed stands in `signoff/pending`.
+
+## Targets and results
+
+The table gives each target of the specification against the latest measured
+figure, with the run and commit that made it. Run records are in `runs/`.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| clock, slow corner | 941 ps | sam_port WNS -1.3 ps, sam_top WNS -35.6 ps at placement, ideal clocks | P11, T4 at 930442f |
+| arbitration loop | 941 ps | +19.3 ps at placement | T4 at 930442f |
+| throughput | at least 7.95 bursts per cycle | 7.9976 | bench workload, signoff function run at 0ae3f9d |
+| first burst | at most 13 core cycles | 10 | bench latency, signoff function run at 0ae3f9d |
+| placed cells | about 208,000 | 207,407 (8 x 22,763 + 25,303) at ORT_DEPTH 64 | P11, T4 |
+| top's own cells | planned 16,000 | 25,303 placed, 20,113 synthesized | T4 |
+| outline | 2:1, long edge south | 455.76 x 227.88 um, 2.000:1 | T4 |
+| partition start utilization | 58% | 58% at the floorplan (99.36 x 66.96 um) | P11 |
+| channels between partitions | at most 12 um | 11.664 um | T4 |
+| SLVT share | at most 28% | 2.0% (partition), 1.8% block-wide | P11 and T2 |
+| core_clk insertion, skew | 590 ps, 100 ps | partition alone 248 to 322 ps, 25.8 ps skew; top not built | partition tree at depth 68 |
+| cfg_clk, p_clk, mem_clk trees | 700; 590 and 100; 350 and 80 ps | not built at the top | |
+| static IR drop | 2.5% (0.4% partition, 2.1% top) | not run | |
+| idle power | at most 15% of full load | not measured: the bench has no idle window | |
+| routing layers | partition M1 to M5, top M1 to M7 | held at placement by the floorplan check | P11 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff function run at 0ae3f9d |
+| coverage | 90% lines and branches | pass | signoff function run at 0ae3f9d |
+
+Cell counts leave out taps. The top's own count is over its plan mostly
+because of 1,549 tie cells on the queue macros' constant pins and about 4,900
+repair buffers; it is reported as it is.
+
+## Tools
+
+The project needs the machine's installed tools, used where they lie:
+
+- `signoff`, the sign-off command, which judges both levels (only SIGNOFF PASS
+  is signed off);
+- OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog 13,
+  KLayout, GNU make;
+- the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
+
+## Use
+
+The test command, which CI runs, is
+
+    .ci/run
+
+It calls `make ci`: the function checks of `signoff` (lock, design, bench,
+coverage and mutants of `sam_top`; lock, design and bench of `sam_port`), the
+partition's flow through placement with the project's checks of the placed
+database (constraints that match nothing, unconstrained endpoints, illegal
+macros, unconnected supplies, the floorplan and scan rules, and the floorplan
+check's failure on a bad input), and `signoff run --early` on the placed
+partition and the synthesized top.
+
+The flow runs by level and stage:
+
+    make synth-sam_port floorplan-sam_port place-sam_port cts-sam_port route-sam_port finish-sam_port
+    make abstract-sam_port ABSTRACT_STAGE=6_final
+    make place-sam_top ...
+
+`THREADS` (default 4) pins the thread count, and a stage is rebuilt only when
+the content of its inputs changes. `ORT_DEPTH` is the partition's parameter
+default (64) and may be overridden with `BUILD=build/ortNN` for a trial.
+Further checks: `make reset-xsim` (four-state reset simulation in Icarus),
+`make clock-report-sam_port`, `make check-targets-sam_port`, and
+`scripts/scan_shift_sim` for the scan chains.
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; wrappers for synchronizers, clock gates and muxes, the queue RAM |
+| `rtl/macros/` | the project's behavioral model of `fakeregfile_64x64` |
+| `tb/` | self-checking top-level testbench, reference model and scoreboard |
+| `constraints/` | one SDC per level, the mode from `SIGNOFF_MODE` |
+| `flow/` | the Tcl flow library: synthesis, stages, and setup, floorplan, grid and clock files per level |
+| `signoff/` | sign-off configurations and the specification's limits |
+| `scripts/`, `tests/cases/` | the project's own checks and their inputs |
+| `doc/` | plan, interface specification, design review |
+| `runs/` | run table, run records and pictures |
