@@ -93,6 +93,28 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.sum
 	$(call openroad_stage,$*,3_place)
 	$(call picture,$*,3_place)
 
+$(BUILD)/%/4_cts.sum: $(BUILD)/%/3_place.odb FORCE
+	$(call input_hash,$< flow/stages/4_cts.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(VIEWS_$*))
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.sum
+	$(call openroad_stage,$*,4_cts)
+
+$(BUILD)/%/5_route.sum: $(BUILD)/%/4_cts.odb FORCE
+	$(call input_hash,$< flow/stages/5_route.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(VIEWS_$*))
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sum
+	$(call openroad_stage,$*,5_route)
+
+# The final stage writes the database, DEF, netlist and GDS together.
+$(BUILD)/%/6_final.sum: $(BUILD)/%/5_route.odb FORCE
+	$(call input_hash,$< flow/stages/6_finish.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(VIEWS_$*))
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.sum
+	$(call openroad_stage,$*,6_finish)
+	$(call picture,$*,6_final)
+
+$(BUILD)/%/6_final.gds $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v: $(BUILD)/%/6_final.odb ;
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
@@ -108,9 +130,13 @@ endef
 # ----------------------------------------------------------------------------
 
 # One openroad session a corner, because a session with several corners
-# loaded gives every view the slow corner's clock-to-output.
-$(BUILD)/%/abstract.sum: $(BUILD)/%/3_place.odb FORCE
-	$(call input_hash,$< flow/stages/abstract.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*))
+# loaded gives every view the slow corner's clock-to-output. The views come
+# from the final database, and ABSTRACT_STAGE=3_place gives early ones.
+ABSTRACT_STAGE ?= 3_place
+export ABSTRACT_STAGE
+
+$(BUILD)/%/abstract.sum: $(BUILD)/%/$(ABSTRACT_STAGE).odb FORCE
+	$(call input_hash,$< flow/stages/abstract.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*),ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 
 $(BUILD)/%/views/done: $(BUILD)/%/abstract.sum
 	@mkdir -p $(@D)
@@ -125,11 +151,14 @@ $(BUILD)/%/views/done: $(BUILD)/%/abstract.sum
 # Targets by block and stage
 # ----------------------------------------------------------------------------
 
-.PHONY: $(foreach block,$(BLOCKS),synth-$(block) floorplan-$(block) place-$(block) abstract-$(block))
+.PHONY: $(foreach block,$(BLOCKS),synth-$(block) floorplan-$(block) place-$(block) cts-$(block) route-$(block) finish-$(block) abstract-$(block))
 
 $(BLOCKS:%=synth-%):     synth-%:     $(BUILD)/%/1_synth.v ;
 $(BLOCKS:%=floorplan-%): floorplan-%: $(BUILD)/%/2_floorplan.odb ;
 $(BLOCKS:%=place-%):     place-%:     $(BUILD)/%/3_place.odb ;
+$(BLOCKS:%=cts-%):       cts-%:       $(BUILD)/%/4_cts.odb ;
+$(BLOCKS:%=route-%):     route-%:     $(BUILD)/%/5_route.odb ;
+$(BLOCKS:%=finish-%):    finish-%:    $(BUILD)/%/6_final.odb ;
 $(BLOCKS:%=abstract-%):  abstract-%:  $(BUILD)/%/views/done ;
 
 .PHONY: $(BLOCKS:%=clean-%)
@@ -194,13 +223,63 @@ early-sam_top: $(BUILD)/sam_top/1_synth.v
 
 # The function checks run beside the partition's flow; everything else
 # follows the placed partition.
+CI_THREADS ?= 8
+
 .PHONY: ci ci-flow
 ci:
 	$(MAKE) -j 2 function-sam_top ci-flow
 	$(MAKE) function-sam_port
 
 ci-flow:
-	$(MAKE) place-sam_port THREADS=8
+	$(MAKE) place-sam_port THREADS=$(CI_THREADS)
 	$(MAKE) check-placed-sam_port check-floorplan-sam_port check-floorplan-fails
 	$(MAKE) early-sam_port synth-sam_top
 	$(MAKE) early-sam_top
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation
+# ----------------------------------------------------------------------------
+
+.PHONY: reset-xsim reset-xsim-fails
+reset-xsim:
+	scripts/reset_xsim --work $(BUILD)/xsim/rtl
+
+# The reset check must fail on a bad input: a copy of the RTL in which the
+# write response valid has no reset.
+reset-xsim-fails:
+	@mkdir -p $(BUILD)/xsim
+	! scripts/reset_xsim --work $(BUILD)/xsim/bad --patch tests/cases/reset_xsim_bvalid.patch \
+	  | tee $(BUILD)/xsim/bad.log
+	grep -q '^X  cfg_bvalid ' $(BUILD)/xsim/bad.log
+	grep -q '^RESET XSIM FAIL' $(BUILD)/xsim/bad.log
+	@echo "reset check fails on the bad input as it must"
+
+# ----------------------------------------------------------------------------
+# Clock report and specification targets
+# ----------------------------------------------------------------------------
+
+# One openroad session for each mode and corner. Every session runs, and the
+# target fails afterwards if any clock failed. CLOCK_STAGE=6_final reads the
+# final database with its extracted parasitics.
+CLOCK_STAGE ?= 4_cts
+
+.PHONY: $(BLOCKS:%=clock-report-%)
+$(BLOCKS:%=clock-report-%): clock-report-%: $(BUILD)/%/$(CLOCK_STAGE).odb
+	@mkdir -p $(BUILD)/$*/reports
+	@status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  BLOCK=$* ODB=$< SDC_FILE=$(SDC_$*) MODE=$$mode CORNER=$$corner REPORT_DIR=$(BUILD)/$*/reports \
+	    openroad -exit -no_init -no_splash -threads 2 scripts/clock_report.tcl \
+	    > $(BUILD)/$*/reports/clock_report_$${mode}_$$corner.rpt 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|Error)' $(BUILD)/$*/reports/clock_report_$${mode}_$$corner.rpt; \
+	done; done; exit $$status
+
+# SLVT share, the partition's starting utilization and the idle power ratio
+.PHONY: $(BLOCKS:%=check-targets-%)
+$(BLOCKS:%=check-targets-%): check-targets-%: $(BUILD)/%/$(CLOCK_STAGE).odb
+	@mkdir -p $(BUILD)/$*/reports
+	BLOCK=$* ODB=$< START_ODB=$(BUILD)/$*/2_floorplan.odb PARTITION_ODB=$(BUILD)/sam_port/$(CLOCK_STAGE).odb \
+	  SDC_FILE=$(SDC_$*) openroad -exit -no_init -no_splash -threads 2 scripts/check_targets.tcl \
+	  > $(BUILD)/$*/reports/check_targets.txt 2>&1 || \
+	  { grep -E '^(PASS|FAIL|INFO|Error)' $(BUILD)/$*/reports/check_targets.txt; exit 1; }
+	@grep -E '^(PASS|FAIL|INFO)' $(BUILD)/$*/reports/check_targets.txt

@@ -1,0 +1,77 @@
+# ============================================================================
+# 5_route.tcl  global and detailed routing
+# ============================================================================
+
+set block     $::env(BLOCK)
+set build_dir $::env(BUILD_DIR)
+
+source flow/$block/setup.tcl
+source flow/common/platform.tcl
+source flow/common/procs.tcl
+
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source flow/common/parasitics.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# M2 keeps a quarter of its tracks free for pin access. Above it only a
+# tenth is held back: with a quarter on every layer, M2 to M5 overflowed
+# for over 100 rounds, and with a tenth it routed with no overflow.
+regexp {^(\S+)-} $signal_layers -> bottom_layer
+set_global_routing_layer_adjustment $signal_layers 0.10
+set_global_routing_layer_adjustment $bottom_layer  0.25
+
+# An overflow that the router cannot resolve stops the stage here.
+global_route \
+  -guide_file               $build_dir/route.guide \
+  -congestion_report_file   $build_dir/reports/5_route_congestion.rpt \
+  -verbose
+
+# ----------------------------------------------------------------------------
+# Timing on global-route parasitics
+# ----------------------------------------------------------------------------
+
+# No repair here. Under this congestion every incremental reroute runs the
+# overflow rounds again, and one repair_design pass had not finished after
+# ten minutes. Setup and hold are closed with margin at the clock tree stage.
+estimate_parasitics -global_routing
+write_stage_reports 5_global_route
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route \
+  -output_drc $build_dir/reports/5_route_drc.rpt \
+  -verbose    1
+
+set violations [drt::detailed_route_num_drvs]
+puts "detailed route: $violations violations"
+if {$violations > 0} {
+  write_db $build_dir/5_route_failed.odb
+  error "detailed route left $violations violations"
+}
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+
+# ----------------------------------------------------------------------------
+# Reports and database
+# ----------------------------------------------------------------------------
+
+write_db $build_dir/5_route.odb
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_stage_reports 5_route
+file delete $build_dir/reports/5_route_clock.rpt
+foreach corner $corners {
+  tee -file $build_dir/reports/5_route_clock.rpt -append -quiet "report_clock_latency -scenes $corner -digits 1"
+}
