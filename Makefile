@@ -130,8 +130,9 @@ endef
 # ----------------------------------------------------------------------------
 
 # One openroad session a corner, because a session with several corners
-# loaded gives every view the slow corner's clock-to-output. The views come
-# from the final database, and ABSTRACT_STAGE=3_place gives early ones.
+# loaded gives every view the slow corner's clock-to-output. ABSTRACT_STAGE
+# names the database that the views come from: 3_place for early views of
+# the partition, 6_final for the hand-off.
 ABSTRACT_STAGE ?= 3_place
 export ABSTRACT_STAGE
 

@@ -615,5 +615,26 @@ settings release them.
 9 Measured figures
 ==================
 
-The figures of trial synthesis and placement replace the estimates of this
-document here.
+The figures of trial synthesis and placement are listed below, at
+``ORT_DEPTH`` 64. They replace the estimates above where the two differ. The
+runs that made them are recorded in the project's run records.
+
+=================================  ================  ========================
+figure                             plan              measured
+=================================  ================  ========================
+partition outline                  104 × 72 um       99.36 × 66.96 um
+partition starting utilization     58%               58.0%, scan flops in
+die                                476 × 238 um      455.76 × 227.88 um, 2:1
+channels between columns           12 um             11.664 um
+partition cells, placed            24,000            22,763
+top's own cells, placed            16,000            25,303
+block cells, placed                208,000           207,407
+partition band-edge pins           1,094             854
+arbitration loop, placed           868 ps budget     843.7 ps, +19.3 ps slack
+=================================  ================  ========================
+
+The outline is 32 um wider than tall, which is the condition for a 2:1 die
+with 12 um channels and an 82 um band. The top's own count is above its plan
+because the queue macros' constant pins take 1,549 tie cells and repair adds
+about 4,900 buffers. The loop figure rests on the queue macro's typical-only
+timing view with a 10% derate and is an estimate.

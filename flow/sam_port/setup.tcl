@@ -38,9 +38,19 @@ set clock_layers     M4-M5
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density    0.70
+# A target just above the placed utilization spreads the cells evenly. At
+# 0.70 they bunched, left the lower corners empty, and detailed routing on
+# M2 to M5 ended its first pass with 46,613 violations.
+set place_density    0.62
 set setup_margin_ps  0
 set max_slvt_share   0.28
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Tracks held back on M3 to M5 for detailed routing's detours
+set route_adjustment 0.15
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -26,7 +26,10 @@ set_dont_use $dont_use_cells
 # tenth is held back: with a quarter on every layer, M2 to M5 overflowed
 # for over 100 rounds, and with a tenth it routed with no overflow.
 regexp {^(\S+)-} $signal_layers -> bottom_layer
-set_global_routing_layer_adjustment $signal_layers 0.10
+if {![info exists route_adjustment]} {
+  set route_adjustment 0.10
+}
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set_global_routing_layer_adjustment $bottom_layer  0.25
 
 # An overflow that the router cannot resolve stops the stage here.

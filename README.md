@@ -15,9 +15,14 @@ queue macros.
 The picture is the placed top of run T4 (eight partitions in two rows, the
 queue cluster at the band's centre).
 
-**Status: not signed off.** Both levels are placed at the full size with scan;
-routing, GDS and the sign-off runs of both levels are in progress, and every
-check that has not passed stands in `signoff/pending`.
+**Status: not signed off.** Both levels are placed at the full size with scan
+and meet the 941 ps period at placement within 47 ps. Both have clock trees.
+The partition's detailed routing on M2 to M5 has not converged in two
+attempts (runs/sam_port_route.rst), so neither level has a GDS, and no whole
+`signoff` run has been made. Every check that has not passed stands in
+`signoff/pending` with its figure and reason. The function checks (design,
+bench, coverage, mutants) and the early constraint checks pass at both
+levels.
 
 ## Targets and results
 
@@ -36,11 +41,11 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 | partition start utilization | 58% | 58% at the floorplan (99.36 x 66.96 um) | P11 |
 | channels between partitions | at most 12 um | 11.664 um | T4 |
 | SLVT share | at most 28% | 2.0% (partition), 1.8% block-wide | P11 and T2 |
-| core_clk insertion, skew | 590 ps, 100 ps | partition alone 248 to 322 ps, 25.8 ps skew; top not built | partition tree at depth 68 |
+| core_clk insertion, skew | 590 ps, 100 ps | partition alone 221 to 277 ps at the slow corner (early to late, derates included); top not reported | partition tree at depth 64, 19faed9 |
 | cfg_clk, p_clk, mem_clk trees | 700; 590 and 100; 350 and 80 ps | not built at the top | |
 | static IR drop | 2.5% (0.4% partition, 2.1% top) | not run | |
 | idle power | at most 15% of full load | not measured: the bench has no idle window | |
-| routing layers | partition M1 to M5, top M1 to M7 | held at placement by the floorplan check | P11 |
+| routing layers | partition M1 to M5, top M1 to M7 | held at placement by the floorplan check; partition not yet routed clean | P11, runs/sam_port_route.rst |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff function run at 0ae3f9d |
 | coverage | 90% lines and branches | pass | signoff function run at 0ae3f9d |
 
@@ -64,7 +69,8 @@ The test command, which CI runs, is
 
     .ci/run
 
-It calls `make ci`: the function checks of `signoff` (lock, design, bench,
+It calls `make ci`, which took 18 minutes on a clean clone with four flow
+threads and three sign-off jobs: the function checks of `signoff` (lock, design, bench,
 coverage and mutants of `sam_top`; lock, design and bench of `sam_port`), the
 partition's flow through placement with the project's checks of the placed
 database (constraints that match nothing, unconstrained endpoints, illegal
