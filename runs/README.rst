@@ -9,21 +9,22 @@ macros and partitions. A dash marks a
 figure the stage does not give. The records beside this file explain each
 group of runs.
 
-===  ========  =====  =========  =====  =======  =====  ========  ======  ==========  =======================
-id   level     depth  stage      WNS    TNS      hold   overflow  DRC     area (um2)  record
-===  ========  =====  =========  =====  =======  =====  ========  ======  ==========  =======================
-P1   sam_port  64     placement  -141   -37,600  -2.2   \-        \-      3,390       sam_port_grant_path.rst
-P6   sam_port  64     placement  -0.4   -0.4     0.0    \-        \-      \-          sam_port_grant_path.rst
-P7   sam_port  64     placement  0.0    0.0      0.0    \-        \-      3,287       sam_port_grant_path.rst
-P9   sam_port  68     placement  -1.0   -1.4     0.0    \-        \-      3,992       sam_port_grant_path.rst
-P10  sam_port  63     placement  -1.7   -5.8     0.0    \-        \-      3,745       ort_depth.rst
-P11  sam_port  64     placement  -1.3   -5.4     0.0    \-        \-      3,789       ort_depth.rst
-R1   sam_port  64     route      \-     \-       \-     0         46,613  4,112       sam_port_route.rst
-R2   sam_port  64     route      \-     \-       \-     0         open    \-          sam_port_route.rst
-T1   sam_top   68     placement  -0.8   -0.9     -8.3   \-        \-      3,018       sam_top_place.rst
-T2   sam_top   68     placement  -44.4  -111.4   0.0    \-        \-      3,487       sam_top_place.rst
-T4   sam_top   64     placement  -35.6  -99.3    -10.5  \-        \-      3,619       sam_top_place.rst
-===  ========  =====  =========  =====  =======  =====  ========  ======  ==========  =======================
+===  ========  =====  =========  ======  =======  =====  ========  ======  ==========  =======================
+id   level     depth  stage      WNS     TNS      hold   overflow  DRC     area (um2)  record
+===  ========  =====  =========  ======  =======  =====  ========  ======  ==========  =======================
+P1   sam_port  64     placement  -141    -37,600  -2.2   \-        \-      3,390       sam_port_grant_path.rst
+P6   sam_port  64     placement  -0.4    -0.4     0.0    \-        \-      \-          sam_port_grant_path.rst
+P7   sam_port  64     placement  0.0     0.0      0.0    \-        \-      3,287       sam_port_grant_path.rst
+P9   sam_port  68     placement  -1.0    -1.4     0.0    \-        \-      3,992       sam_port_grant_path.rst
+P10  sam_port  63     placement  -1.7    -5.8     0.0    \-        \-      3,745       ort_depth.rst
+P11  sam_port  64     placement  -1.3    -5.4     0.0    \-        \-      3,789       ort_depth.rst
+R1   sam_port  64     route      \-      \-       \-     0         46,613  4,112       sam_port_route.rst
+R2   sam_port  64     route      \-      \-       \-     0         open    \-          sam_port_route.rst
+T1   sam_top   68     placement  -0.8    -0.9     -8.3   \-        \-      3,018       sam_top_place.rst
+T2   sam_top   68     placement  -44.4   -111.4   0.0    \-        \-      3,487       sam_top_place.rst
+T4   sam_top   64     placement  -35.6   -99.3    -10.5  \-        \-      3,619       sam_top_place.rst
+T5   sam_top   64     cts        -226.5  -3,974   8.3    0         open    \-          sam_top_cts.rst
+===  ========  =====  =========  ======  =======  =====  ========  ======  ==========  =======================
 
 The pictures are the placed partition P11 (``sam_port_place.png``, the port
 FIFO in yellow by the east edge and the skid slots in orange along the band

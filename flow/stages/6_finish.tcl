@@ -96,9 +96,9 @@ foreach tag {L R SL} {
   lappend gds_files [file normalize $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds]
 }
 
-# Hardened partitions come from their own final layout, beside their views.
+# Hardened partitions come from their own final layout in the same build.
 foreach partition $partitions {
-  set partition_gds [file dirname $partition_views]/6_final.gds
+  set partition_gds [file dirname $build_dir]/$partition/6_final.gds
   if {![file exists $partition_gds]} {
     error "no layout of $partition at $partition_gds"
   }

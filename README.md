@@ -16,7 +16,8 @@ The picture is the placed top of run T4 (eight partitions in two rows, the
 queue cluster at the band's centre).
 
 **Status: not signed off.** Both levels are placed at the full size with scan
-and meet the 941 ps period at placement within 47 ps. Both have clock trees.
+and meet the 941 ps period at placement within 47 ps. Both have clock trees;
+after the top's tree the slow corner misses by up to 226.5 ps (runs/sam_top_cts.rst).
 The partition's detailed routing on M2 to M5 has not converged in two
 attempts (runs/sam_port_route.rst), so neither level has a GDS, and no whole
 `signoff` run has been made. Every check that has not passed stands in
@@ -31,7 +32,7 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock, slow corner | 941 ps | sam_port WNS -1.3 ps, sam_top WNS -35.6 ps at placement, ideal clocks | P11, T4 at 930442f |
+| clock, slow corner | 941 ps | placement: sam_port -1.3 ps, sam_top -35.6 ps; after the top's tree -226.5 ps (scan_out and host-port budgets, cfg_clk hold buffers) | P11, T4, T5 |
 | arbitration loop | 941 ps | +19.3 ps at placement | T4 at 930442f |
 | throughput | at least 7.95 bursts per cycle | 7.9976 | bench workload, signoff function run at 0ae3f9d |
 | first burst | at most 13 core cycles | 10 | bench latency, signoff function run at 0ae3f9d |
@@ -41,8 +42,8 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 | partition start utilization | 58% | 58% at the floorplan (99.36 x 66.96 um) | P11 |
 | channels between partitions | at most 12 um | 11.664 um | T4 |
 | SLVT share | at most 28% | 2.0% (partition), 1.8% block-wide | P11 and T2 |
-| core_clk insertion, skew | 590 ps, 100 ps | partition alone 221 to 277 ps at the slow corner (early to late, derates included); top not reported | partition tree at depth 64, 19faed9 |
-| cfg_clk, p_clk, mem_clk trees | 700; 590 and 100; 350 and 80 ps | not built at the top | |
+| core_clk insertion, skew | 590 ps, 100 ps | 200 to 517 ps, 286 ps skew from the cfg_clk divider on a column tap (68 ps without it): missed | T5 |
+| cfg_clk, p_clk, mem_clk trees | 700; 590 and 100; 350 and 80 ps | 581; 277 and 16; 261 and 37 ps | T5 |
 | static IR drop | 2.5% (0.4% partition, 2.1% top) | not run | |
 | idle power | at most 15% of full load | not measured: the bench has no idle window | |
 | routing layers | partition M1 to M5, top M1 to M7 | held at placement by the floorplan check; partition not yet routed clean | P11, runs/sam_port_route.rst |
