@@ -50,3 +50,12 @@ it.
 The congestion estimate is highest at the queue cluster and along the band's
 middle, where the crossbar converges (``sam_top_place_congestion.png``).
 Not run here: the top's clock tree, routing and extraction.
+
+The project's checks on run T4: the floorplan and scan check passes every
+rule (2.000:1 outline, channels of 11.66 um, partitions in their rows and
+orientations, sixteen macros upright in facing pairs with no cell within 1 um,
+the south pin order, four balanced top chains). The placed-level check passes
+constraint matching, placement, macro legality and supplies, and fails on 17
+unconstrained endpoints: ``cfg_clk_out`` and the partitions' ``core_rst_n`` and
+``p_rst_n`` pins, which the raw resets' ``set_max_delay`` does not reach in the
+partition's timing view. That failure is open.
