@@ -19,7 +19,7 @@ P9   sam_port  68     placement  -1.0    -1.4     0.0    \-        \-      3,992
 P10  sam_port  63     placement  -1.7    -5.8     0.0    \-        \-      3,745       ort_depth.rst
 P11  sam_port  64     placement  -1.3    -5.4     0.0    \-        \-      3,789       ort_depth.rst
 R1   sam_port  64     route      \-      \-       \-     0         46,613  4,112       sam_port_route.rst
-R2   sam_port  64     route      \-      \-       \-     0         open    \-          sam_port_route.rst
+R2   sam_port  64     route      \-      \-       \-     0         30,451  \-          sam_port_route.rst
 T1   sam_top   68     placement  -0.8    -0.9     -8.3   \-        \-      3,018       sam_top_place.rst
 T2   sam_top   68     placement  -44.4   -111.4   0.0    \-        \-      3,487       sam_top_place.rst
 T4   sam_top   64     placement  -35.6   -99.3    -10.5  \-        \-      3,619       sam_top_place.rst
