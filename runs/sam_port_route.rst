@@ -23,8 +23,8 @@ in its second pass, 47 minutes after routing began.
 The second attempt spread the cells with a density target of 0.62, just above
 the placed utilization, and held back 0.15 of M3 to M5 and 0.25 of M2. Global
 routing used 63.5% of the resources with no overflow. Detailed routing ended
-its first pass with 30,451 violations, a third fewer, and was still in its
-second pass at landing. A first pass this far from clean seldom converges in the remaining passes.
+its first pass with 30,451 violations, a third fewer, and was stopped in its
+second pass when the work landed. A first pass this far from clean seldom converges in the remaining passes.
 The specification fixes the partition's starting utilization at 58%, so a
 third attempt has to lower the local demand in other ways, such as cell
 padding around the slot registers under the 854 band-edge pins and a
@@ -34,7 +34,7 @@ placement that keeps the table's wide read multiplexers apart.
 attempt     density    held back   GR overflow  DR violations    result
 ==========  =========  ==========  ===========  ===============  ===========
 1           0.70       0.10/0.25   0            46,613 (pass 0)  stopped
-2           0.62       0.15/0.25   0            30,451 (pass 0)  running
+2           0.62       0.15/0.25   0            30,451 (pass 0)  stopped
 ==========  =========  ==========  ===========  ===============  ===========
 
 Placed timing of attempt 2 at the slow corner: WNS -0.6 ps, TNS -1.6 ps.

@@ -51,4 +51,5 @@ queue cluster's clock arriving late, as planned.
 
 Global routing had no overflow (M2 to M7 at 6 to 25% use). Detailed routing
 went from 13,060 violations after its first pass to 2,283 after the second and
-was still running at landing. Not run: finish, GDS, sign-off.
+was stopped in its third pass, at 1,957 violations,
+when the work landed. Not run: finish, GDS, sign-off.

@@ -19,7 +19,8 @@ queue cluster at the band's centre).
 and meet the 941 ps period at placement within 47 ps. Both have clock trees;
 after the top's tree the slow corner misses by up to 226.5 ps (runs/sam_top_cts.rst).
 The partition's detailed routing on M2 to M5 has not converged in two
-attempts (runs/sam_port_route.rst), so neither level has a GDS, and no whole
+attempts (runs/sam_port_route.rst), and the top's was stopped in its third pass
+at 1,957 violations, so neither level has a GDS, and no whole
 `signoff` run has been made. Every check that has not passed stands in
 `signoff/pending` with its figure and reason. The function checks (design,
 bench, coverage, mutants) and the early constraint checks pass at both
@@ -48,6 +49,7 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 | idle power | at most 15% of full load | not measured: the bench has no idle window | |
 | routing layers | partition M1 to M5, top M1 to M7 | held at placement by the floorplan check; partition not yet routed clean | P11, runs/sam_port_route.rst |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff function run at 0ae3f9d |
+| CI (`.ci/run`) | about 20 minutes | 15.5 minutes on a clean clone, passed | a4df011 |
 | coverage | 90% lines and branches | pass | signoff function run at 0ae3f9d |
 
 Cell counts leave out taps. The top's own count is over its plan mostly
@@ -70,7 +72,7 @@ The test command, which CI runs, is
 
     .ci/run
 
-It calls `make ci`, which took 18 minutes on a clean clone with four flow
+It calls `make ci`, which took 15.5 minutes on a clean clone with three flow
 threads and three sign-off jobs: the function checks of `signoff` (lock, design, bench,
 coverage and mutants of `sam_top`; lock, design and bench of `sam_port`), the
 partition's flow through placement with the project's checks of the placed
