@@ -11,7 +11,8 @@ builder finishes, and the queue macros' clock pins are taken off before the
 tree and hung at leaf depth afterwards. Two rounds of delay buffers make the
 register branches arrive with the partitions' leaves. The run used the
 partition views from the partition's clock-tree database
-(``build/lead/port64cts``), not yet its final views.
+(written by hand from the partition's clock-tree database with
+``ABSTRACT_STAGE=4_cts``), not yet its final views.
 
 The figures below are from ``scripts/clock_report.tcl`` at the slow corner,
 with placement parasitics.

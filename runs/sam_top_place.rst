@@ -28,7 +28,8 @@ only.
 The runs are listed below. All are at placement with ideal clocks on the top,
 estimated parasitics and the slow corner for setup. Runs 1 and 2 used the
 flow before commit 3d17c1e; run 4 is at commit 930442f with the views of
-``build/lead/port64cts``, which the flow does not yet rebuild by itself.
+the partition's clock-tree database, written by hand with
+``ABSTRACT_STAGE=4_cts``, which the flow does not yet do by itself.
 
 =====  ======================================  ========  ========  ==========
 run    partitions' views                       WNS (ps)  TNS (ns)  loop (ps)

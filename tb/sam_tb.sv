@@ -855,7 +855,7 @@ module sam_tb;
   endtask
 
   // ==========================================================================
-  // Sequencing helpers
+  // Sequencing tasks
   // ==========================================================================
 
   task automatic wait_core(input int cycles);
