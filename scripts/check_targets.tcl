@@ -132,25 +132,15 @@ if {$block eq "sam_port"} {
 # Idle power against full load
 # ----------------------------------------------------------------------------
 
-# Full load is the workload run's measured window and idle is a window of
-# the same run with every port enabled but quiet and every queue empty.
-# Each window comes as its own VCD or SAIF of the level's netlist.
-set activity_dir  [env_or ACTIVITY_DIR [file dirname $odb]/activity]
-set scope         [env_or ACTIVITY_SCOPE ""]
+# Full load is the workload run's throughput window and idle is the quiet
+# window after its drain, with every port enabled, every queue empty and
+# every credit returned. scripts/activity writes one SAIF for each window and
+# scope, and scripts/idle_power.tcl annotates them on one netlist in a
+# session of its own. The block's figure is the top's own cells plus all
+# eight partitions, each with its own activity on the partition's netlist.
+set activity_dir  [env_or ACTIVITY_DIR build/activity]
 set bench_files   [glob -nocomplain tb/*.sv]
-
-proc find_activity {directory window} {
-  foreach extension {saif vcd} {
-    set file $directory/$window.$extension
-    if {[file exists $file]} {
-      return $file
-    }
-  }
-  return ""
-}
-
-set load_file [env_or LOAD_ACTIVITY [find_activity $activity_dir load]]
-set idle_file [env_or IDLE_ACTIVITY [find_activity $activity_dir idle]]
+set port_scopes   {dut.u_port0 dut.u_port1 dut.u_port2 dut.u_port3 dut.u_port4 dut.u_port5 dut.u_port6 dut.u_port7}
 
 set bench_idle 0
 foreach file $bench_files {
@@ -161,59 +151,110 @@ foreach file $bench_files {
   close $channel
 }
 
+# Power of one level's standard cells, summed over its scopes, by window
+proc level_power {level level_odb sdc scopes log} {
+  global activity_dir
+  set ::env(BLOCK)           $level
+  set ::env(ODB)             $level_odb
+  set ::env(SDC_FILE)        $sdc
+  set ::env(ACTIVITY_DIR)    $activity_dir
+  set ::env(ACTIVITY_SCOPES) $scopes
+  file delete $log
+  if {[catch {exec openroad -exit -no_init -no_splash -threads 1 scripts/idle_power.tcl > $log 2>@1} message] &&
+      ![file exists $log]} {
+    set text $message
+  } else {
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+  }
+
+  set power {load 0.0 idle 0.0}
+  set missing {}
+  foreach window {load idle} {
+    foreach scope $scopes {
+      if {[regexp "\nPOWER $window $scope (\\S+)" $text -> value]} {
+        dict set power $window [expr {[dict get $power $window] + $value}]
+      } else {
+        lappend missing ${window}_$scope
+      }
+    }
+  }
+  set annotated ""
+  regexp {\nANNOTATED load \S+ (\d+) (\d+)} $text -> nets total
+  if {[info exists total]} {
+    set annotated [format "%d of %d nets (%.1f%%)" $nets $total [expr {100.0 * $nets / $total}]]
+  }
+  set propagated [regexp -all -inline {PROPAGATED \S+ \d+} $text]
+  return [list $power $missing $annotated $propagated]
+}
+
+proc milliwatts {watts} {
+  return [format "%.2f mW" [expr {1e3 * $watts}]]
+}
+
 if {!$bench_idle} {
   result 0 idle_power_ratio [subst [join {
     "the bench has no idle window. The workload run must add, after its drain,"
     "at least 1000 core_clk cycles with every port enabled, no request valid,"
     "every queue empty and every credit returned, and print FIGURE idle_start_ns"
     "and FIGURE idle_end_ns, with FIGURE load_start_ns and FIGURE load_end_ns"
-    "around its throughput window. The run on the level's netlist must then"
-    "give one VCD or SAIF for each window as load and idle in $activity_dir."
+    "around its throughput window. scripts/activity then writes the windows'"
+    "activity to $activity_dir."
   } " "]]
-} elseif {$load_file eq "" || $idle_file eq ""} {
-  result 0 idle_power_ratio "activity missing in $activity_dir (load: [expr {$load_file eq {} ? {none} : $load_file}], idle: [expr {$idle_file eq {} ? {none} : $idle_file}])"
-} elseif {$scope eq ""} {
-  result 0 idle_power_ratio "no ACTIVITY_SCOPE given for the level's instance in the bench"
 } else {
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
-  source flow/common/parasitics.tcl
-  set spef [file rootname $odb].spef
-  if {[file exists $spef]} {
-    read_spef $spef
+  # Levels measured here, with the netlist each one is annotated on
+  if {$block eq "sam_top"} {
+    set partition_odb [env_or PARTITION_ODB ""]
+    set levels [list [list sam_top $odb $::env(SDC_FILE) dut] \
+                     [list sam_port $partition_odb [env_or PARTITION_SDC constraints/sam_port.sdc] $port_scopes]]
   } else {
-    estimate_parasitics -placement
+    set levels [list [list sam_port $odb $::env(SDC_FILE) $port_scopes]]
   }
 
-  # Standard-cell power is the sum of the sequential, combinational and
-  # clock groups, without macros and pads.
-  set power {}
-  foreach window {load idle} file [list $load_file $idle_file] {
-    if {[file extension $file] eq ".saif"} {
-      read_saif -scope $scope $file
-    } else {
-      read_vcd -scope $scope $file
+  set totals {load 0.0 idle 0.0}
+  set complete 1
+  foreach level $levels {
+    lassign $level level_name level_odb level_sdc scopes
+    if {$level_odb eq "" || ![file exists $level_odb]} {
+      result 0 idle_power_ratio "no database of $level_name ($level_odb)"
+      set complete 0
+      continue
     }
-    set report $activity_dir/power_$window.rpt
-    report_power > $report
-    set channel [open $report]
-    set cells 0.0
-    foreach line [split [read $channel] \n] {
-      if {[regexp {^(Sequential|Combinational|Clock)\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> group value]} {
-        set cells [expr {$cells + $value}]
-      }
+    set log $activity_dir/idle_power_${level_name}_[file rootname [file tail $level_odb]].log
+    lassign [level_power $level_name $level_odb $level_sdc $scopes $log] power missing annotated propagated
+    if {[llength $missing] > 0} {
+      result 0 idle_power_ratio "no power of $level_name for [join $missing {, }] from $activity_dir, see $log"
+      set complete 0
+      continue
     }
-    close $channel
-    dict set power $window $cells
-    puts [format "standard-cell power, %s: %.3e W from %s" $window $cells $file]
+    set load [dict get $power load]
+    set idle [dict get $power idle]
+    set share [expr {$load > 0.0 ? 100.0 * $idle / $load : 0.0}]
+    puts [format "INFO  %-18s %s, %d scopes: load %s, idle %s (%.1f%%)" idle_power $level_name \
+      [llength $scopes] [milliwatts $load] [milliwatts $idle] $share]
+    puts [format "INFO  %-18s %s: %s set from the activity, the rest propagated" activity_annotation \
+      $level_name $annotated]
+    foreach line $propagated {
+      lassign $line -> class count
+      puts [format "INFO  %-18s %s: %d nets by %s" propagated_nets $level_name $count $class]
+    }
+    dict set totals load [expr {[dict get $totals load] + $load}]
+    dict set totals idle [expr {[dict get $totals idle] + $idle}]
   }
-  set load [dict get $power load]
-  if {$load <= 0.0} {
-    result 0 idle_power_ratio "no full-load power from $load_file"
-  } else {
-    set ratio [expr {100.0 * [dict get $power idle] / $load}]
+
+  # The limit is the whole block's, so the partition level only reports.
+  set load [dict get $totals load]
+  set idle [dict get $totals idle]
+  if {$complete && $load <= 0.0} {
+    result 0 idle_power_ratio "no full-load power from $activity_dir"
+  } elseif {$complete && $block eq "sam_top"} {
+    set ratio [expr {100.0 * $idle / $load}]
     result [expr {$ratio <= $max_idle_ratio_pct}] idle_power_ratio \
-      [format "idle %.1f%% of full load, limit %.0f%%" $ratio $max_idle_ratio_pct]
+      [format "idle %.1f%% of full load (%s of %s, standard cells, typical corner), limit %.0f%%" \
+        $ratio [milliwatts $idle] [milliwatts $load] $max_idle_ratio_pct]
+  } elseif {$complete} {
+    puts [format "INFO  %-18s judged on sam_top, where the top's own cells join the partitions" idle_power_ratio]
   }
 }
 

@@ -386,6 +386,8 @@ module sam_tb;
   int               hot_per_mille   = 0;
   int               hot_channels    [$];
   int               stalled_edges   [PORTS] = '{default: 0};
+  int               idle_not_ready  [PORTS] = '{default: 0};
+  bit               idle_watch      = 1'b0;
   int               accept_count    [PORTS];
   real              last_accept     [PORTS];
   bit               watch_accept    [PORTS];
@@ -432,6 +434,9 @@ module sam_tb;
 
       if (req_valid[i] && !req_ready[i] && model_enable[i] && core_rst_n && p_rst_n[i])
         stalled_edges[i]++;
+
+      if (idle_watch && !req_ready[i])
+        idle_not_ready[i]++;
 
       if (req_valid[i] && req_ready[i]) begin
         if (!model_enable[i] && !enable_pending[i] && $realtime > disable_after[i] && core_rst_n)
@@ -497,6 +502,7 @@ module sam_tb;
   bit  [CHANNELS-1:0]  credit_hold      = '0;
   logic [CHANNELS-1:0] credit_next      = '0;
   bit  [CHANNELS-1:0]  launched_in_reset = '0;
+  int                  idle_commands    = 0;
 
   initial begin
     for (int c = 0; c < CHANNELS; c++) begin
@@ -513,6 +519,9 @@ module sam_tb;
       int  limit;
 
       launch = $realtime - mem_period;
+
+      if (idle_watch && cmd_valid[c])
+        idle_commands++;
 
       // Command launched at the previous edge
       if (cmd_valid[c] && judge_outputs) begin
@@ -1153,6 +1162,8 @@ module sam_tb;
     wait_core(4100);
     sb.window_end = $realtime;
     cycles     = (sb.window_end - sb.window_start) / core_period;
+    $display("FIGURE load_start_ns %0.3f", sb.window_start);
+    $display("FIGURE load_end_ns %0.3f", sb.window_end);
 
     // Commands launched in the window's last cycle are seen one edge later.
     wait_core(2);
@@ -1164,6 +1175,64 @@ module sam_tb;
 
     stop_streams();
     wait_drain(3000, "workload");
+    idle_window();
+  endtask
+
+  // Quiet window for the idle power figure: every port enabled with nothing
+  // valid, every queue empty and every credit returned, long enough for the
+  // regional gates to close. Nothing may leave, every port stays ready, and
+  // traffic afterwards must wake the block.
+  localparam int IDLE_SETTLE_CYCLES = 64;
+  localparam int IDLE_WINDOW_CYCLES = 1024;
+
+  task automatic idle_window();
+    int  previous;
+    real start;
+
+    wait_core(IDLE_SETTLE_CYCLES);
+    if (model_enable != 8'hFF)
+      fail($sformatf("idle window: ports enabled %h, expected ff", model_enable));
+    for (int i = 0; i < PORTS; i++)
+      if (host_queue[i].size() != 0 || req_valid[i])
+        fail($sformatf("idle window: port %0d still has a request", i));
+    for (int c = 0; c < CHANNELS; c++)
+      if (outstanding[c] != 0 || credit_due[c].size() != 0)
+        fail($sformatf("idle window: ch%0d has %0d commands outstanding, %0d credits due",
+                       c, outstanding[c], credit_due[c].size()));
+    if (sb.required_pending() != 0)
+      fail($sformatf("idle window: %0d bursts still pending", sb.required_pending()));
+
+    // Quiet window
+    previous      = sb.commands_checked;
+    idle_commands = 0;
+    start         = $realtime;
+    idle_watch    = 1'b1;
+    $display("FIGURE idle_start_ns %0.3f", start);
+    wait_core(IDLE_WINDOW_CYCLES);
+    idle_watch = 1'b0;
+    $display("FIGURE idle_end_ns %0.3f", $realtime);
+    if (idle_commands != 0 || sb.commands_checked != previous)
+      fail($sformatf("idle window: %0d commands left the block with no request accepted", idle_commands));
+    for (int i = 0; i < PORTS; i++)
+      if (idle_not_ready[i] != 0)
+        fail($sformatf("idle window: p%0d_req_ready was 0 at %0d p_clk edges while enabled and empty",
+                       i, idle_not_ready[i]));
+    note($sformatf("idle window of %0.0f core cycles", ($realtime - start) / core_period));
+
+    // Registers after the window
+    read_expect(REG_PORT_IDLE, 32'h0);
+    read_expect(REG_HASH_STATUS, 32'h0);
+    for (int i = 0; i < PORTS; i++)
+      read_expect(REG_PORT_ERR + 12'(4 * i), 32'h0);
+
+    // Wake from idle
+    previous = sb.commands_checked;
+    push_directed(1);
+    wait_hosts_empty(400);
+    wait_drain(2000, "wake after the idle window");
+    if (sb.commands_checked - previous != CHANNELS)
+      fail($sformatf("wake after the idle window: %0d of %0d commands came out",
+                     sb.commands_checked - previous, CHANNELS));
   endtask
 
   // ==========================================================================
