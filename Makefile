@@ -105,8 +105,15 @@ $(BUILD)/%/5_route.sum: $(BUILD)/%/4_cts.odb FORCE
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sum
 	$(call openroad_stage,$*,5_route)
 
+# Timing repair on the routed database, rerouting only what it changed
+$(BUILD)/%/5_eco.sum: $(BUILD)/%/5_route.odb FORCE
+	$(call input_hash,$< flow/stages/5_eco.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(VIEWS_$*))
+
+$(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.sum
+	$(call openroad_stage,$*,5_eco)
+
 # The final stage writes the database, DEF, netlist and GDS together.
-$(BUILD)/%/6_final.sum: $(BUILD)/%/5_route.odb FORCE
+$(BUILD)/%/6_final.sum: $(BUILD)/%/5_eco.odb FORCE
 	$(call input_hash,$< flow/stages/6_finish.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(VIEWS_$*))
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.sum
@@ -152,13 +159,14 @@ $(BUILD)/%/views/done: $(BUILD)/%/abstract.sum
 # Targets by block and stage
 # ----------------------------------------------------------------------------
 
-.PHONY: $(foreach block,$(BLOCKS),synth-$(block) floorplan-$(block) place-$(block) cts-$(block) route-$(block) finish-$(block) abstract-$(block))
+.PHONY: $(foreach block,$(BLOCKS),synth-$(block) floorplan-$(block) place-$(block) cts-$(block) route-$(block) eco-$(block) finish-$(block) abstract-$(block))
 
 $(BLOCKS:%=synth-%):     synth-%:     $(BUILD)/%/1_synth.v ;
 $(BLOCKS:%=floorplan-%): floorplan-%: $(BUILD)/%/2_floorplan.odb ;
 $(BLOCKS:%=place-%):     place-%:     $(BUILD)/%/3_place.odb ;
 $(BLOCKS:%=cts-%):       cts-%:       $(BUILD)/%/4_cts.odb ;
 $(BLOCKS:%=route-%):     route-%:     $(BUILD)/%/5_route.odb ;
+$(BLOCKS:%=eco-%):       eco-%:       $(BUILD)/%/5_eco.odb ;
 $(BLOCKS:%=finish-%):    finish-%:    $(BUILD)/%/6_final.odb ;
 $(BLOCKS:%=abstract-%):  abstract-%:  $(BUILD)/%/views/done ;
 
@@ -210,7 +218,7 @@ function-sam_top:
 	signoff run signoff/sam_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function-sam_top
 
 function-sam_port:
-	signoff run signoff/sam_port.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function-sam_port
+	signoff run signoff/sam_port.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function-sam_port
 
 early-sam_port: $(BUILD)/sam_port/3_place.odb
 	signoff run signoff/sam_port.toml --early $< --out $(BUILD)/signoff/early-sam_port
@@ -280,7 +288,136 @@ $(BLOCKS:%=clock-report-%): clock-report-%: $(BUILD)/%/$(CLOCK_STAGE).odb
 $(BLOCKS:%=check-targets-%): check-targets-%: $(BUILD)/%/$(CLOCK_STAGE).odb
 	@mkdir -p $(BUILD)/$*/reports
 	BLOCK=$* ODB=$< START_ODB=$(BUILD)/$*/2_floorplan.odb PARTITION_ODB=$(BUILD)/sam_port/$(CLOCK_STAGE).odb \
+	  ACTIVITY_DIR=$(ACTIVITY_DIR) \
 	  SDC_FILE=$(SDC_$*) openroad -exit -no_init -no_splash -threads 2 scripts/check_targets.tcl \
 	  > $(BUILD)/$*/reports/check_targets.txt 2>&1 || \
 	  { grep -E '^(PASS|FAIL|INFO|Error)' $(BUILD)/$*/reports/check_targets.txt; exit 1; }
 	@grep -E '^(PASS|FAIL|INFO)' $(BUILD)/$*/reports/check_targets.txt
+
+# ----------------------------------------------------------------------------
+# Activity and idle power
+# ----------------------------------------------------------------------------
+
+# SAIF of the workload run's load and idle windows, for the top's own logic
+# and for each partition, from an RTL run of the bench
+ACTIVITY_DIR     ?= $(BUILD)/activity
+ACTIVITY_THREADS ?= 2
+
+$(ACTIVITY_DIR)/windows.txt: design.json $(RTL_sam_top) $(wildcard tb/*.sv) tests/cases/activity_tb.sv scripts/activity
+	scripts/activity --work $(ACTIVITY_DIR)/work --out $(ACTIVITY_DIR) --threads $(ACTIVITY_THREADS)
+
+.PHONY: activity idle-power idle-power-fails
+activity: $(ACTIVITY_DIR)/windows.txt
+
+# The whole block's ratio: the top's own cells and all eight partitions
+idle-power: $(ACTIVITY_DIR)/windows.txt $(BUILD)/sam_top/$(CLOCK_STAGE).odb $(BUILD)/sam_port/$(CLOCK_STAGE).odb
+	@mkdir -p $(BUILD)/sam_top/reports
+	-BLOCK=sam_top ODB=$(BUILD)/sam_top/$(CLOCK_STAGE).odb PARTITION_ODB=$(BUILD)/sam_port/$(CLOCK_STAGE).odb \
+	  ACTIVITY_DIR=$(ACTIVITY_DIR) SDC_FILE=$(SDC_sam_top) openroad -exit -no_init -no_splash -threads 1 \
+	  scripts/check_targets.tcl > $(BUILD)/sam_top/reports/idle_power.txt 2>&1
+	@grep -E '^(PASS|FAIL|INFO)  (idle_power|activity_annotation|propagated_nets)|^Error' $(BUILD)/sam_top/reports/idle_power.txt
+	@grep -q '^PASS  idle_power_ratio' $(BUILD)/sam_top/reports/idle_power.txt
+
+# The idle check must fail on a bad input: activity whose idle window is a
+# copy of the load window.
+idle-power-fails: $(ACTIVITY_DIR)/windows.txt $(BUILD)/sam_top/$(CLOCK_STAGE).odb $(BUILD)/sam_port/$(CLOCK_STAGE).odb
+	rm -rf $(ACTIVITY_DIR)/bad && mkdir -p $(ACTIVITY_DIR)/bad
+	for file in $(ACTIVITY_DIR)/load_*.saif; do \
+	  cp $$file $(ACTIVITY_DIR)/bad/; cp $$file $(ACTIVITY_DIR)/bad/idle_$${file#$(ACTIVITY_DIR)/load_}; \
+	done
+	! BLOCK=sam_top ODB=$(BUILD)/sam_top/$(CLOCK_STAGE).odb PARTITION_ODB=$(BUILD)/sam_port/$(CLOCK_STAGE).odb \
+	  ACTIVITY_DIR=$(ACTIVITY_DIR)/bad SDC_FILE=$(SDC_sam_top) openroad -exit -no_init -no_splash -threads 1 \
+	  scripts/check_targets.tcl > $(BUILD)/sam_top/reports/idle_power_bad.txt 2>&1
+	grep -Eq '^FAIL  idle_power_ratio +idle 100.0% of full load' $(BUILD)/sam_top/reports/idle_power_bad.txt
+	@echo "idle power check fails on the bad input as it must"
+
+# ----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ----------------------------------------------------------------------------
+
+# The top's final netlist and SPEF, with the partition's netlist linked and
+# its SPEF read once for each instance, in one sta session for each mode and
+# corner. Every session runs, and the target fails afterwards if any failed.
+# The finished databases of both levels must exist.
+FLAT_DIR     ?= $(BUILD)/flat
+FLAT_THREADS ?= 2
+
+.PHONY: flat-timing flat-timing-fails
+flat-timing:
+	@mkdir -p $(FLAT_DIR)/reports $(FLAT_DIR)/logs
+	@rm -f $(FLAT_DIR)/reports/summary_*.csv
+	@status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner REPORT_DIR=$(FLAT_DIR)/reports \
+	    /usr/bin/time -f "flat $$mode $$corner %e s, %M kB" -o $(FLAT_DIR)/logs/flat_$${mode}_$$corner.time \
+	    sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
+	    > $(FLAT_DIR)/logs/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|Error)' $(FLAT_DIR)/logs/flat_$${mode}_$$corner.log; \
+	  cat $(FLAT_DIR)/logs/flat_$${mode}_$$corner.time; \
+	done; done; \
+	awk 'NR == 1 || FNR > 1' $(FLAT_DIR)/reports/summary_*_*.csv > $(FLAT_DIR)/reports/summary.csv; \
+	column -s , -t $(FLAT_DIR)/reports/summary.csv; \
+	exit $$status
+
+# The flat timing must fail on a bad input: the partition's SPEF read in
+# place of the top's.
+flat-timing-fails:
+	@mkdir -p $(FLAT_DIR)/bad
+	! MODE=func CORNER=slow REPORT_DIR=$(FLAT_DIR)/bad TOP_SPEF=$${PARTITION_SPEF:-$(BUILD)/sam_port/6_final.spef} \
+	  sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
+	  > $(FLAT_DIR)/bad/flat_bad_spef.log 2>&1
+	grep -q '^FAIL  annotation top ' $(FLAT_DIR)/bad/flat_bad_spef.log
+	@echo "flat timing fails on the bad input as it must"
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation on the final netlists
+# ----------------------------------------------------------------------------
+
+# Partition chains sit at scan bits 4i to 4i+3 of the top. The top's run
+# takes about half an hour in Icarus.
+PORT_CHAIN_BITS := $(shell seq -s , 0 4 28)
+SCAN_STAGE      ?= 6_final
+
+.PHONY: scan-shift scan-shift-fails
+scan-shift: $(BUILD)/sam_port/$(SCAN_STAGE).odb $(BUILD)/sam_top/$(SCAN_STAGE).odb
+	scripts/scan_shift_sim --netlist $(BUILD)/sam_port/$(SCAN_STAGE).v --top sam_port \
+	  --chains $(BUILD)/sam_port/scan_chains.txt --work $(BUILD)/scan/final_port \
+	  > $(BUILD)/scan/final_port.log 2>&1 || { tail -5 $(BUILD)/scan/final_port.log; exit 1; }
+	tail -1 $(BUILD)/scan/final_port.log
+	scripts/scan_shift_sim --netlist $(BUILD)/sam_top/$(SCAN_STAGE).v --netlist $(BUILD)/sam_port/$(SCAN_STAGE).v \
+	  --top sam_top --model rtl/macros/fakeregfile_64x64.sv --chains $(BUILD)/sam_top/scan_chains.txt \
+	  --chains $(BUILD)/sam_port/scan_chains.txt:$(PORT_CHAIN_BITS) --work $(BUILD)/scan/final_top \
+	  > $(BUILD)/scan/final_top.log 2>&1 || { tail -5 $(BUILD)/scan/final_top.log; exit 1; }
+	tail -1 $(BUILD)/scan/final_top.log
+
+# The shift check must fail on a bad input: one scan input of the
+# partition's chain 2 tied low.
+scan-shift-fails: $(BUILD)/sam_port/$(SCAN_STAGE).odb
+	! scripts/scan_shift_sim --netlist $(BUILD)/sam_port/$(SCAN_STAGE).v --top sam_port \
+	  --chains $(BUILD)/sam_port/scan_chains.txt --work $(BUILD)/scan/final_port_broken --break-chain 2 \
+	  > $(BUILD)/scan/final_port_broken.log 2>&1
+	grep -q 'SCAN SHIFT FAIL' $(BUILD)/scan/final_port_broken.log
+	@echo "scan shift check fails on the bad input as it must"
+
+# ----------------------------------------------------------------------------
+# Whole sign-off pass
+# ----------------------------------------------------------------------------
+
+# Both levels to GDS, the partition's views from its final database, the
+# command on each level, and the project's own checks. Every step runs and
+# the target fails afterwards if any failed.
+.PHONY: signoff
+signoff:
+	$(MAKE) finish-sam_port
+	$(MAKE) abstract-sam_port ABSTRACT_STAGE=6_final
+	$(MAKE) finish-sam_top
+	@status=0; \
+	signoff run signoff/sam_port.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/sam_port || status=1; \
+	signoff run signoff/sam_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/sam_top || status=1; \
+	for block in sam_port sam_top; do \
+	  $(MAKE) clock-report-$$block check-targets-$$block CLOCK_STAGE=6_final || status=1; \
+	done; \
+	$(MAKE) idle-power CLOCK_STAGE=6_final || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	exit $$status

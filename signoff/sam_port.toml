@@ -140,3 +140,13 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched on the placed database"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The workload run's throughput window is full load.
+[power]
+workload = "test=workload"
+from_ns  = "load_start_ns"
+to_ns    = "load_end_ns"

@@ -46,3 +46,15 @@ proc count_vt_cells {} {
   }
   return $counts
 }
+
+# ----------------------------------------------------------------------------
+# Placement padding
+# ----------------------------------------------------------------------------
+
+# The detailed placer's padding is not saved with the database, so each
+# stage that legalizes sets it again from the block's place_padding.
+proc apply_placement_padding {} {
+  if {[info exists ::place_padding] && $::place_padding > 0} {
+    set_placement_padding -global -right $::place_padding
+  }
+}

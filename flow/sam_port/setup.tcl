@@ -39,8 +39,10 @@ set clock_layers     M4-M5
 # ----------------------------------------------------------------------------
 
 # A target just above the placed utilization spreads the cells evenly. At
-# 0.70 they bunched, left the lower corners empty, and detailed routing on
-# M2 to M5 ended its first pass with 46,613 violations.
+# 0.70 they bunched and left the lower corners empty. One free site beside
+# every cell (place_padding 1, at a target of 0.70) gave no fewer
+# violations in the first detailed-route pass, so cells are not padded.
+set place_padding    0
 set place_density    0.62
 set setup_margin_ps  0
 set max_slvt_share   0.28
@@ -49,8 +51,12 @@ set max_slvt_share   0.28
 # Routing
 # ----------------------------------------------------------------------------
 
-# Tracks held back on M3 to M5 for detailed routing's detours
-set route_adjustment 0.15
+# Share of each layer's tracks held back from global routing. In attempt 2
+# (0.25 on M2, 0.15 above) global routing filled M3 to 77% and M4 to 50%,
+# and M2 and M3 took nine tenths of the violations. A little more is held
+# back on M2 and M3 to move demand to M4 and M5. At 0.45 and 0.40 global
+# routing could not remove its overflow.
+set route_adjustments {M2 0.30 M3 0.20 M4 0.10 M5 0.10}
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -31,7 +31,13 @@ set_dont_use $dont_use_cells
 buffer_ports -inputs -outputs
 repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,vt_swap"
 
-global_placement -timing_driven -routability_driven -density $place_density
+set padding_args {}
+if {[info exists place_padding] && $place_padding > 0} {
+  set padding_args [list -pad_right $place_padding]
+}
+apply_placement_padding
+global_placement -timing_driven -routability_driven -density $place_density \
+  {*}$padding_args
 
 # Chains are stitched by location once cells have their global places.
 if {[info exists scan_chain_args]} {

@@ -17,6 +17,7 @@ source flow/common/parasitics.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+apply_placement_padding
 
 # ----------------------------------------------------------------------------
 # Clock trees

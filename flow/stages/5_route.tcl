@@ -22,15 +22,23 @@ set_dont_use $dont_use_cells
 # Global route
 # ----------------------------------------------------------------------------
 
-# M2 keeps a quarter of its tracks free for pin access. Above it only a
-# tenth is held back: with a quarter on every layer, M2 to M5 overflowed
-# for over 100 rounds, and with a tenth it routed with no overflow.
+# A block gives each layer's held-back share in route_adjustments, or one
+# share for all layers in route_adjustment, with a quarter of the bottom
+# layer kept free for pin access. With a quarter on every layer, sam_port's
+# M2 to M5 overflowed for over 100 rounds; with a tenth it routed with no
+# overflow.
 regexp {^(\S+)-} $signal_layers -> bottom_layer
-if {![info exists route_adjustment]} {
-  set route_adjustment 0.10
+if {[info exists route_adjustments]} {
+  foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+  }
+} else {
+  if {![info exists route_adjustment]} {
+    set route_adjustment 0.10
+  }
+  set_global_routing_layer_adjustment $signal_layers $route_adjustment
+  set_global_routing_layer_adjustment $bottom_layer  0.25
 }
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
-set_global_routing_layer_adjustment $bottom_layer  0.25
 
 # An overflow that the router cannot resolve stops the stage here.
 global_route \
@@ -52,9 +60,12 @@ write_stage_reports 5_global_route
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# The violation report is written after every pass, so that a run that
+# does not converge still shows where its violations are.
 detailed_route \
-  -output_drc $build_dir/reports/5_route_drc.rpt \
-  -verbose    1
+  -output_drc           $build_dir/reports/5_route_drc.rpt \
+  -drc_report_iter_step 1 \
+  -verbose              1
 
 set violations [drt::detailed_route_num_drvs]
 puts "detailed route: $violations violations"

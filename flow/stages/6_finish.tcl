@@ -9,7 +9,7 @@ source flow/$block/setup.tcl
 source flow/common/platform.tcl
 source flow/common/procs.tcl
 
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -1,0 +1,126 @@
+# ============================================================================
+# 5_eco.tcl  timing repair on the routed database
+# ============================================================================
+
+set block     $::env(BLOCK)
+set build_dir $::env(BUILD_DIR)
+
+source flow/$block/setup.tcl
+source flow/$block/clock.tcl
+source flow/common/platform.tcl
+source flow/common/procs.tcl
+
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source flow/common/parasitics.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+apply_placement_padding
+
+# The test controls stay free, as in the earlier repairs, so that shift
+# paths keep their hold repair.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_stage_reports 5_eco_before
+
+proc worst_slacks {} {
+  global corners
+  set setup 1.0
+  set hold 1.0
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    set setup [expr {min($setup, [sta::worst_slack_scene $scene max])}]
+    set hold [expr {min($hold, [sta::worst_slack_scene $scene min])}]
+  }
+  return [list $setup $hold]
+}
+
+lassign [worst_slacks] setup_before hold_before
+puts [format "eco: before, setup %.1f ps, hold %.1f ps" [expr {$setup_before * 1e12}] \
+  [expr {$hold_before * 1e12}]]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+if {$setup_before < 0 || $hold_before < 0} {
+  set block_db [ord::get_db_block]
+  array set before {}
+  foreach inst [$block_db getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5
+
+  # Only new and resized cells move: the rest are locked while the
+  # legalizer runs.
+  set locked {}
+  foreach inst [$block_db getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Every net on a new, resized or moved cell is routed again.
+  set touched {}
+  foreach inst [$block_db getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)]
+        && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+
+  detailed_route \
+    -output_drc $build_dir/reports/5_eco_drc.rpt \
+    -verbose    1
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations > 0} {
+    write_db $build_dir/5_eco_failed.odb
+    error "detailed route after the ECO left $violations violations"
+  }
+  global_connect
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+}
+
+# ----------------------------------------------------------------------------
+# Reports and database
+# ----------------------------------------------------------------------------
+
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+lassign [worst_slacks] setup_after hold_after
+puts [format "eco: after, setup %.1f ps, hold %.1f ps" [expr {$setup_after * 1e12}] \
+  [expr {$hold_after * 1e12}]]
+write_stage_reports 5_eco
+
+write_db $build_dir/5_eco.odb
