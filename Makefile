@@ -53,7 +53,7 @@ endef
 
 # Stage runs: openroad log and wall time under logs/
 define openroad_stage
-	BLOCK=$(1) BUILD_DIR=$(@D) SDC_FILE=$(SDC_$(1)) \
+	BLOCK=$(1) BUILD_DIR=$(@D) SDC_FILE=$(SDC_$(1)) HOLD_CORNERS="$(HOLD_CORNERS_$(1))" \
 	  /usr/bin/time -f '$(2) %e s, %M kB' -o $(@D)/logs/$(2).time \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) \
 	  flow/stages/$(2).tcl > $(@D)/logs/$(2).log 2>&1 || { tail -5 $(@D)/logs/$(2).log; exit 1; }
@@ -94,10 +94,23 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.sum
 	$(call picture,$*,3_place)
 
 $(BUILD)/%/4_cts.sum: $(BUILD)/%/3_place.odb FORCE
-	$(call input_hash,$< flow/stages/4_cts.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(VIEWS_$*))
+	$(call input_hash,$< flow/stages/4_cts.tcl $(if $(HOLD_CORNERS_$*),flow/stages/4_hold.tcl) $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(VIEWS_$*),$(if $(HOLD_CORNERS_$*),HOLD_CORNERS=$(HOLD_CORNERS_$*)))
+
+# A block with a divided clock repairs hold in one session a corner, in the
+# order given, on the database that the tree stage wrote. The fast corner
+# comes again last, after the slow corner's setup repair.
+HOLD_CORNERS_sam_top := fast slow fast
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.sum
 	$(call openroad_stage,$*,4_cts)
+	@step=0; for corner in $(HOLD_CORNERS_$*); do \
+	  step=$$((step + 1)); name=4_hold_$${step}_$$corner; \
+	  BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(SDC_$*) CORNERS=$$corner \
+	    /usr/bin/time -f "$$name %e s, %M kB" -o $(@D)/logs/$$name.time \
+	    openroad -exit -no_init -no_splash -threads $(THREADS) \
+	    flow/stages/4_hold.tcl > $(@D)/logs/$$name.log 2>&1 || { tail -5 $(@D)/logs/$$name.log; exit 1; }; \
+	  cat $(@D)/logs/$$name.time; \
+	done
 
 $(BUILD)/%/5_route.sum: $(BUILD)/%/4_cts.odb FORCE
 	$(call input_hash,$< flow/stages/5_route.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(VIEWS_$*))
@@ -143,13 +156,17 @@ endef
 ABSTRACT_STAGE ?= 3_place
 export ABSTRACT_STAGE
 
+# Raw resets that reach only reset synchronizers' clear pins
+ASYNCHRONOUS_INPUTS_sam_port := core_rst_n p_rst_n
+
 $(BUILD)/%/abstract.sum: $(BUILD)/%/$(ABSTRACT_STAGE).odb FORCE
-	$(call input_hash,$< flow/stages/abstract.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*),ABSTRACT_STAGE=$(ABSTRACT_STAGE))
+	$(call input_hash,$< flow/stages/abstract.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*),ABSTRACT_STAGE=$(ABSTRACT_STAGE) ASYNCHRONOUS_INPUTS="$(ASYNCHRONOUS_INPUTS_$*)")
 
 $(BUILD)/%/views/done: $(BUILD)/%/abstract.sum
 	@mkdir -p $(@D)
 	for corner in slow fast typical; do \
 	  BLOCK=$* BUILD_DIR=$(BUILD)/$* SDC_FILE=$(SDC_$*) CORNERS=$$corner TIMING_VIEW=1 \
+	    ASYNCHRONOUS_INPUTS="$(ASYNCHRONOUS_INPUTS_$*)" \
 	    openroad -exit -no_init -no_splash -threads $(THREADS) \
 	    flow/stages/abstract.tcl > $(BUILD)/$*/logs/abstract_$$corner.log 2>&1 || exit 1; \
 	done
@@ -282,6 +299,20 @@ $(BLOCKS:%=clock-report-%): clock-report-%: $(BUILD)/%/$(CLOCK_STAGE).odb
 	    > $(BUILD)/$*/reports/clock_report_$${mode}_$$corner.rpt 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|Error)' $(BUILD)/$*/reports/clock_report_$${mode}_$$corner.rpt; \
 	done; done; exit $$status
+
+# The clock report must fail on a bad input: a copy of the top's tree with
+# an ordinary core_clk register on column 0's tap, where only the cfg_clk
+# divider hangs.
+.PHONY: clock-report-fails
+clock-report-fails: $(BUILD)/sam_top/$(CLOCK_STAGE).odb
+	@mkdir -p $(BUILD)/sam_top/reports/bad_clock_tap
+	BLOCK=sam_top ODB=$< OUT=$(BUILD)/sam_top/bad_clock_tap.odb openroad -exit -no_init -no_splash \
+	  -threads 1 tests/cases/bad_clock_tap.tcl > $(BUILD)/sam_top/logs/bad_clock_tap.log 2>&1
+	! BLOCK=sam_top ODB=$(BUILD)/sam_top/bad_clock_tap.odb SDC_FILE=$(SDC_sam_top) MODE=func CORNER=slow \
+	  REPORT_DIR=$(BUILD)/sam_top/reports/bad_clock_tap openroad -exit -no_init -no_splash -threads 2 \
+	  scripts/clock_report.tcl > $(BUILD)/sam_top/reports/clock_report_bad.rpt 2>&1
+	grep -q '^FAIL  core_clk .*skew' $(BUILD)/sam_top/reports/clock_report_bad.rpt
+	@echo "clock report fails on the bad input as it must"
 
 # SLVT share, the partition's starting utilization and the idle power ratio
 .PHONY: $(BLOCKS:%=check-targets-%)

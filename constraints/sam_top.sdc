@@ -148,45 +148,46 @@ if {$timing_mode eq "func"} {
   set_output_delay {*}$outside -min 0   $cfg_outputs
 }
 
+# cfg_clk_out carries the master's clock, so no data path ends on it. It
+# takes the interface's budget against cfg_clk, since a port's own clock
+# can't be its reference, only so that the port is constrained. Its own
+# timing is the insertion of cfg_clk.
+if {$timing_mode eq "func"} {
+  set outside [at_mean_arrival cfg_clk]
+  set_output_delay {*}$outside -max 900 [get_ports cfg_clk_out]
+  set_output_delay {*}$outside -min 0   [get_ports cfg_clk_out]
+}
+
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
 
 # Partition i holds chains 4i to 4i+2 on core_clk and 4i+3 on p_clk<i>. The
 # top's own chains are 32 and 33 on core_clk, 34 on cfg_clk and 35 on
-# mem_clk. With scan_en at 0 the chain ends carry nothing, so each takes
-# half a cycle of its clock.
+# mem_clk. In func nothing outside samples scan_out, and scan_en at 0
+# deselects every scan input, so no receiver needs a share of the cycle.
+# Each chain end keeps a nominal 100 ps, about a tenth of the cycle, so
+# that it stays a bounded endpoint with a hold check, since a budget must be
+# above zero. The tester's own budgets are those of shift.
 if {$timing_mode eq "func"} {
-  set core_chains {32 33}
+  set chains [dict create core_clk {32 33} cfg_clk {34} mem_clk {35}]
   foreach port $host_ports {
-    lappend core_chains [expr {4 * $port}] [expr {4 * $port + 1}] [expr {4 * $port + 2}]
-    set outside [at_mean_arrival p_clk$port]
-    set chain [expr {4 * $port + 3}]
-    set_input_delay  {*}$outside -max 470 [get_ports "scan_in\[$chain\]"]
-    set_input_delay  {*}$outside -min 0   [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$outside -max 470 [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$outside -min 0   [get_ports "scan_out\[$chain\]"]
+    dict lappend chains core_clk [expr {4 * $port}] [expr {4 * $port + 1}] [expr {4 * $port + 2}]
+    dict set chains p_clk$port [expr {4 * $port + 3}]
   }
-
-  set outside [at_mean_arrival core_clk]
-  foreach chain $core_chains {
-    set_input_delay  {*}$outside -max 470 [get_ports "scan_in\[$chain\]"]
-    set_input_delay  {*}$outside -min 0   [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$outside -max 470 [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$outside -min 0   [get_ports "scan_out\[$chain\]"]
+  dict for {clock numbers} $chains {
+    set inputs  {}
+    set outputs {}
+    foreach chain $numbers {
+      lappend inputs  "scan_in\[$chain\]"
+      lappend outputs "scan_out\[$chain\]"
+    }
+    set outside [at_mean_arrival $clock]
+    set_input_delay  {*}$outside -max 100 [get_ports $inputs]
+    set_input_delay  {*}$outside -min 0   [get_ports $inputs]
+    set_output_delay {*}$outside -max 100 [get_ports $outputs]
+    set_output_delay {*}$outside -min 0   [get_ports $outputs]
   }
-
-  set outside [at_mean_arrival cfg_clk]
-  set_input_delay  {*}$outside -max 941 [get_ports {scan_in[34]}]
-  set_input_delay  {*}$outside -min 0   [get_ports {scan_in[34]}]
-  set_output_delay {*}$outside -max 941 [get_ports {scan_out[34]}]
-  set_output_delay {*}$outside -min 0   [get_ports {scan_out[34]}]
-
-  set outside [at_mean_arrival mem_clk]
-  set_input_delay  {*}$outside -max 500 [get_ports {scan_in[35]}]
-  set_input_delay  {*}$outside -min 0   [get_ports {scan_in[35]}]
-  set_output_delay {*}$outside -max 500 [get_ports {scan_out[35]}]
-  set_output_delay {*}$outside -min 0   [get_ports {scan_out[35]}]
 }
 
 # ----------------------------------------------------------------------------

@@ -24,6 +24,8 @@ T1   sam_top   68     placement  -0.8    -0.9     -8.3   \-        \-      3,018
 T2   sam_top   68     placement  -44.4   -111.4   0.0    \-        \-      3,487       sam_top_place.rst
 T4   sam_top   64     placement  -35.6   -99.3    -10.5  \-        \-      3,619       sam_top_place.rst
 T5   sam_top   64     cts        -226.5  -3,974   8.3    0         open    \-          sam_top_cts.rst
+T6   sam_top   64     cts        -123.0  -493     12.0   \-        \-      \-          sam_top_cts.rst
+T7   sam_top   64     cts        -121.4  -499     12.0   \-        \-      \-          sam_top_cts.rst
 ===  ========  =====  =========  ======  =======  =====  ========  ======  ==========  =======================
 
 The pictures are the placed partition P11 (``sam_port_place.png``, the port

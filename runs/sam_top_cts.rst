@@ -9,48 +9,169 @@ tap drives its two partitions' ``core_clk`` pins, its queue group's gate and
 the cfg_clk divider. The top's other registers hang on a branch that the tree
 builder finishes, and the queue macros' clock pins are taken off before the
 tree and hung at leaf depth afterwards. Two rounds of delay buffers make the
-register branches arrive with the partitions' leaves. The run used the
-partition views from the partition's clock-tree database
-(written by hand from the partition's clock-tree database with
-``ABSTRACT_STAGE=4_cts``), not yet its final views.
+register branches arrive with the partitions' leaves. Both runs below used
+the partition views written by hand from the partition's clock-tree database
+(``ABSTRACT_STAGE=4_cts``), not yet its final views.
 
-The figures below are from ``scripts/clock_report.tcl`` at the slow corner,
-with placement parasitics.
+Every figure here comes from one openroad session a corner with placement
+parasitics, as sign-off times one corner at a time. Run T5 is the first tree,
+T6 the same placed database with the changes below, and T7 the whole flow
+rerun with them from synthesis (``make cts-sam_top``), so that placement also
+saw the new constraints.
+
+1 Scan chain ends
+=================
+
+In T5 the worst endpoints were the partitions' ``scan_out`` chain ends on the
+west edge, at -226.5 ps against a functional-mode budget of half a cycle. In
+``func`` nothing outside samples ``scan_out`` and ``scan_en`` at 0 deselects
+every scan input, so no receiver needs a share of the cycle. The tester
+strobes the chains in ``shift``, at 5 ns of the 10 ns ``scan_clk``, and those
+budgets are unchanged. The functional budgets are now a nominal 100 ps, in
+the SDC and in the sign-off configuration, which keeps every chain end a
+bounded endpoint with a hold check. A budget of 0 was tried first, and
+sign-off's early run refused it, since a budget must be above zero. The
+worst chain end in T7 reads +64.8 ps at the slow corner.
+
+2 Hold repair one corner a session
+==================================
+
+Hold was repaired with both corners loaded, where the divided clock takes the
+earliest and latest latency of both corners at each. The same database reads
+this for ``cfg_clk`` at the fast corner:
+
+.. code-block:: text
+
+   fast corner alone              198.8   229.4 source latency
+   slow and fast corners loaded   198.8   354.0 source latency
+
+The second line charges every path that cfg_clk captures with 125 ps of hold
+that sign-off does not see. Repair found 1,172 hold misses, the worst at
+-238.4 ps on ``u_cfg_regs.write_word[9]``, and inserted 4,504 buffers, whose
+delay then failed the slow corner's setup on the cfg_clk registers by 58 ps.
+
+The tree stage now leaves hold to ``flow/stages/4_hold.tcl``, run once a
+corner with that corner alone loaded: fast, slow and fast again. The slow
+session also repairs setup, keeping every buffer, because a fast-corner
+session cannot see what its buffers cost at the slow corner, and the last
+fast session mends the 23 paths that this and legalization took below the
+margin. Repair inserted 3,099 buffers in all, and the cfg_clk registers now
+meet setup by 202.1 ps. The hold margin is 12 ps, because without the last
+session the slow corner's repair and legalization took up to 2.2 ps from the
+fast corner's hold at the partition pins.
+
+3 Divider and core_clk skew
+===========================
+
+The clock report gave core_clk 286.4 ps of skew, all from the cfg_clk divider
+register, which hangs on column 0's tap at 200 to 231 ps so that cfg_clk stays
+within 700 ps. The divider launches only its own feedback (its sole setup path
+ends at its own D pin), so it shares no timing path with any other core_clk
+register, and its arrival is the start of cfg_clk's insertion. The report now
+counts a register that makes a generated clock in its master's insertion but
+not in its skew. On a copy of the T6 database with one ordinary core_clk
+register (``idle_status[4]``) moved onto the same tap, the report fails as it
+must:
+
+.. code-block:: text
+
+   FAIL  core_clk     func slow: skew 287.6 over 100 ps
+
+The figures below are from ``scripts/clock_report.tcl`` on T6 at the slow
+corner, with the partition's own figures from its clock-tree database.
 
 ==========  ====================  ========  ==============  ======
 clock       insertion (ps)        skew      limit           result
 ==========  ====================  ========  ==============  ======
-core_clk    200 to 517            286       590 and 100     fail
+core_clk    200 to 517            72        590 and 100     pass
 mem_clk     192 to 261            37        350 and 80      pass
 cfg_clk     467 to 581            \-        700             pass
-p_clk<i>    up to 277             16        590 and 100     pass
+p_clk<i>    188 to 277            16        590 and 100     pass
 ==========  ====================  ========  ==============  ======
 
-The core_clk skew is the divider register alone, hung on a column tap at 234
-ps so that cfg_clk stays under 700 ps. Without it the registers span 432 to
-517 ps (68 ps). Either the divider moves down the tree, which costs cfg_clk
-insertion, or the skew figure leaves it out with a written reason; this is
-not decided.
+At the fast corner core_clk spans 146 to 343 ps with 49 ps of skew. In
+``shift`` the report still fails, because OpenSTA passes no rising edge
+through a clock gate whose test enable is held at 1, so the 576 clock pins
+behind the queue group gates have no arrival, and the report takes no
+partition figures in ``shift``.
 
-Timing after the tree, one corner a session:
+4 Unconstrained endpoints
+=========================
 
-=======  =================  =========
-corner   setup WNS / TNS    hold
-=======  =================  =========
-slow     -226.5 / -3,974    +19.4
-fast     -49.6 / -78        +8.3
-=======  =================  =========
+OpenSTA's check_setup listed 17 unconstrained endpoints. ``cfg_clk_out``
+carries the forwarded clock, so no data path ends on it, and it had no output
+delay. It now takes the AXI4-Lite output budget against cfg_clk, which only
+constrains the port, since a port's own clock cannot be its reference.
 
-The misses, worst first: the functional-mode budgets of the partitions'
-``scan_out`` chain ends on the west edge (-226 ps); ``req_ready`` of the
-north partitions (-104 to -123 ps), of which about 300 ps lies inside the
-partition and 190 to 230 ps in the top's clock insertion to the partition pin;
-cfg_clk registers (-58 ps), where hold repair with both corners loaded gave
-the divided clock the slow corner's latency at the fast corner and added hold
-buffers that break setup. The arbitration loop meets by +3.7 ps with the
-queue cluster's clock arriving late, as planned.
+The other 16 are the partitions' ``core_rst_n`` and ``p_rst_n`` pins and stay
+open. The partition's timing view gives each a setup check against
+``core_clk`` and ``p_clk``, and check_setup in this OpenSTA takes such a check
+as constrained only with a clocked arrival, which an asynchronous reset
+bounded by ``set_max_delay`` does not have. Neither a ``set_max_delay`` to the
+pins nor disabled arcs clear it. With the two pins' arcs written as
+recovery and removal checks, which is what the reset synchronizers behind
+them have, the placed-level check passes every item on the same database.
+Sign-off's early run on T7's placed database passes its own unconstrained
+check, with these pins noted as timed by ``set_max_delay`` alone, and passes
+lock, placement, sdc and exceptions too.
 
-Global routing had no overflow (M2 to M7 at 6 to 25% use). Detailed routing
-went from 13,060 violations after its first pass to 2,283 after the second and
-was stopped in its third pass, at 1,957 violations,
-when the work landed. Not run: finish, GDS, sign-off.
+5 Host ready outputs
+====================
+
+``p<i>_req_ready`` misses at the slow corner by 8 to 14 ps on the south
+partitions and by 97 to 123 ps on the north ones in T6. Its worst path, port
+1, is made up as follows:
+
+.. code-block:: text
+
+   165.4  p_clk1 pin to u_port1/p_clk: pin mux and four trunk buffers
+   298.9  u_port1 view, p_clk to req_ready, into 22.2 fF
+   151.6  one repeater and the output buffer, 220 um to the south pin
+   616.0  arrival against 493.0 required
+
+The budget counts from the port's clock edge, because the top holds no
+register on p_clk and the partition's port registers are inside its view.
+The round trip to a north partition's east-edge pins is about 440 um, and
+the top's part reads 317 ps, about 0.72 ps/um, which leaves 176 ps for the
+partition. The view takes 278 ps into a light load. Repeaters along the
+route, the first beside the partition's pin, brought the view down to that
+but added as much in the route, and with the pin mux driving the trunk
+itself they gained nothing on the north ports and cost the south ports
+35 ps, so both were taken out. The north ports need the partition's
+``p_clk`` to ``req_ready`` under about 170 ps, for example its ready register
+at the east edge on an early ``p_clk`` branch, or the budget counted from the
+clock at the partition's ``p_clk`` pin.
+
+6 Results
+=========
+
+The runs are compared below at each corner.
+
+======================  =================  =================  =================
+figure                  T5                 T6                 T7
+======================  =================  =================  =================
+slow setup WNS / TNS    -226.5 / -3,974    -123.0 / -493      -121.4 / -499
+slow hold               +19.4              +24.2              +25.5
+fast setup WNS / TNS    -49.6 / -78        +72.8 / 0          +73.5 / 0
+fast hold               +8.3               +12.0              +12.0
+hold buffers            4,504              3,099              3,427
+core_clk skew (report)  286 (fail)         72 (pass)          78 (pass)
+check_setup             17 endpoints       16 endpoints       16 endpoints
+======================  =================  =================  =================
+
+In T7 the slow corner misses on the eight ``req_ready`` outputs, by 8 to
+14 ps on the south partitions and 97 to 121 ps on the north ones, and on one
+channel credit path, ``ch15_credit`` into ``g_queue[15]``'s outstanding
+count, by 9.4 ps (5.5 ps in T6). That register is clocked about 55 ps before
+the mean arrival that the credit budget counts from. The arbitration loop
+into the queue macros meets by +0.1 ps and the cfg_clk registers by
++223.7 ps.
+
+T7's clock report gives core_clk 214 to 526 ps with 78 ps of skew, cfg_clk
+485 to 580 ps, mem_clk 195 to 256 ps with 28 ps and p_clk 188 to 275 ps
+with 16 ps, all within their limits.
+
+Global routing of T5 had no overflow (M2 to M7 at 6 to 25% use). Detailed
+routing went from 13,060 violations after its first pass to 2,283 after the
+second and was stopped in its third pass, at 1,957 violations. T6 and T7
+were not routed. Not run: routing, extraction and sign-off on T6 and T7.

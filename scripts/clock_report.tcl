@@ -128,6 +128,47 @@ proc output_pins {cell} {
   return [get_pins -of_objects $cell -filter "direction == output"]
 }
 
+# A register that makes a generated clock (the cfg_clk divider) is a node of
+# that clock's tree rather than a sink of its master. It launches only its
+# own feedback, so it shares no timing path with the master's registers, and
+# report_clock_skew, which pairs the registers that share paths, pairs it
+# only with itself. Its arrival counts in the master's insertion and in the
+# generated clock's, but not in the master's skew.
+proc clock_dividers {} {
+  set dividers {}
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+      continue
+    }
+    foreach source [get_property $clock sources] {
+      if {[get_ports -quiet [get_full_name $source]] ne ""} {
+        continue
+      }
+      set pin $source
+      for {set depth 0} {$depth < 4} {incr depth} {
+        set cell [get_cells -of_objects $pin]
+        if {[cell_kind $cell] eq "sink" && [string match *_ASAP7_75t_* [get_property $cell ref_name]]} {
+          dict set dividers [get_full_name $cell] [get_name $clock]
+          break
+        }
+        if {[cell_kind $cell] ne "buffer"} {
+          break
+        }
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        set net [get_nets -quiet -of_objects $input]
+        if {[llength $input] != 1 || $net eq ""} {
+          break
+        }
+        set pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $pin] != 1} {
+          break
+        }
+      }
+    }
+  }
+  return $dividers
+}
+
 # Walks forward from a clock's sources through buffers, gates and other
 # logic (the scan clock muxes) to the clock pins of registers, macros and
 # partitions. Each sink keeps the gates above it, nearest last, and the
@@ -275,6 +316,7 @@ if {[llength $partitions] > 0 && $mode eq "func"} {
 set insertion_lines {}
 set header [format "%-40s %6s %7s %7s %7s %7s %8s" branch sinks trunk ins_min ins_max skew enable]
 
+set dividers [clock_dividers]
 set clock_names {}
 foreach clock_object [all_clocks] {
   lappend clock_names [get_name $clock_object]
@@ -325,6 +367,7 @@ foreach clock [lsort -dictionary $clock_names] {
   set branch_sinks {}
   set all_early {}
   set all_late {}
+  set skew_late {}
   set unbuffered 0
   set missing {}
   set trunk {}
@@ -371,7 +414,11 @@ foreach clock [lsort -dictionary $clock_names] {
       set count     1
       incr sink_count
     }
-    if {[llength $branches] == 0} {
+    set cell_name [get_full_name [get_cells -of_objects $pin]]
+    set divider [dict exists $dividers $cell_name]
+    if {$divider} {
+      set branches [list "(divider for [dict get $dividers $cell_name])"]
+    } elseif {[llength $branches] == 0} {
       set branches {(ungated)}
     }
     foreach branch $branches {
@@ -379,6 +426,9 @@ foreach clock [lsort -dictionary $clock_names] {
     }
     lappend all_early $low_early
     lappend all_late $low_late $high_late
+    if {!$divider} {
+      lappend skew_late $low_late $high_late
+    }
   }
 
   # Trunk latency to each gate
@@ -438,7 +488,10 @@ foreach clock [lsort -dictionary $clock_names] {
     set insertion_min [tcl::mathfunc::min {*}$all_early]
     set insertion_max [tcl::mathfunc::max {*}$all_late]
     set low_late      [tcl::mathfunc::min {*}$all_late]
-    set skew          [expr {$insertion_max - $low_late}]
+    set skew          0.0
+    if {[llength $skew_late] > 0} {
+      set skew [expr {[tcl::mathfunc::max {*}$skew_late] - [tcl::mathfunc::min {*}$skew_late]}]
+    }
   } else {
     set insertion_min ""
     set insertion_max ""

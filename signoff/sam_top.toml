@@ -34,16 +34,19 @@ modes          = ["func"]
 period_ns      = 1.882
 uncertainty_ns = [0.008, 0.028]
 
-# Scan chain ends in functional mode, half a cycle of the chain's clock
+# Scan chain ends in functional mode. Nothing outside samples scan_out and
+# scan_en at 0 deselects every scan input, so no receiver needs a share of
+# the cycle. Each keeps a nominal 0.1 ns, about a tenth of the cycle, only
+# to stay a bounded endpoint. The tester's budgets are those of shift mode.
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0.0, 0.47]
+input_ns  = [0.0, 0.1]
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 0.47]
+output_ns = [0.0, 0.1]
 
 # Shift mode: the tester drives and strobes every data port at mid-cycle
 [[timing.port]]

@@ -41,7 +41,9 @@ set spine_offset           7.0
 # Hold
 # ----------------------------------------------------------------------------
 
-set hold_margin_ps         10
+# Later repair and legalization take a few ps off the fast corner's hold at
+# the macro and partition pins, so repair aims 2 ps above the 10 ps goal.
+set hold_margin_ps         12
 
 # ----------------------------------------------------------------------------
 # Trunk procedures
@@ -103,7 +105,10 @@ proc add_clock_buffer {name from x y {master_name ""}} {
   set inst   [odb::dbInst_create $block $master $name]
   move_cell $inst $x $y
   [$inst findITerm A] connect $from
-  set net [odb::dbNet_create $block $name]
+
+  # A net named like an instance loses its SPEF nodes, which the reader
+  # takes for that instance's pins.
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $net
@@ -439,7 +444,7 @@ proc pad_clock_pin {iterm count} {
   $iterm disconnect
   set base [string map {\\ "" [ _ ] _ . _} [$inst getName]]_pad
   set index 0
-  while {[[ord::get_db_block] findNet ${base}_$index] ne "NULL"} {
+  while {[[ord::get_db_block] findInst ${base}_$index] ne "NULL"} {
     incr index
   }
   for {set step 0} {$step < $count} {incr step} {

@@ -74,7 +74,14 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 40
+
+# With several corners loaded, a divided clock takes the earliest and latest
+# latency of all corners at each, so hold repair here mends misses that
+# sign-off, one corner at a time, does not see. A block given HOLD_CORNERS
+# repairs hold in 4_hold.tcl instead, one session a corner.
+if {![info exists ::env(HOLD_CORNERS)] || $::env(HOLD_CORNERS) eq ""} {
+  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 40
+}
 
 detailed_placement
 optimize_mirroring

@@ -34,6 +34,31 @@ file mkdir $build_dir/views
 write_timing_model -scene $corner -library_name ${block}_$corner -cell_name $block \
   $build_dir/views/${block}_$corner.lib
 
+# write_timing_model turns the recovery checks behind a raw reset pin into
+# setup checks, and the level above then reports the pin as unconstrained,
+# because its bound is a set_max_delay and not a clocked arrival. The arcs
+# of the pins in ASYNCHRONOUS_INPUTS are given back their own kind.
+set asynchronous_inputs [expr {[info exists ::env(ASYNCHRONOUS_INPUTS)] ? $::env(ASYNCHRONOUS_INPUTS) : ""}]
+if {[llength $asynchronous_inputs] > 0} {
+  set file $build_dir/views/${block}_$corner.lib
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  foreach pin $asynchronous_inputs {
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+      error "abstract: no pin $pin in $file"
+    }
+    set end [string first "\n    \}" $text $start]
+    set group [string map {setup_rising recovery_rising hold_rising removal_rising} \
+      [string range $text $start $end]]
+    set text [string replace $text $start $end $group]
+  }
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/$block.lef
 }

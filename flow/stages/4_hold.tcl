@@ -1,0 +1,63 @@
+# ============================================================================
+# 4_hold.tcl  hold repair on the built tree, one corner loaded
+# ============================================================================
+
+set block     $::env(BLOCK)
+set build_dir $::env(BUILD_DIR)
+set sdc_file  $::env(SDC_FILE)
+
+source flow/$block/setup.tcl
+source flow/$block/clock.tcl
+source flow/common/platform.tcl
+source flow/common/procs.tcl
+
+if {[llength $corners] != 1} {
+  error "4_hold: $corners loaded, where hold is repaired with one corner"
+}
+set corner [lindex $corners 0]
+
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source flow/common/parasitics.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+apply_placement_padding
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# The test controls are left free, as in 4_cts.tcl, so that the scan shift
+# paths get hold buffers too.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 40
+
+# A session without the slow corner can't see what its hold buffers cost at
+# it, so the slow corner's session repairs setup after hold. It keeps every
+# buffer, because the fast corner's hold buffers are among them. A last
+# session at the fast corner then mends the few hold paths that this and
+# legalization took below the margin.
+if {$corner eq "slow"} {
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal
+}
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $build_dir/reports/4_hold_${corner}_check.rpt
+
+# ----------------------------------------------------------------------------
+# Reports and database
+# ----------------------------------------------------------------------------
+
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+write_stage_reports 4_hold_$corner
+
+global_connect
+
+write_db $build_dir/4_cts.odb
