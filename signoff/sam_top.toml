@@ -123,3 +123,13 @@ reason = "scan flops are swapped in and chains stitched on the placed database"
 what   = "constant_output"
 names  = ["ch*_cmd_data[48]", "ch*_cmd_data[49]", "ch*_cmd_data[50]", "ch*_cmd_data[51]", "ch*_cmd_data[52]", "ch*_cmd_data[53]", "ch*_cmd_data[54]", "ch*_cmd_data[55]", "ch*_cmd_data[56]", "ch*_cmd_data[57]", "ch*_cmd_data[58]", "ch*_cmd_data[59]", "ch*_cmd_data[60]", "ch*_cmd_data[61]", "ch*_cmd_data[62]"]
 reason = "reserved field of the command word, zero in every command by the interface specification"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The workload run's throughput window is full load.
+[power]
+workload = "test=workload"
+from_ns  = "load_start_ns"
+to_ns    = "load_end_ns"
