@@ -28,11 +28,16 @@ RTL_sam_top  ?= rtl/sam_pkg.sv $(sort $(filter-out rtl/sam_pkg.sv,$(wildcard rtl
 SDC_sam_port ?= constraints/sam_port.sdc
 SDC_sam_top  ?= constraints/sam_top.sdc
 
-# Partition views read by the top
-PARTITION_VIEWS ?= $(BUILD)/sam_port/views
+# Partition views read by the top. The top is placed, clocked and routed on
+# views of the partition's clock-tree database, so that it need not wait for
+# the partition's routing, and its ECO and final stages read the final
+# views. The two have the same pins and blockages.
+PARTITION_BUILD_VIEWS ?= $(BUILD)/sam_port/views_4_cts
+PARTITION_VIEWS       ?= $(BUILD)/sam_port/views_6_final
+views_of      = $(1)/sam_port.lef $(1)/sam_port_slow.lib $(1)/sam_port_fast.lib
+VIEWS_sam_top = $(call views_of,$(PARTITION_BUILD_VIEWS))
+FINAL_VIEWS_sam_top = $(call views_of,$(PARTITION_VIEWS))
 export PARTITION_VIEWS
-VIEWS_sam_top = $(PARTITION_VIEWS)/sam_port.lef $(PARTITION_VIEWS)/sam_port_slow.lib \
-                $(PARTITION_VIEWS)/sam_port_fast.lib
 
 COMMON_TCL   := $(wildcard flow/common/*.tcl)
 
@@ -54,6 +59,7 @@ endef
 # Stage runs: openroad log and wall time under logs/
 define openroad_stage
 	BLOCK=$(1) BUILD_DIR=$(@D) SDC_FILE=$(SDC_$(1)) HOLD_CORNERS="$(HOLD_CORNERS_$(1))" \
+	  PARTITION_VIEWS=$(if $(filter 5_eco 6_finish,$(2)),$(PARTITION_VIEWS),$(PARTITION_BUILD_VIEWS)) \
 	  /usr/bin/time -f '$(2) %e s, %M kB' -o $(@D)/logs/$(2).time \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) \
 	  flow/stages/$(2).tcl > $(@D)/logs/$(2).log 2>&1 || { tail -5 $(@D)/logs/$(2).log; exit 1; }
@@ -81,7 +87,9 @@ $(BUILD)/%/2_floorplan.sum: $(BUILD)/%/1_synth.v FORCE
 	$(call input_hash,$< flow/stages/2_floorplan.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(VIEWS_$*))
 
 $(BUILD)/sam_top/2_floorplan.sum: $(VIEWS_sam_top)
-$(BUILD)/sam_port/views/sam_port%: $(BUILD)/sam_port/views/done ;
+$(BUILD)/sam_top/5_eco.sum: $(FINAL_VIEWS_sam_top)
+$(BUILD)/sam_port/views_%/sam_port.lef $(BUILD)/sam_port/views_%/sam_port_slow.lib \
+  $(BUILD)/sam_port/views_%/sam_port_fast.lib: $(BUILD)/sam_port/views_%/done ;
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.sum
 	$(call openroad_stage,$*,2_floorplan)
@@ -120,14 +128,14 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sum
 
 # Timing repair on the routed database, rerouting only what it changed
 $(BUILD)/%/5_eco.sum: $(BUILD)/%/5_route.odb FORCE
-	$(call input_hash,$< flow/stages/5_eco.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(VIEWS_$*))
+	$(call input_hash,$< flow/stages/5_eco.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(FINAL_VIEWS_$*))
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.sum
 	$(call openroad_stage,$*,5_eco)
 
 # The final stage writes the database, DEF, netlist and GDS together.
 $(BUILD)/%/6_final.sum: $(BUILD)/%/5_eco.odb FORCE
-	$(call input_hash,$< flow/stages/6_finish.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(VIEWS_$*))
+	$(call input_hash,$< flow/stages/6_finish.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(FINAL_VIEWS_$*))
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.sum
 	$(call openroad_stage,$*,6_finish)
@@ -150,25 +158,24 @@ endef
 # ----------------------------------------------------------------------------
 
 # One openroad session a corner, because a session with several corners
-# loaded gives every view the slow corner's clock-to-output. ABSTRACT_STAGE
-# names the database that the views come from: 3_place for early views of
-# the partition, 6_final for the hand-off.
-ABSTRACT_STAGE ?= 3_place
-export ABSTRACT_STAGE
+# loaded gives every view the slow corner's clock-to-output. The views of a
+# stage's database go to views_STAGE: 4_cts for building the top, 6_final
+# for its finish and the hand-off.
+ABSTRACT_STAGE ?= 6_final
 
 # Raw resets that reach only reset synchronizers' clear pins
 ASYNCHRONOUS_INPUTS_sam_port := core_rst_n p_rst_n
 
-$(BUILD)/%/abstract.sum: $(BUILD)/%/$(ABSTRACT_STAGE).odb FORCE
-	$(call input_hash,$< flow/stages/abstract.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*),ABSTRACT_STAGE=$(ABSTRACT_STAGE) ASYNCHRONOUS_INPUTS="$(ASYNCHRONOUS_INPUTS_$*)")
+$(BUILD)/sam_port/abstract_%.sum: $(BUILD)/sam_port/%.odb FORCE
+	$(call input_hash,$< flow/stages/abstract.tcl $(COMMON_TCL) $(call block_tcl,sam_port) $(SDC_sam_port),ASYNCHRONOUS_INPUTS="$(ASYNCHRONOUS_INPUTS_sam_port)")
 
-$(BUILD)/%/views/done: $(BUILD)/%/abstract.sum
+$(BUILD)/sam_port/views_%/done: $(BUILD)/sam_port/abstract_%.sum
 	@mkdir -p $(@D)
 	for corner in slow fast typical; do \
-	  BLOCK=$* BUILD_DIR=$(BUILD)/$* SDC_FILE=$(SDC_$*) CORNERS=$$corner TIMING_VIEW=1 \
-	    ASYNCHRONOUS_INPUTS="$(ASYNCHRONOUS_INPUTS_$*)" \
+	  BLOCK=sam_port BUILD_DIR=$(BUILD)/sam_port SDC_FILE=$(SDC_sam_port) CORNERS=$$corner TIMING_VIEW=1 \
+	    ABSTRACT_STAGE=$* VIEWS_DIR=$(@D) ASYNCHRONOUS_INPUTS="$(ASYNCHRONOUS_INPUTS_sam_port)" \
 	    openroad -exit -no_init -no_splash -threads $(THREADS) \
-	    flow/stages/abstract.tcl > $(BUILD)/$*/logs/abstract_$$corner.log 2>&1 || exit 1; \
+	    flow/stages/abstract.tcl > $(BUILD)/sam_port/logs/abstract_$*_$$corner.log 2>&1 || exit 1; \
 	done
 	touch $@
 
@@ -185,7 +192,7 @@ $(BLOCKS:%=cts-%):       cts-%:       $(BUILD)/%/4_cts.odb ;
 $(BLOCKS:%=route-%):     route-%:     $(BUILD)/%/5_route.odb ;
 $(BLOCKS:%=eco-%):       eco-%:       $(BUILD)/%/5_eco.odb ;
 $(BLOCKS:%=finish-%):    finish-%:    $(BUILD)/%/6_final.odb ;
-$(BLOCKS:%=abstract-%):  abstract-%:  $(BUILD)/%/views/done ;
+$(BLOCKS:%=abstract-%):  abstract-%:  $(BUILD)/%/views_$(ABSTRACT_STAGE)/done ;
 
 .PHONY: $(BLOCKS:%=clean-%)
 $(BLOCKS:%=clean-%): clean-%:
@@ -440,7 +447,6 @@ scan-shift-fails: $(BUILD)/sam_port/$(SCAN_STAGE).odb
 .PHONY: signoff
 signoff:
 	$(MAKE) finish-sam_port
-	$(MAKE) abstract-sam_port ABSTRACT_STAGE=6_final
 	$(MAKE) finish-sam_top
 	@status=0; \
 	signoff run signoff/sam_port.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/sam_port || status=1; \

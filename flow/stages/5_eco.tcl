@@ -51,7 +51,10 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps" [expr {$setup_before * 1
 # Repair
 # ----------------------------------------------------------------------------
 
-if {$setup_before < 0 || $hold_before < 0} {
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: before, $electrical slew and capacitance violations"
+
+if {$setup_before < 0 || $hold_before < 0 || $electrical > 0} {
   set block_db [ord::get_db_block]
   array set before {}
   foreach inst [$block_db getInsts] {
@@ -59,6 +62,7 @@ if {$setup_before < 0 || $hold_before < 0} {
   }
 
   global_route -start_incremental
+  repair_design
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5
 

@@ -30,9 +30,10 @@ if {$stage ne "3_place"} {
 }
 
 set corner [lindex $corners 0]
-file mkdir $build_dir/views
+set views_dir $::env(VIEWS_DIR)
+file mkdir $views_dir
 write_timing_model -scene $corner -library_name ${block}_$corner -cell_name $block \
-  $build_dir/views/${block}_$corner.lib
+  $views_dir/${block}_$corner.lib
 
 # write_timing_model turns the recovery checks behind a raw reset pin into
 # setup checks, and the level above then reports the pin as unconstrained,
@@ -40,7 +41,7 @@ write_timing_model -scene $corner -library_name ${block}_$corner -cell_name $blo
 # of the pins in ASYNCHRONOUS_INPUTS are given back their own kind.
 set asynchronous_inputs [expr {[info exists ::env(ASYNCHRONOUS_INPUTS)] ? $::env(ASYNCHRONOUS_INPUTS) : ""}]
 if {[llength $asynchronous_inputs] > 0} {
-  set file $build_dir/views/${block}_$corner.lib
+  set file $views_dir/${block}_$corner.lib
   set channel [open $file]
   set text [read $channel]
   close $channel
@@ -60,5 +61,5 @@ if {[llength $asynchronous_inputs] > 0} {
 }
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/views/$block.lef
+  write_abstract_lef -bloat_occupied_layers $views_dir/$block.lef
 }
