@@ -66,9 +66,9 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "sam_port"
-lef  = "build/sam_port/views/sam_port.lef"
+lef  = "build/sam_port/views_6_final/sam_port.lef"
 gds  = "build/sam_port/6_final.gds"
-lib  = { slow = "build/sam_port/views/sam_port_slow.lib", typical = "build/sam_port/views/sam_port_typical.lib", fast = "build/sam_port/views/sam_port_fast.lib" }
+lib  = { slow = "build/sam_port/views_6_final/sam_port_slow.lib", typical = "build/sam_port/views_6_final/sam_port_typical.lib", fast = "build/sam_port/views_6_final/sam_port_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Crossings

@@ -22,7 +22,7 @@ set macros                    {fakeregfile_64x64}
 # ----------------------------------------------------------------------------
 
 set partitions                {sam_port}
-set partition_views           build/sam_port/views
+set partition_views           build/sam_port/views_6_final
 if {[info exists ::env(PARTITION_VIEWS)]} {
   set partition_views         $::env(PARTITION_VIEWS)
 }
