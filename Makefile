@@ -128,10 +128,20 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sum
 
 # Timing repair on the routed database, rerouting only what it changed
 $(BUILD)/%/5_eco.sum: $(BUILD)/%/5_route.odb FORCE
-	$(call input_hash,$< flow/stages/5_eco.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(FINAL_VIEWS_$*))
+	$(call input_hash,$< flow/stages/5_eco.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(FINAL_VIEWS_$*),ECO_CORNERS=$(ECO_CORNERS))
+
+# One session a corner, each from the last one's database: hold first at
+# the fast corner, then setup at the slow corner, which keeps every buffer.
+ECO_CORNERS ?= fast slow
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.sum
-	$(call openroad_stage,$*,5_eco)
+	@rm -f $@; first=1; for corner in $(ECO_CORNERS); do \
+	  BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(SDC_$*) CORNERS=$$corner ECO_FIRST=$$first PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	    /usr/bin/time -f "5_eco_$$corner %e s, %M kB" -o $(@D)/logs/5_eco_$$corner.time \
+	    openroad -exit -no_init -no_splash -threads $(THREADS) \
+	    flow/stages/5_eco.tcl > $(@D)/logs/5_eco_$$corner.log 2>&1 || { tail -5 $(@D)/logs/5_eco_$$corner.log; exit 1; }; \
+	  cat $(@D)/logs/5_eco_$$corner.time; grep '^eco:' $(@D)/logs/5_eco_$$corner.log; first=0; \
+	done
 
 # The final stage writes the database, DEF, netlist and GDS together.
 $(BUILD)/%/6_final.sum: $(BUILD)/%/5_eco.odb FORCE

@@ -20,12 +20,17 @@ P10  sam_port  63     placement  -1.7    -5.8     0.0    \-        \-      3,745
 P11  sam_port  64     placement  -1.3    -5.4     0.0    \-        \-      3,789       ort_depth.rst
 R1   sam_port  64     route      \-      \-       \-     0         46,613  4,112       sam_port_route.rst
 R2   sam_port  64     route      \-      \-       \-     0         30,451  \-          sam_port_route.rst
+R3a  sam_port  64     route      \-      \-       \-     open      \-      \-          sam_port_route.rst
+R3b  sam_port  64     route      \-      \-       \-     0         8,944   \-          sam_port_route.rst
+R3c  sam_port  64     route      -4.8     -4.8     0.0    0         13,558  3,949       sam_port_route.rst
+R3d  sam_port  64     route      -6.1     -7.1     0.0    0         250     3,934       sam_port_route.rst
 T1   sam_top   68     placement  -0.8    -0.9     -8.3   \-        \-      3,018       sam_top_place.rst
 T2   sam_top   68     placement  -44.4   -111.4   0.0    \-        \-      3,487       sam_top_place.rst
 T4   sam_top   64     placement  -35.6   -99.3    -10.5  \-        \-      3,619       sam_top_place.rst
 T5   sam_top   64     cts        -226.5  -3,974   8.3    0         open    \-          sam_top_cts.rst
 T6   sam_top   64     cts        -123.0  -493     12.0   \-        \-      \-          sam_top_cts.rst
 T7   sam_top   64     cts        -121.4  -499     12.0   \-        \-      \-          sam_top_cts.rst
+T8   sam_top   64     route      -141.1  -670     0.0    0         17      \-          sam_top_cts.rst
 ===  ========  =====  =========  ======  =======  =====  ========  ======  ==========  =======================
 
 The pictures are the placed partition P11 (``sam_port_place.png``, the port

@@ -25,16 +25,82 @@ the placed utilization, and held back 0.15 of M3 to M5 and 0.25 of M2. Global
 routing used 63.5% of the resources with no overflow. Detailed routing ended
 its first pass with 30,451 violations, a third fewer, and was stopped in its
 second pass when the work landed. A first pass this far from clean seldom converges in the remaining passes.
-The specification fixes the partition's starting utilization at 58%, so a
-third attempt has to lower the local demand in other ways, such as cell
-padding around the slot registers under the 854 band-edge pins and a
-placement that keeps the table's wide read multiplexers apart.
+
+The third attempt started from the paths and the violation table of the
+second. Nine tenths of its violations were on M2 and M3, most of them
+end-of-line and keep-out rules at pin landings, and global routing had
+filled M3 to 77%. Three causes were found and fixed together.
+
+The scan stitcher ordered registers in strips but sorted them by x before
+strip, so each chain zigzagged across every strip. Chains also ignored the
+clock net that reaches each register, and 1,809 of the 2,104 hold buffers
+sat on scan inputs, at links between two gated branches. Fixed, the chains
+follow one clock net at a time, the nearest net next, and a buffer beside
+each chain's last register drives the scan output:
+
+.. code-block:: text
+
+   attempt 2   [INFO DPL-0022] HPWL after  207178.1 u   Inserted 2104 hold buffers.
+   attempt 3   [INFO DPL-0022] HPWL after  124815.1 u   Inserted  289 hold buffers.
+
+The M5 straps now stand 10.8 um apart instead of 5.4, because every
+strap's via stacks to the rails block M3 and M4 tracks. A rail then runs at
+most 5.4 um to a strap, which is about 0.6 mV of drop at 33 mA against the
+partition's 0.4% share. Global routing holds back 0.30, 0.20, 0.10 and 0.10
+of M2 to M5, which moves demand from M2 and M3 up. Holding back 0.45 and
+0.40 of M2 and M3 (run 3a) left global routing unable to remove its
+overflow, and it was stopped.
+
+Two placements were routed side by side to judge padding: one free site on
+the right of every cell at a density target of 0.70 (run 3b), and none at
+0.62 (run 3c). Both had chains grouped by clock net but still the faulty
+serpentine within each net. The one without padding had fewer violations at
+90% of its first pass (8,258 against 8,944) and ended the pass at 13,558, so
+cells are not padded. The run that followed (3d) has every fix above.
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   M2              135826         82197           60.52%             0 /  0 /  0
+   M3              238320        121236           50.87%             0 /  0 /  0
+   M4              199474         79404           39.81%             0 /  0 /  0
+   M5              194577         21791           11.20%             0 /  0 /  0
+   Total           768197        304628           39.65%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 222160 um
+   [INFO DRT-0199]   Number of violations = 13523.
+   [INFO DRT-0199]   Number of violations = 3266.
+   [INFO DRT-0199]   Number of violations = 2627.
+   [INFO DRT-0199]   Number of violations = 656.
+   [INFO DRT-0199]   Number of violations = 407.
+   [INFO DRT-0199]   Number of violations = 250.
+   [INFO DRT-0199]   Number of violations = 239.
+
+After the sixth pass every remaining violation lay in about 25 by 17 um at
+x = 33 to 66 um, y = 8 to 25 um, most of them in one 9 by 8 um patch at 79%
+utilization, and a pass took 17 minutes of which the router kept only two
+threads busy. The patch holds 27 BUFx16f clock buffers. Each of the 64
+table entries has its own gated tree, whose leaf buffers sit at the
+centroids of the entry's registers, and because the entries' registers are
+spread bit by bit across the partition, those centroids coincide for many
+entries. Moving each entry gate to its registers' centroid before the tree
+(run 3e) left the patch as it was, so that run was stopped after its clock
+tree. What would remove the patch is a smaller buffer for the gated trees'
+leaves, or fewer leaves for each entry, and that is the fourth attempt.
+
+The table gives each run's density target (with one site of padding where
+marked), the shares of M2 and M3 held back, and the violations after the
+pass named.
 
 ==========  =========  ==========  ===========  ===============  ===========
 attempt     density    held back   GR overflow  DR violations    result
 ==========  =========  ==========  ===========  ===============  ===========
 1           0.70       0.10/0.25   0            46,613 (pass 0)  stopped
 2           0.62       0.15/0.25   0            30,451 (pass 0)  stopped
+3a          0.70, pad   0.45/0.40   not removed  \-               stopped
+3b          0.70, pad   0.30/0.20   0            8,944 (90%)      stopped
+3c          0.62       0.30/0.20   0            13,558 (pass 0)  stopped
+3d          0.62       0.30/0.20   0            239 (pass 6)     running
+3e          0.62       0.30/0.20   \-           \-               stopped
 ==========  =========  ==========  ===========  ===============  ===========
 
 Placed timing of attempt 2 at the slow corner: WNS -0.6 ps, TNS -1.6 ps.

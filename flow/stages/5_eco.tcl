@@ -10,7 +10,17 @@ source flow/$block/clock.tcl
 source flow/common/platform.tcl
 source flow/common/procs.tcl
 
-read_db $build_dir/5_route.odb
+# One corner a session, as sign-off times it: with several corners loaded a
+# divided clock mixes their latencies, and hold repair mends misses that
+# are not there. Each session starts from the last one's database.
+if {[llength $corners] != 1} {
+  error "5_eco: $corners loaded, where the ECO runs with one corner"
+}
+if {[info exists ::env(ECO_FIRST)] && $::env(ECO_FIRST)} {
+  read_db $build_dir/5_route.odb
+} else {
+  read_db $build_dir/5_eco.odb
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -29,7 +39,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 # ----------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_stage_reports 5_eco_before
+write_stage_reports 5_eco_[lindex $corners 0]_before
 
 proc worst_slacks {} {
   global corners
@@ -61,9 +71,19 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical > 0} {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
-  global_route -start_incremental
+  # The shares held back in global routing, as in 5_route.tcl
+  if {[info exists route_adjustments]} {
+    set shares $route_adjustments
+  } else {
+    set share [expr {[info exists route_adjustment] ? $route_adjustment : 0.10}]
+    set shares [list $signal_layers $share [lindex [split $signal_layers -] 0] 0.25]
+  }
+  foreach {layer share} $shares {
+    set_global_routing_layer_adjustment $layer $share
+  }
+  global_route -start_incremental -allow_congestion
   repair_design
-  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5
 
   # Only new and resized cells move: the rest are locked while the
@@ -103,10 +123,10 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical > 0} {
     }
   }
   puts "eco: [dict size $touched] nets routed again"
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
 
   detailed_route \
-    -output_drc $build_dir/reports/5_eco_drc.rpt \
+    -output_drc $build_dir/reports/5_eco_[lindex $corners 0]_drc.rpt \
     -verbose    1
   set violations [drt::detailed_route_num_drvs]
   if {$violations > 0} {
@@ -125,6 +145,6 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 lassign [worst_slacks] setup_after hold_after
 puts [format "eco: after, setup %.1f ps, hold %.1f ps" [expr {$setup_after * 1e12}] \
   [expr {$hold_after * 1e12}]]
-write_stage_reports 5_eco
+write_stage_reports 5_eco_[lindex $corners 0]
 
 write_db $build_dir/5_eco.odb

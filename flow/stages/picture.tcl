@@ -36,6 +36,19 @@ proc save_pictures {} {
   save_image -width 1200 ${prefix}_density.png
   gui::set_display_controls "Heat Maps/Placement Density" visible false
 
+  # Wires of a routed database
+  if {[grt::have_detailed_route [ord::get_db_block]]} {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    save_image -width 1200 ${prefix}_routed.png
+    set die [[ord::get_db_block] getDieArea]
+    set x [expr {([$die xMin] + [$die xMax]) / 2000.0}]
+    set y [expr {([$die yMin] + [$die yMax]) / 2000.0}]
+    save_image -area [list [expr {$x - 20}] [expr {$y - 12}] [expr {$x + 20}] [expr {$y + 12}]] \
+      -width 1200 ${prefix}_wires.png
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+  }
+
   # Estimated routing congestion
   gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
   save_image -width 1200 ${prefix}_rudy.png

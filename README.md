@@ -10,21 +10,23 @@ corner (SS, 0.63 V, 100 C) as one top level, `sam_top`, around eight copies
 of the hardened port partition `sam_port` and sixteen `fakeregfile_64x64`
 queue macros.
 
-![Placed top, placement density](runs/sam_top_place_density.png)
+![Routed top, run T8](runs/sam_top_route.png)
 
-The picture is the placed top of run T4 (eight partitions in two rows, the
-queue cluster at the band's centre).
+The picture is the routed top of run T8 (eight partitions in two rows, the
+queue cluster at the band's centre), built on the partition's clock-tree
+views.
 
-**Status: not signed off.** Both levels are placed at the full size with scan
-and meet the 941 ps period at placement within 47 ps. Both have clock trees;
-after the top's tree the slow corner misses by up to 226.5 ps (runs/sam_top_cts.rst).
-The partition's detailed routing on M2 to M5 has not converged in two
-attempts (runs/sam_port_route.rst), and the top's was stopped in its third pass
-at 1,957 violations, so neither level has a GDS, and no whole
-`signoff` run has been made. Every check that has not passed stands in
-`signoff/pending` with its figure and reason. The function checks (design,
-bench, coverage, mutants) and the early constraint checks pass at both
-levels.
+**Status: not signed off.** Both levels are placed and clocked at full size
+with scan. The top routes with no violations (run T8), on the partition's
+clock-tree views. The partition's detailed routing on M2 to M5 converged in
+its third attempt from 13,523 violations to 239 in six passes and was still
+running when this landed, so neither level has a GDS or a final netlist yet,
+and no whole `signoff` run has been made. After the top's tree the slow
+corner misses only on the eight `p<i>_req_ready` outputs, by up to 141 ps,
+whose launching register sits inside the partition (runs/sam_top_cts.rst).
+Every check that has not passed stands in `signoff/pending` with its figure
+and reason. The function checks (design, bench, coverage, mutants) and the
+early constraint checks pass at both levels.
 
 ## Targets and results
 
@@ -33,28 +35,30 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock, slow corner | 941 ps | placement: sam_port -1.3 ps, sam_top -35.6 ps; after the top's tree -226.5 ps (scan_out and host-port budgets, cfg_clk hold buffers) | P11, T4, T5 |
+| clock, slow corner | 941 ps | placement: sam_port -0.6 ps (R3d), sam_top -7.4 ps (T8); after the trees sam_port -6.1 ps, sam_top -141.1 ps, all on the eight `p<i>_req_ready` outputs | R3d, T8 |
 | arbitration loop | 941 ps | +19.3 ps at placement | T4 at 930442f |
 | throughput | at least 7.95 bursts per cycle | 7.9976 | bench workload, signoff function run at 0ae3f9d |
 | first burst | at most 13 core cycles | 10 | bench latency, signoff function run at 0ae3f9d |
-| placed cells | about 208,000 | 207,407 (8 x 22,763 + 25,303) at ORT_DEPTH 64 | P11, T4 |
-| top's own cells | planned 16,000 | 25,303 placed, 20,113 synthesized | T4 |
+| placed cells | about 208,000 | 202,241 (8 x 22,122 + 25,265) at ORT_DEPTH 64; 214,552 after the clock trees and hold repair | R3d, T8 |
+| top's own cells | planned 16,000 | 25,265 placed | T8 |
 | outline | 2:1, long edge south | 455.76 x 227.88 um, 2.000:1 | T4 |
 | partition start utilization | 58% | 58% at the floorplan (99.36 x 66.96 um) | P11 |
 | channels between partitions | at most 12 um | 11.664 um | T4 |
 | SLVT share | at most 28% | 2.0% (partition), 1.8% block-wide | P11 and T2 |
-| core_clk insertion, skew | 590 ps, 100 ps | 200 to 517 ps, 286 ps skew from the cfg_clk divider on a column tap (68 ps without it): missed | T5 |
-| cfg_clk, p_clk, mem_clk trees | 700; 590 and 100; 350 and 80 ps | 581; 277 and 16; 261 and 37 ps | T5 |
+| core_clk insertion, skew | 590 ps, 100 ps | 214 to 526 ps, 78 ps (the cfg_clk divider counted in insertion, not skew) | T7 |
+| cfg_clk, p_clk, mem_clk trees | 700; 590 and 100; 350 and 80 ps | 580; 275 and 16; 256 and 28 ps | T7 |
 | static IR drop | 2.5% (0.4% partition, 2.1% top) | not run | |
-| idle power | at most 15% of full load | not measured: the bench has no idle window | |
-| routing layers | partition M1 to M5, top M1 to M7 | held at placement by the floorplan check; partition not yet routed clean | P11, runs/sam_port_route.rst |
+| idle power | at most 15% of full load | 13.9% on the clock-tree databases, 15.2% on the placed ones (RTL activity of the bench's idle window); final databases not measured | scripts/activity at ec0c60b |
+| routing layers | partition M1 to M5, top M1 to M7 | top routed clean on M2 to M7 (T8); partition at 239 violations on M2 to M5 after six passes, still routing | T8, R3d |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff function run at 0ae3f9d |
-| CI (`.ci/run`) | about 20 minutes | 15.5 minutes on a clean clone, passed | a4df011 |
+| CI (`.ci/run`) | about 20 minutes | 24.6 minutes on a clean clone with 4 placement threads and 2 sign-off jobs, passed | 1a3f067 |
 | coverage | 90% lines and branches | pass | signoff function run at 0ae3f9d |
 
 Cell counts leave out taps. The top's own count is over its plan mostly
 because of 1,549 tie cells on the queue macros' constant pins and about 4,900
-repair buffers; it is reported as it is.
+repair buffers, and the total is 2.8% under the estimate since the scan
+chains' new order left fewer repair and hold buffers; both are reported as
+they are.
 
 ## Tools
 
@@ -72,27 +76,36 @@ The test command, which CI runs, is
 
     .ci/run
 
-It calls `make ci`, which took 15.5 minutes on a clean clone with three flow
-threads and three sign-off jobs: the function checks of `signoff` (lock, design, bench,
-coverage and mutants of `sam_top`; lock, design and bench of `sam_port`), the
-partition's flow through placement with the project's checks of the placed
-database (constraints that match nothing, unconstrained endpoints, illegal
-macros, unconnected supplies, the floorplan and scan rules, and the floorplan
-check's failure on a bad input), and `signoff run --early` on the placed
-partition and the synthesized top.
+It calls `make ci`, which took 24.6 minutes on a clean clone with four flow
+threads and two sign-off jobs: the function checks of `signoff` (lock,
+design, bench, coverage and mutants of `sam_top`; lock, design, bench and
+coverage of `sam_port`), the partition's flow through placement with the
+project's checks of the placed database (constraints that match nothing,
+unconstrained endpoints, illegal macros, unconnected supplies, the floorplan
+and scan rules, and the floorplan check's failure on a bad input), and
+`signoff run --early` on the placed partition and the synthesized top.
 
-The flow runs by level and stage:
+The flow runs by level and stage, and the top is built on the partition's
+clock-tree views (`views_4_cts`) and finished on its final views
+(`views_6_final`):
 
-    make synth-sam_port floorplan-sam_port place-sam_port cts-sam_port route-sam_port finish-sam_port
-    make abstract-sam_port ABSTRACT_STAGE=6_final
-    make place-sam_top ...
+    make route-sam_port eco-sam_port finish-sam_port abstract-sam_port
+    make route-sam_top eco-sam_top finish-sam_top
+    make signoff
 
-`THREADS` (default 4) pins the thread count, and a stage is rebuilt only when
-the content of its inputs changes. `ORT_DEPTH` is the partition's parameter
-default (64) and may be overridden with `BUILD=build/ortNN` for a trial.
-Further checks: `make reset-xsim` (four-state reset simulation in Icarus),
-`make clock-report-sam_port`, `make check-targets-sam_port`, and
-`scripts/scan_shift_sim` for the scan chains.
+`make signoff` takes both levels to GDS, runs `signoff` on each, and then the
+project's own checks: `clock-report-BLOCK` (insertion, skew and gate-enable
+slack by branch), `check-targets-BLOCK` (utilization, SLVT share),
+`idle-power` (idle against full-load standard-cell power, from the bench's
+idle window), `flat-timing` (both levels' final netlists and SPEF in one
+session a mode and corner) and `scan-shift` (a shift through every chain of
+the final netlists). The clock report, idle power, flat timing and scan
+shift checks each have a `-fails` target that shows them failing on a bad
+input. `THREADS` (default 4) pins the thread count, and a
+stage is rebuilt only when the content of its inputs changes. `ORT_DEPTH` is
+the partition's parameter default (64) and may be overridden with
+`BUILD=build/ortNN` for a trial. `make reset-xsim` runs the four-state reset
+simulation in Icarus.
 
 ## Layout of the repository
 
