@@ -175,3 +175,44 @@ Global routing of T5 had no overflow (M2 to M7 at 6 to 25% use). Detailed
 routing went from 13,060 violations after its first pass to 2,283 after the
 second and was stopped in its third pass, at 1,957 violations. T6 and T7
 were not routed. Not run: routing, extraction and sign-off on T6 and T7.
+
+7 Routed top on the new scan order
+==================================
+
+Run T8 is the whole flow again (``make route-sam_top``) after the scan
+stitcher's fixes described in the partition's routing record, on views of
+that run's clock-tree database. Placement read -7.4 ps at the slow corner.
+After the hold stages the slow corner misses only on the eight
+``req_ready`` outputs, by 123 to 141 ps on the north ports and 33 to 40 ps
+on the south ones, and fast-corner hold is met on placement parasitics.
+
+.. code-block:: text
+
+   [INFO GRT-0018] Total wirelength: 1056168 um
+   [INFO DRT-0199]   Number of violations = 11435.
+   [INFO DRT-0199]   Number of violations = 2036.
+   [INFO DRT-0199]   Number of violations = 1505.
+   [INFO DRT-0199]   Number of violations = 129.
+   [INFO DRT-0199]   Number of violations = 20.
+   [INFO DRT-0199]   Number of violations = 17.
+   [INFO DRT-0199]   Number of violations = 17.
+   [INFO DRT-0199]   Number of violations = 0.
+   5_route 4880.33 s, 21778288 kB
+
+Global routing used 17 to 25% of M2 to M6 with no overflow, and detailed
+routing ended clean after eight passes in 81 minutes on four threads. On
+extracted wires, with the fast corner alone loaded, hold misses by up to
+75.8 ps at the top's own inputs to the partitions and macros. With both
+corners loaded the same database read -120.0 ps, so the ECO stage now runs
+one corner a session. The pictures ``sam_top_route.png`` and
+``sam_top_route_cluster.png`` (the queue cluster, 40 by 24 um) show T8's
+wires.
+
+The req_ready outputs are launched by a register inside the partition, 164
+ps of top clock tree and about 320 ps of the partition's view after the
+p_clk pin. The specification counts port budgets from the mean clock
+arrival at the port registers, which for these ports are inside the
+partitions. Sign-off's mean arrival at the top leaves hardened blocks out,
+so the budget counts from the clock pin and charges the partition's own
+insertion to the port. Flat timing, which sees those registers, is the
+check that reads the budget as specified.
