@@ -120,19 +120,29 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.sum
 	  cat $(@D)/logs/$$name.time; \
 	done
 
+# A bounded or dirty route: ROUTE_PASSES=N and ROUTE_KEEP_VIOLATIONS=1
+ROUTE_PASSES          ?=
+ROUTE_KEEP_VIOLATIONS ?= 0
+export ROUTE_PASSES ROUTE_KEEP_VIOLATIONS
+
 $(BUILD)/%/5_route.sum: $(BUILD)/%/4_cts.odb FORCE
-	$(call input_hash,$< flow/stages/5_route.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(VIEWS_$*))
+	$(call input_hash,$< flow/stages/5_route.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(VIEWS_$*),$(if $(ROUTE_PASSES)$(filter 1,$(ROUTE_KEEP_VIOLATIONS)),ROUTE_PASSES=$(ROUTE_PASSES) ROUTE_KEEP_VIOLATIONS=$(ROUTE_KEEP_VIOLATIONS)))
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sum
 	$(call openroad_stage,$*,5_route)
 
 # Timing repair on the routed database, rerouting only what it changed
 $(BUILD)/%/5_eco.sum: $(BUILD)/%/5_route.odb FORCE
-	$(call input_hash,$< flow/stages/5_eco.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(FINAL_VIEWS_$*),ECO_CORNERS=$(ECO_CORNERS))
+	$(call input_hash,$< flow/stages/5_eco.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(FINAL_VIEWS_$*),ECO_CORNERS=$(ECO_CORNERS) ECO_REPAIR=$(ECO_REPAIR))
 
 # One session a corner, each from the last one's database: hold first at
 # the fast corner, then setup at the slow corner, which keeps every buffer.
 ECO_CORNERS ?= fast slow
+
+# ECO_REPAIR=0 passes the routed database on unchanged, for a layout that
+# the router left with violations.
+ECO_REPAIR  ?= 1
+export ECO_REPAIR
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.sum
 	@rm -f $@; first=1; for corner in $(ECO_CORNERS); do \

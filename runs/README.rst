@@ -23,7 +23,7 @@ R2   sam_port  64     route      \-      \-       \-     0         30,451  \-   
 R3a  sam_port  64     route      \-      \-       \-     open      \-      \-          sam_port_route.rst
 R3b  sam_port  64     route      \-      \-       \-     0         8,944   \-          sam_port_route.rst
 R3c  sam_port  64     route      -4.8     -4.8     0.0    0         13,558  3,949       sam_port_route.rst
-R3d  sam_port  64     route      -6.1     -7.1     0.0    0         250     3,934       sam_port_route.rst
+R3d  sam_port  64     route      -6.1     -7.1     0.0    0         180     3,934       sam_port_route.rst
 T1   sam_top   68     placement  -0.8    -0.9     -8.3   \-        \-      3,018       sam_top_place.rst
 T2   sam_top   68     placement  -44.4   -111.4   0.0    \-        \-      3,487       sam_top_place.rst
 T4   sam_top   64     placement  -35.6   -99.3    -10.5  \-        \-      3,619       sam_top_place.rst

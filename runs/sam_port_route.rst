@@ -74,6 +74,8 @@ cells are not padded. The run that followed (3d) has every fix above.
    [INFO DRT-0199]   Number of violations = 407.
    [INFO DRT-0199]   Number of violations = 250.
    [INFO DRT-0199]   Number of violations = 239.
+   [INFO DRT-0199]   Number of violations = 182.
+   [INFO DRT-0199]   Number of violations = 180.
 
 After the sixth pass every remaining violation lay in about 25 by 17 um at
 x = 33 to 66 um, y = 8 to 25 um, most of them in one 9 by 8 um patch at 79%
@@ -84,8 +86,18 @@ centroids of the entry's registers, and because the entries' registers are
 spread bit by bit across the partition, those centroids coincide for many
 entries. Moving each entry gate to its registers' centroid before the tree
 (run 3e) left the patch as it was, so that run was stopped after its clock
-tree. What would remove the patch is a smaller buffer for the gated trees'
-leaves, or fewer leaves for each entry, and that is the fourth attempt.
+tree. Run 3d then stalled (182 and 180 violations after its seventh and
+eighth passes) and was stopped, since the router keeps no database of a
+run it does not finish. What would remove the patch is a smaller buffer for
+the gated trees' leaves, or fewer leaves for each entry.
+
+Three attempts have now missed a clean route, so the target stays open with
+180 violations as the best figure. To take the partition to GDS and through
+sign-off all the same, the flow can bound the router's passes
+(``ROUTE_PASSES``) and keep a layout with violations
+(``ROUTE_KEEP_VIOLATIONS=1``), and run 3f routes the database of run 3d
+with four passes that way. Such a layout is not clean, and sign-off's
+routing and DRC checks judge it as it is.
 
 The table gives each run's density target (with one site of padding where
 marked), the shares of M2 and M3 held back, and the violations after the
@@ -99,8 +111,9 @@ attempt     density    held back   GR overflow  DR violations    result
 3a          0.70, pad   0.45/0.40   not removed  \-               stopped
 3b          0.70, pad   0.30/0.20   0            8,944 (90%)      stopped
 3c          0.62       0.30/0.20   0            13,558 (pass 0)  stopped
-3d          0.62       0.30/0.20   0            239 (pass 6)     running
+3d          0.62       0.30/0.20   0            180 (pass 7)     stopped
 3e          0.62       0.30/0.20   \-           \-               stopped
+3f          0.62       0.30/0.20   0            \-               running
 ==========  =========  ==========  ===========  ===============  ===========
 
 Placed timing of attempt 2 at the slow corner: WNS -0.6 ps, TNS -1.6 ps.

@@ -64,7 +64,11 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps" [expr {$setup_before * 1
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: before, $electrical slew and capacitance violations"
 
-if {$setup_before < 0 || $hold_before < 0 || $electrical > 0} {
+set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
+if {!$repair} {
+  puts "eco: repair turned off (ECO_REPAIR=0)"
+}
+if {$repair && ($setup_before < 0 || $hold_before < 0 || $electrical > 0)} {
   set block_db [ord::get_db_block]
   array set before {}
   foreach inst [$block_db getInsts] {
@@ -134,7 +138,12 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical > 0} {
     error "detailed route after the ECO left $violations violations"
   }
   global_connect
+
+  # Written ahead of extraction, which drops the router's patches
+  write_db $build_dir/5_eco.odb
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} elseif {[info exists ::env(ECO_FIRST)] && $::env(ECO_FIRST)} {
+  file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
 }
 
 # ----------------------------------------------------------------------------
@@ -146,5 +155,3 @@ lassign [worst_slacks] setup_after hold_after
 puts [format "eco: after, setup %.1f ps, hold %.1f ps" [expr {$setup_after * 1e12}] \
   [expr {$hold_after * 1e12}]]
 write_stage_reports 5_eco_[lindex $corners 0]
-
-write_db $build_dir/5_eco.odb

@@ -62,16 +62,27 @@ write_stage_reports 5_global_route
 
 # The violation report is written after every pass, so that a run that
 # does not converge still shows where its violations are.
+# ROUTE_PASSES bounds the router's passes, and ROUTE_KEEP_VIOLATIONS=1
+# keeps a layout that still has violations, so that a pass that has not
+# converged can still be taken to GDS and judged.
+set pass_args {}
+if {[info exists ::env(ROUTE_PASSES)] && $::env(ROUTE_PASSES) ne ""} {
+  set pass_args [list -droute_end_iter [expr {$::env(ROUTE_PASSES) - 1}]]
+}
 detailed_route \
   -output_drc           $build_dir/reports/5_route_drc.rpt \
   -drc_report_iter_step 1 \
-  -verbose              1
+  -verbose              1 \
+  {*}$pass_args
 
 set violations [drt::detailed_route_num_drvs]
 puts "detailed route: $violations violations"
 if {$violations > 0} {
   write_db $build_dir/5_route_failed.odb
-  error "detailed route left $violations violations"
+  if {![info exists ::env(ROUTE_KEEP_VIOLATIONS)] || !$::env(ROUTE_KEEP_VIOLATIONS)} {
+    error "detailed route left $violations violations"
+  }
+  puts "detailed route: the layout keeps $violations violations and is not clean"
 }
 if {![design_is_routed]} {
   error "unrouted nets remain"

@@ -18,10 +18,13 @@ views.
 
 **Status: not signed off.** Both levels are placed and clocked at full size
 with scan. The top routes with no violations (run T8), on the partition's
-clock-tree views. The partition's detailed routing on M2 to M5 converged in
-its third attempt from 13,523 violations to 239 in six passes and was still
-running when this landed, so neither level has a GDS or a final netlist yet,
-and no whole `signoff` run has been made. After the top's tree the slow
+clock-tree views. The partition's detailed routing on M2 to M5 has missed a
+clean result in three attempts: the third fell from 13,523 violations to 180
+in eight passes and stalled in one patch of stacked clock buffers
+(runs/sam_port_route.rst). A bounded route that keeps its violations was
+running when this landed, to take the partition to GDS all the same, so
+neither level has a GDS or a final netlist yet, and no whole `signoff` run
+has been made. After the top's tree the slow
 corner misses only on the eight `p<i>_req_ready` outputs, by up to 141 ps,
 whose launching register sits inside the partition (runs/sam_top_cts.rst).
 Every check that has not passed stands in `signoff/pending` with its figure
@@ -49,7 +52,7 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 | cfg_clk, p_clk, mem_clk trees | 700; 590 and 100; 350 and 80 ps | 580; 275 and 16; 256 and 28 ps | T7 |
 | static IR drop | 2.5% (0.4% partition, 2.1% top) | not run | |
 | idle power | at most 15% of full load | 13.9% on the clock-tree databases, 15.2% on the placed ones (RTL activity of the bench's idle window); final databases not measured | scripts/activity at ec0c60b |
-| routing layers | partition M1 to M5, top M1 to M7 | top routed clean on M2 to M7 (T8); partition at 239 violations on M2 to M5 after six passes, still routing | T8, R3d |
+| routing layers | partition M1 to M5, top M1 to M7 | top routed clean on M2 to M7 (T8); partition at best 180 violations on M2 to M5 after eight passes, stalled | T8, R3d |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff function run at 0ae3f9d |
 | CI (`.ci/run`) | about 20 minutes | 24.6 minutes on a clean clone with 4 placement threads and 2 sign-off jobs, passed | 1a3f067 |
 | coverage | 90% lines and branches | pass | signoff function run at 0ae3f9d |
