@@ -216,3 +216,10 @@ partitions. Sign-off's mean arrival at the top leaves hardened blocks out,
 so the budget counts from the clock pin and charges the partition's own
 insertion to the port. Flat timing, which sees those registers, is the
 check that reads the budget as specified.
+
+The first trial of the ECO stage on T8, at the fast corner, inserted hold
+buffers and resized cells on 2,902 nets, and its detailed route then
+reported 1,233,708 violations at half of its first pass. It was stopped;
+the cause is not found yet, and until it is, the top's ECO stage runs with
+``ECO_REPAIR=0``, which passes the routed database on unchanged, so the
+hold misses above stand.
