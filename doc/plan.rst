@@ -626,9 +626,9 @@ partition outline                  104 × 72 um       99.36 × 66.96 um
 partition starting utilization     58%               58.0%, scan flops in
 die                                476 × 238 um      455.76 × 227.88 um, 2:1
 channels between columns           12 um             11.664 um
-partition cells, placed            24,000            22,763
-top's own cells, placed            16,000            25,303
-block cells, placed                208,000           207,407
+partition cells, placed            24,000            22,122
+top's own cells, placed            16,000            25,265
+block cells, placed                208,000           202,241
 partition band-edge pins           1,094             854
 arbitration loop, placed           868 ps budget     843.7 ps, +19.3 ps slack
 =================================  ================  ========================
@@ -638,3 +638,26 @@ with 12 um channels and an 82 um band. The top's own count is above its plan
 because the queue macros' constant pins take 1,549 tie cells and repair adds
 about 4,900 buffers. The loop figure rests on the queue macro's typical-only
 timing view with a 10% derate and is an estimate.
+
+The cell counts are those of the placement that the third routing attempt
+used. The block's count fell from 207,407 when the scan chains were ordered
+by clock net, which left fewer repair and hold buffers.
+
+10 RTL freeze
+=============
+
+The RTL is frozen at commit ``8f899fc``, the last one to change it. Every
+bench run together reaches 100% of the RTL's lines and branches, and CI
+holds the coverage of both levels from then on. The measured outline that
+the frozen RTL gives, with partitions at 58% starting utilization, channels
+of 11.664 um and the band, is listed below.
+
+==================  ===========  ===========  ============
+outline             width (um)   height (um)  area (um2)
+==================  ===========  ===========  ============
+``sam_port``        99.36        66.96        6,653.15
+``sam_top`` die     455.76       227.88       103,858.59
+==================  ===========  ===========  ============
+
+A later RTL change needs a reason from a report, a review or a failing
+test, and the reason is recorded with the change.

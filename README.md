@@ -63,6 +63,15 @@ repair buffers, and the total is 2.8% under the estimate since the scan
 chains' new order left fewer repair and hold buffers; both are reported as
 they are.
 
+## RTL freeze
+
+The RTL is frozen at commit `8f899fc`. All bench runs reach 100% of lines
+and branches at both levels, and CI keeps that check. The frozen RTL gives a
+partition of 99.36 x 66.96 um (6,653.15 um2) at 58% starting utilization
+and a die of 455.76 x 227.88 um (103,858.59 um2) with 11.664 um channels.
+A later RTL change needs a reason from a report, a review or a failing test,
+recorded with the change (`doc/plan.rst`, section 10).
+
 ## Tools
 
 The project needs the machine's installed tools, used where they lie:
