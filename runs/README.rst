@@ -24,6 +24,7 @@ R3a  sam_port  64     route      \-      \-       \-     open      \-      \-   
 R3b  sam_port  64     route      \-      \-       \-     0         8,944   \-          sam_port_route.rst
 R3c  sam_port  64     route      -4.8     -4.8     0.0    0         13,558  3,949       sam_port_route.rst
 R3d  sam_port  64     route      -6.1     -7.1     0.0    0         180     3,934       sam_port_route.rst
+R3f  sam_port  64     route      -6.1     -7.1     0.0    0         open    3,934       sam_port_route.rst
 T1   sam_top   68     placement  -0.8    -0.9     -8.3   \-        \-      3,018       sam_top_place.rst
 T2   sam_top   68     placement  -44.4   -111.4   0.0    \-        \-      3,487       sam_top_place.rst
 T4   sam_top   64     placement  -35.6   -99.3    -10.5  \-        \-      3,619       sam_top_place.rst
@@ -33,7 +34,15 @@ T7   sam_top   64     cts        -121.4  -499     12.0   \-        \-      \-   
 T8   sam_top   64     route      -141.1  -670     0.0    0         17      \-          sam_top_cts.rst
 ===  ========  =====  =========  ======  =======  =====  ========  ======  ==========  =======================
 
+Route rows give the timing of the clock-tree database that was routed and
+the violations after the last pass that ran: R3b at 90% of its first pass,
+R3d after its eighth, and R3f (a bounded route that keeps its violations)
+still running when the work landed. T8's WNS is the slow corner after its
+hold stages.
+
 The pictures are the placed partition P11 (``sam_port_place.png``, the port
 FIFO in yellow by the east edge and the skid slots in orange along the band
-edge) and the placed top T4 (``sam_top_place_density.png`` and
-``sam_top_place_congestion.png``).
+edge) the placed top T4 (``sam_top_place_density.png`` and
+``sam_top_place_congestion.png``), and the routed top T8
+(``sam_top_route.png``, and ``sam_top_route_cluster.png`` over the queue
+cluster).
