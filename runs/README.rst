@@ -42,7 +42,7 @@ hold stages.
 
 The pictures are the placed partition P11 (``sam_port_place.png``, the port
 FIFO in yellow by the east edge and the skid slots in orange along the band
-edge) the placed top T4 (``sam_top_place_density.png`` and
+edge), the placed top T4 (``sam_top_place_density.png`` and
 ``sam_top_place_congestion.png``), and the routed top T8
 (``sam_top_route.png``, and ``sam_top_route_cluster.png`` over the queue
 cluster).
