@@ -503,6 +503,8 @@ module sam_tb;
   logic [CHANNELS-1:0] credit_next      = '0;
   bit  [CHANNELS-1:0]  launched_in_reset = '0;
   int                  idle_commands    = 0;
+  int                  port_commands    [PORTS]    = '{default: 0};
+  int                  channel_commands [CHANNELS] = '{default: 0};
 
   initial begin
     for (int c = 0; c < CHANNELS; c++) begin
@@ -543,6 +545,8 @@ module sam_tb;
           last_due[c] = due;
           credit_due[c].push_back(due);
           sb.score(c, cmd_data[c], launch, $realtime);
+          port_commands[cmd_data[c][45:43]]++;
+          channel_commands[c]++;
         end
       end
 
@@ -1856,10 +1860,51 @@ module sam_tb;
     write_ok(REG_CREDIT_DEPTH + 12'(4 * channel), 32'(depth));
   endtask
 
+  localparam int QUEUE_ENTRIES = 64;
+
+  // Bursts sent to ch12 while it is stopped: 64 fill its queue and the rest
+  // wait in the slots and tables.
+  localparam int BACKLOG_BURSTS = 256;
+
+  // A port takes one burst per core cycle as long as no channel needs more
+  // than its slot passes, one burst in every two cycles. This traffic puts
+  // 40% of a port's bursts on ch13 in runs of four and spreads the rest over
+  // six channels. A burst waiting for the stopped ch12 holds queue group 3
+  // awake, so no grant waits for its gate. The rate is counted on the bursts
+  // that leave, because the table hides a shortfall at the inputs until it
+  // fills.
+  localparam int  RATE_PATTERN [10] = '{13, 13, 13, 13, 0, 1, 2, 4, 5, 6};
+  localparam real RATE_MIN          = 0.96;
+
+  task automatic check_port_rate(input int port);
+    int  sent;
+    real start;
+    real rate;
+
+    for (int n = 0; n < 300; n++)
+      host_queue[port].push_back(rng.directed(RATE_PATTERN[n % 10], 0, sb.matrix));
+    wait_core(80);
+    sent  = port_commands[port];
+    start = $realtime;
+    wait_core(160);
+    rate = real'(port_commands[port] - sent) / (($realtime - start) / core_period);
+    note($sformatf("port %0d: %0.3f bursts per core cycle with 40%% of them to ch13", port, rate));
+    if (rate < RATE_MIN)
+      fail($sformatf("port %0d sent %0.3f bursts per core cycle with 40%% of them to ch13, below %0.2f",
+                     port, rate, RATE_MIN));
+
+    // Drop the rest, except the request on the port's inputs
+    while (host_queue[port].size() > 1)
+      void'(host_queue[port].pop_back());
+    wait_hosts_empty(200);
+    wait_core(60);
+  endtask
+
   task automatic test_hotspot();
     int  sent_before;
     int  previous;
     int  seen;
+    int  remaining;
 
     // No mask row is written in this run, so all traffic uses the identity map
     enable_ports(8'hFF);
@@ -1898,36 +1943,69 @@ module sam_tb;
     stop_streams();
     wait_drain(4000, "hotspot");
 
-    // One queue filled past its 64 entries with its channel stopped
+    // One queue filled by port 0 with its channel stopped, and one more burst
+    // left in port 0's ch12 slot
     set_depth(12, 0);
     wait_core(40);
-    sent_before = sb.commands_checked;
-    for (int n = 0; n < 80; n++)
+    sent_before = channel_commands[12];
+    for (int n = 0; n <= QUEUE_ENTRIES; n++)
+      host_queue[0].push_back(rng.directed(12, 0, sb.matrix));
+    wait_hosts_empty(2000);
+    wait_core(200);
+
+    // Port rates, each port with no ch12 burst of its own waiting in its
+    // table. Port 1 holds the group awake while port 0 is measured.
+    for (int i = 1; i < PORTS; i++)
+      check_port_rate(i);
+    host_queue[1].push_back(rng.directed(12, 0, sb.matrix));
+    wait_hosts_empty(100);
+    wait_core(20);
+    check_port_rate(0);
+
+    // The rest of the backlog
+    for (int n = QUEUE_ENTRIES + 2; n < BACKLOG_BURSTS; n++)
       host_queue[n % PORTS].push_back(rng.directed(12, 0, sb.matrix));
     wait_hosts_empty(2000);
     wait_core(300);
-    if (sb.commands_checked != sent_before)
-      fail($sformatf("ch12 sent %0d commands at depth 0", sb.commands_checked - sent_before));
+    if (channel_commands[12] != sent_before)
+      fail($sformatf("ch12 sent %0d commands at depth 0", channel_commands[12] - sent_before));
 
     // A full queue sends one command per mem_clk cycle while credits last
     credit_hold[12] = 1'b1;
     set_depth(12, 63);
-    previous = sb.commands_checked;
-    for (int n = 0; n < 100 && sb.commands_checked == previous; n++) begin
+    previous = channel_commands[12];
+    for (int n = 0; n < 100 && channel_commands[12] == previous; n++) begin
       @(posedge mem_clk);
       #0.01;
     end
     repeat (62)
       @(posedge mem_clk);
     #0.01;
-    seen = sb.commands_checked - previous;
+    seen = channel_commands[12] - previous;
     if (seen < 63)
       fail($sformatf("full ch12 sent %0d commands in the 63 mem_clk cycles after its first, 63 credits open", seen));
+
+    // The backlog waiting in the slots enters the queue as soon as it has
+    // room, so the queue never runs dry and the channel keeps sending in
+    // every mem_clk cycle until the backlog is gone.
     credit_hold[12] = 1'b0;
+    previous = channel_commands[12];
+    for (int n = 0; n < 100 && channel_commands[12] == previous; n++) begin
+      @(posedge mem_clk);
+      #0.01;
+    end
+    remaining = BACKLOG_BURSTS - (channel_commands[12] - sent_before);
+    repeat (remaining)
+      @(posedge mem_clk);
+    #0.01;
+    if (channel_commands[12] - sent_before != BACKLOG_BURSTS)
+      fail($sformatf("ch12 sent %0d of the last %0d commands of its backlog in as many mem_clk cycles",
+                     remaining - (BACKLOG_BURSTS - (channel_commands[12] - sent_before)), remaining));
     wait_drain(3000, "full queue");
     set_depth(12, DEPTH_RESET);
-    if (sb.commands_checked - sent_before != 80)
-      fail($sformatf("%0d of 80 bursts to a full queue came out", sb.commands_checked - sent_before));
+    if (channel_commands[12] - sent_before != BACKLOG_BURSTS)
+      fail($sformatf("%0d of %0d bursts to a full queue came out", channel_commands[12] - sent_before,
+                     BACKLOG_BURSTS));
   endtask
 
   // ==========================================================================
