@@ -53,9 +53,14 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 | static IR drop | 2.5% (0.4% partition, 2.1% top) | not run | |
 | idle power | at most 15% of full load | 13.9% on the clock-tree databases, 15.2% on the placed ones (RTL activity of the bench's idle window); final databases not measured | scripts/activity at ec0c60b |
 | routing layers | partition M1 to M5, top M1 to M7 | top routed clean on M2 to M7 (T8); partition at best 180 violations on M2 to M5 after eight passes, stalled | T8, R3d |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff function run at 0ae3f9d |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff mutants run on the bench of this landing |
 | CI (`.ci/run`) | about 20 minutes | 24.6 minutes on a clean clone with 4 placement threads and 2 sign-off jobs, passed | 1a3f067 |
 | coverage | 90% lines and branches | pass | signoff function run at 0ae3f9d |
+
+A latency case that no bench run covers: a queue that fills, has its
+group's gate close and then drains wakes with a stale read-pointer
+synchronizer, and the first request to it afterwards measured 14.07 and
+14.41 ns on two seeds, which is 13 core cycles, the limit with no margin.
 
 Cell counts leave out taps. The top's own count is over its plan mostly
 because of 1,549 tie cells on the queue macros' constant pins and about 4,900
