@@ -133,7 +133,7 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sum
 
 # Timing repair on the routed database, rerouting only what it changed
 $(BUILD)/%/5_eco.sum: $(BUILD)/%/5_route.odb FORCE
-	$(call input_hash,$< flow/stages/5_eco.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(FINAL_VIEWS_$*),ECO_CORNERS=$(ECO_CORNERS) ECO_REPAIR=$(ECO_REPAIR))
+	$(call input_hash,$< flow/stages/5_extract.tcl flow/stages/5_eco.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(FINAL_VIEWS_$*),ECO_CORNERS=$(ECO_CORNERS) ECO_REPAIR=$(ECO_REPAIR))
 
 # One session a corner, each from the last one's database: hold first at
 # the fast corner, then setup at the slow corner, which keeps every buffer.
@@ -144,8 +144,13 @@ ECO_CORNERS ?= fast slow
 ECO_REPAIR  ?= 1
 export ECO_REPAIR
 
+# Each session reads its parasitics from a SPEF that 5_extract.tcl writes in
+# a session of its own.
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.sum
 	@rm -f $@; first=1; for corner in $(ECO_CORNERS); do \
+	  BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(SDC_$*) CORNERS=$$corner ECO_FIRST=$$first PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	    openroad -exit -no_init -no_splash -threads $(THREADS) \
+	    flow/stages/5_extract.tcl > $(@D)/logs/5_extract_$$corner.log 2>&1 || { tail -5 $(@D)/logs/5_extract_$$corner.log; exit 1; }; \
 	  BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(SDC_$*) CORNERS=$$corner ECO_FIRST=$$first PARTITION_VIEWS=$(PARTITION_VIEWS) \
 	    /usr/bin/time -f "5_eco_$$corner %e s, %M kB" -o $(@D)/logs/5_eco_$$corner.time \
 	    openroad -exit -no_init -no_splash -threads $(THREADS) \

@@ -38,7 +38,13 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Parasitics from 5_extract.tcl's session: extraction here would change
+# the wires that the router then starts from.
+set spef_in $build_dir/5_eco_[lindex $corners 0]_in.spef
+if {![file exists $spef_in]} {
+  error "5_eco: $spef_in is missing; 5_extract.tcl writes it"
+}
+read_spef $spef_in
 write_stage_reports 5_eco_[lindex $corners 0]_before
 
 proc worst_slacks {} {
@@ -88,7 +94,7 @@ if {$repair && ($setup_before < 0 || $hold_before < 0 || $electrical > 0)} {
   global_route -start_incremental -allow_congestion
   repair_design
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal
-  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5
+  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 15
 
   # Only new and resized cells move: the rest are locked while the
   # legalizer runs.
@@ -142,6 +148,8 @@ if {$repair && ($setup_before < 0 || $hold_before < 0 || $electrical > 0)} {
   # Written ahead of extraction, which drops the router's patches
   write_db $build_dir/5_eco.odb
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/5_eco_[lindex $corners 0]_out.spef
+  read_spef $build_dir/5_eco_[lindex $corners 0]_out.spef
 } elseif {[info exists ::env(ECO_FIRST)] && $::env(ECO_FIRST)} {
   file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
 }

@@ -94,7 +94,12 @@ if {![design_is_routed]} {
 
 write_db $build_dir/5_route.odb
 
+# Extraction fills the database only, so the timer reads it back as SPEF.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/5_route.spef
+}
 write_stage_reports 5_route
 file delete $build_dir/reports/5_route_clock.rpt
 foreach corner $corners {

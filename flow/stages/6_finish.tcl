@@ -59,8 +59,12 @@ write_def     $build_dir/6_final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/6_final.v
 write_sdc     $build_dir/6_final.sdc
 
+# Extraction fills the database only, so the timer reads it back as SPEF.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
 
 write_stage_reports 6_final
 file delete $build_dir/reports/6_final_clock.rpt

@@ -13,8 +13,12 @@ read_db $build_dir/$stage.odb
 source flow/common/parasitics.tcl
 
 # Routed views take extracted wires, earlier ones the placement estimate.
+# Extraction fills the database only, so the timer reads it back as SPEF.
 if {[grt::have_detailed_route [ord::get_db_block]]} {
+  set spef $::env(VIEWS_DIR)/${block}_[lindex $corners 0].spef
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
