@@ -18,6 +18,16 @@ set clock_root_buffer      BUFx16f_ASAP7_75t_SL
 set clock_buffers          {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_gate_flavour     SL
 
+# Each of the 64 table entries' gated nets (49 registers spread over most
+# of the partition) gets a two-level tree of five root-size buffers, and
+# their branch points coincide across entries. In attempt 3 one 9 by 8 um
+# patch held 27 BUFx16f and did not route clean. Branches below the small
+# gates take BUFx8, which drives 13 registers and a few tens of um easily,
+# and the builder adds no dummy loads.
+set clock_branch_buffer    BUFx8_ASAP7_75t_SL
+set clock_branch_max_sinks 100
+set clock_dummy_loads      0
+
 # Leaf clusters of about 20 flops within 20 um keep the clock pins' slew
 # near 60 ps at the typical corner.
 set clock_cluster_size     20

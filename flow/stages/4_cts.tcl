@@ -34,6 +34,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 # A block whose clock.tcl builds its own trunks gets trees below their taps
 # only.
 set tree_args {}
+if {[info exists clock_dummy_loads] && !$clock_dummy_loads} {
+  lappend tree_args -dont_use_dummy_load
+}
 if {[llength [info procs build_clock_trunks]] > 0} {
   lappend tree_args -clk_nets [join [build_clock_trunks]]
 }
@@ -49,6 +52,36 @@ clock_tree_synthesis \
 
 if {[llength [info procs attach_macro_clocks]] > 0} {
   attach_macro_clocks
+}
+
+# Small gated branches
+if {[info exists clock_branch_buffer]} {
+  set branch_master [[ord::get_db] findMaster $clock_branch_buffer]
+  set resized 0
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set nets [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    set buffers {}
+    set sinks 0
+    while {[llength $nets] > 0} {
+      set loads [get_pins -quiet -of_objects [lindex $nets 0] -filter "direction == input"]
+      set nets [lrange $nets 1 end]
+      foreach load $loads {
+        set cell [get_cells -of_objects $load]
+        if {[string match BUF* [get_property $cell ref_name]]} {
+          lappend buffers [sta::sta_to_db_inst $cell]
+          lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        } else {
+          incr sinks
+        }
+      }
+    }
+    if {$sinks > $clock_branch_max_sinks} continue
+    foreach buffer $buffers {
+      $buffer swapMaster $branch_master
+      incr resized
+    }
+  }
+  puts "cts: $resized buffers below small clock gates resized to $clock_branch_buffer"
 }
 
 # Port budgets count from the mean clock arrival at the registers, which
