@@ -58,6 +58,15 @@ set setup_margin_ps           0
 set max_slvt_share            0.28
 
 # ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Placement estimates miss the detours of the crossbar buses, which read
+# 170 ps worse on global-route wires with 149 slew misses (run T8), so
+# slew and setup are repaired again after global routing.
+set route_repair              1
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -50,10 +50,23 @@ global_route \
 # Timing on global-route parasitics
 # ----------------------------------------------------------------------------
 
-# No repair here. Under this congestion every incremental reroute runs the
-# overflow rounds again, and one repair_design pass had not finished after
-# ten minutes. Setup and hold are closed with margin at the clock tree stage.
+# A block with route_repair set mends slew and setup on the routed lengths
+# before detailed routing, with the changed nets routed again globally.
+# The partition does not: under its congestion every incremental reroute
+# runs the overflow rounds again, and one repair_design pass had not
+# finished after ten minutes. Hold is left to the ECO, one corner a session.
 estimate_parasitics -global_routing
+if {[info exists route_repair] && $route_repair} {
+  write_stage_reports 5_global_route_before
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/reports/5_route_congestion_repair.rpt
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  estimate_parasitics -global_routing
+}
 write_stage_reports 5_global_route
 
 # ----------------------------------------------------------------------------
