@@ -113,7 +113,7 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.sum
 	$(call openroad_stage,$*,4_cts)
 	@step=0; for corner in $(HOLD_CORNERS_$*); do \
 	  step=$$((step + 1)); name=4_hold_$${step}_$$corner; \
-	  BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(SDC_$*) CORNERS=$$corner \
+	  BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(SDC_$*) CORNERS=$$corner PARTITION_VIEWS=$(PARTITION_BUILD_VIEWS) \
 	    /usr/bin/time -f "$$name %e s, %M kB" -o $(@D)/logs/$$name.time \
 	    openroad -exit -no_init -no_splash -threads $(THREADS) \
 	    flow/stages/4_hold.tcl > $(@D)/logs/$$name.log 2>&1 || { tail -5 $(@D)/logs/$$name.log; exit 1; }; \
