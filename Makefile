@@ -133,7 +133,7 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sum
 
 # Timing repair on the routed database, rerouting only what it changed
 $(BUILD)/%/5_eco.sum: $(BUILD)/%/5_route.odb FORCE
-	$(call input_hash,$< flow/stages/5_extract.tcl flow/stages/5_eco.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(FINAL_VIEWS_$*),ECO_CORNERS=$(ECO_CORNERS) ECO_REPAIR=$(ECO_REPAIR))
+	$(call input_hash,$< flow/stages/5_extract.tcl flow/stages/5_eco.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(FINAL_VIEWS_$*),ECO_CORNERS=$(ECO_CORNERS) ECO_REPAIR=$(ECO_REPAIR)$(if $(ROUTE_PASSES)$(filter 1,$(ROUTE_KEEP_VIOLATIONS)), ROUTE_PASSES=$(ROUTE_PASSES) ROUTE_KEEP_VIOLATIONS=$(ROUTE_KEEP_VIOLATIONS)))
 
 # One session a corner, each from the last one's database: hold first at
 # the fast corner, then setup at the slow corner, which keeps every buffer.

@@ -135,13 +135,23 @@ if {$repair && ($setup_before < 0 || $hold_before < 0 || $electrical > 0)} {
   puts "eco: [dict size $touched] nets routed again"
   global_route -end_incremental -allow_congestion
 
+  # A layout routed with ROUTE_KEEP_VIOLATIONS=1 keeps them here too, and
+  # ROUTE_PASSES bounds the router as in 5_route.tcl.
+  set pass_args {}
+  if {[info exists ::env(ROUTE_PASSES)] && $::env(ROUTE_PASSES) ne ""} {
+    set pass_args [list -droute_end_iter [expr {$::env(ROUTE_PASSES) - 1}]]
+  }
   detailed_route \
     -output_drc $build_dir/reports/5_eco_[lindex $corners 0]_drc.rpt \
-    -verbose    1
+    -verbose    1 \
+    {*}$pass_args
   set violations [drt::detailed_route_num_drvs]
+  puts "eco: detailed route left $violations violations"
   if {$violations > 0} {
     write_db $build_dir/5_eco_failed.odb
-    error "detailed route after the ECO left $violations violations"
+    if {![info exists ::env(ROUTE_KEEP_VIOLATIONS)] || !$::env(ROUTE_KEEP_VIOLATIONS)} {
+      error "detailed route after the ECO left $violations violations"
+    }
   }
   global_connect
 
