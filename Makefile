@@ -59,6 +59,7 @@ endef
 # Stage runs: openroad log and wall time under logs/
 define openroad_stage
 	BLOCK=$(1) BUILD_DIR=$(@D) SDC_FILE=$(SDC_$(1)) HOLD_CORNERS="$(HOLD_CORNERS_$(1))" \
+	  ROUTE_PASSES=$(call route_passes,$(1)) ROUTE_KEEP_VIOLATIONS=$(call route_keep,$(1)) \
 	  PARTITION_VIEWS=$(if $(filter 5_eco 6_finish,$(2)),$(PARTITION_VIEWS),$(PARTITION_BUILD_VIEWS)) \
 	  /usr/bin/time -f '$(2) %e s, %M kB' -o $(@D)/logs/$(2).time \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) \
@@ -120,28 +121,36 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.sum
 	  cat $(@D)/logs/$$name.time; \
 	done
 
-# A bounded or dirty route: ROUTE_PASSES=N and ROUTE_KEEP_VIOLATIONS=1
+# A bounded or dirty route: ROUTE_PASSES=N and ROUTE_KEEP_VIOLATIONS=1 on
+# the command line set both levels. The partition does not route clean
+# (runs/sam_port_route.rst), so its route stops after four passes and keeps
+# its violations, which takes it to GDS and sign-off as it is.
 ROUTE_PASSES          ?=
-ROUTE_KEEP_VIOLATIONS ?= 0
-export ROUTE_PASSES ROUTE_KEEP_VIOLATIONS
+ROUTE_KEEP_VIOLATIONS ?=
+ROUTE_PASSES_sam_port          ?= 4
+ROUTE_KEEP_VIOLATIONS_sam_port ?= 1
+route_passes   = $(or $(ROUTE_PASSES),$(ROUTE_PASSES_$(1)))
+route_keep     = $(or $(ROUTE_KEEP_VIOLATIONS),$(ROUTE_KEEP_VIOLATIONS_$(1)),0)
+route_settings = $(if $(call route_passes,$(1))$(filter 1,$(call route_keep,$(1))),ROUTE_PASSES=$(call route_passes,$(1)) ROUTE_KEEP_VIOLATIONS=$(call route_keep,$(1)))
 
 $(BUILD)/%/5_route.sum: $(BUILD)/%/4_cts.odb FORCE
-	$(call input_hash,$< flow/stages/5_route.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(VIEWS_$*),$(if $(ROUTE_PASSES)$(filter 1,$(ROUTE_KEEP_VIOLATIONS)),ROUTE_PASSES=$(ROUTE_PASSES) ROUTE_KEEP_VIOLATIONS=$(ROUTE_KEEP_VIOLATIONS)))
+	$(call input_hash,$< flow/stages/5_route.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(VIEWS_$*),$(call route_settings,$*))
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sum
 	$(call openroad_stage,$*,5_route)
 
 # Timing repair on the routed database, rerouting only what it changed
 $(BUILD)/%/5_eco.sum: $(BUILD)/%/5_route.odb FORCE
-	$(call input_hash,$< flow/stages/5_extract.tcl flow/stages/5_eco.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(FINAL_VIEWS_$*),ECO_CORNERS=$(ECO_CORNERS) ECO_REPAIR=$(ECO_REPAIR)$(if $(ROUTE_PASSES)$(filter 1,$(ROUTE_KEEP_VIOLATIONS)), ROUTE_PASSES=$(ROUTE_PASSES) ROUTE_KEEP_VIOLATIONS=$(ROUTE_KEEP_VIOLATIONS)))
+	$(call input_hash,$< flow/stages/5_extract.tcl flow/stages/5_eco.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(FINAL_VIEWS_$*),ECO_CORNERS=$(ECO_CORNERS) ECO_REPAIR=$(ECO_REPAIR)$(if $(call route_settings,$*), $(call route_settings,$*)))
 
 # One session a corner, each from the last one's database: hold first at
 # the fast corner, then setup at the slow corner, which keeps every buffer.
 ECO_CORNERS ?= fast slow
 
-# ECO_REPAIR=0 passes the routed database on unchanged, for a layout that
-# the router left with violations.
-ECO_REPAIR  ?= 1
+# ECO_REPAIR=0 passes the routed database on unchanged. It is the default
+# because the ECO's incremental global route, started on a database read
+# from disk, does not end (runs/sam_top_cts.rst, section 8).
+ECO_REPAIR  ?= 0
 export ECO_REPAIR
 
 # Each session reads its parasitics from a SPEF that 5_extract.tcl writes in
@@ -152,6 +161,7 @@ $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.sum
 	    openroad -exit -no_init -no_splash -threads $(THREADS) \
 	    flow/stages/5_extract.tcl > $(@D)/logs/5_extract_$$corner.log 2>&1 || { tail -5 $(@D)/logs/5_extract_$$corner.log; exit 1; }; \
 	  BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(SDC_$*) CORNERS=$$corner ECO_FIRST=$$first PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	    ROUTE_PASSES=$(call route_passes,$*) ROUTE_KEEP_VIOLATIONS=$(call route_keep,$*) \
 	    /usr/bin/time -f "5_eco_$$corner %e s, %M kB" -o $(@D)/logs/5_eco_$$corner.time \
 	    openroad -exit -no_init -no_splash -threads $(THREADS) \
 	    flow/stages/5_eco.tcl > $(@D)/logs/5_eco_$$corner.log 2>&1 || { tail -5 $(@D)/logs/5_eco_$$corner.log; exit 1; }; \
