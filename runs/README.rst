@@ -22,23 +22,28 @@ R1   sam_port  64     route      \-      \-       \-     0         46,613  4,112
 R2   sam_port  64     route      \-      \-       \-     0         30,451  \-          sam_port_route.rst
 R3a  sam_port  64     route      \-      \-       \-     open      \-      \-          sam_port_route.rst
 R3b  sam_port  64     route      \-      \-       \-     0         8,944   \-          sam_port_route.rst
-R3c  sam_port  64     route      -4.8     -4.8     0.0    0         13,558  3,949       sam_port_route.rst
-R3d  sam_port  64     route      -6.1     -7.1     0.0    0         180     3,934       sam_port_route.rst
-R3f  sam_port  64     route      -6.1     -7.1     0.0    0         open    3,934       sam_port_route.rst
+R3c  sam_port  64     route      -4.8    -4.8     0.0    0         13,558  3,949       sam_port_route.rst
+R3d  sam_port  64     route      -6.1    -7.1     0.0    0         180     3,934       sam_port_route.rst
+R3f  sam_port  64     route      -6.1    -7.1     0.0    0         \-      3,934       sam_port_route.rst
+R4   sam_port  64     route      -88.6   -4,272   -0.6   0         614     3,852       sam_port_route.rst
 T1   sam_top   68     placement  -0.8    -0.9     -8.3   \-        \-      3,018       sam_top_place.rst
 T2   sam_top   68     placement  -44.4   -111.4   0.0    \-        \-      3,487       sam_top_place.rst
 T4   sam_top   64     placement  -35.6   -99.3    -10.5  \-        \-      3,619       sam_top_place.rst
 T5   sam_top   64     cts        -226.5  -3,974   8.3    0         open    \-          sam_top_cts.rst
 T6   sam_top   64     cts        -123.0  -493     12.0   \-        \-      \-          sam_top_cts.rst
 T7   sam_top   64     cts        -121.4  -499     12.0   \-        \-      \-          sam_top_cts.rst
-T8   sam_top   64     route      -141.1  -670     0.0    0         17      \-          sam_top_cts.rst
+T8   sam_top   64     route      -217.4  -32,231  -39.3  0         0       \-          sam_top_cts.rst
+T9   sam_top   64     route      -121.9  -13,101  -50.5  0         0       60,973      sam_top_cts.rst
 ===  ========  =====  =========  ======  =======  =====  ========  ======  ==========  =======================
 
-Route rows give the timing of the clock-tree database that was routed and
-the violations after the last pass that ran: R3b at 90% of its first pass,
-R3d after its eighth, and R3f (a bounded route that keeps its violations)
-still running when the work landed. T8's WNS is the slow corner after its
-hold stages.
+Route rows up to R3f give the timing of the clock-tree database that was
+routed, and R4, T8 and T9 the timing on the routed layout's own SPEF: setup
+with both corners loaded (T8 with the slow corner alone), hold with the
+fast corner alone (R4 with both). The DRC column is the violations after
+the last pass that ran: R3b at 90% of its first pass, R3d after its eighth,
+R3f stopped in its first pass, R4 after its fourth (a bounded route that
+keeps its violations). T8 was first reported at -141.1 ps, before the flow
+read extracted parasitics back (sam_top_cts.rst, section 8).
 
 The pictures are the placed partition P11 (``sam_port_place.png``, the port
 FIFO in yellow by the east edge and the skid slots in orange along the band

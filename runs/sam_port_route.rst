@@ -95,26 +95,79 @@ Three attempts have now missed a clean route, so the target stays open with
 180 violations as the best figure. To take the partition to GDS and through
 sign-off all the same, the flow can bound the router's passes
 (``ROUTE_PASSES``) and keep a layout with violations
-(``ROUTE_KEEP_VIOLATIONS=1``), and run 3f routes the database of run 3d
-with four passes that way. Such a layout is not clean, and sign-off's
-routing and DRC checks judge it as it is.
+(``ROUTE_KEEP_VIOLATIONS=1``). Such a layout is not clean, and sign-off's
+routing and DRC checks judge it as it is. Run 3f, a four-pass route of run
+3d's database kept that way, was stopped in its first pass once the fourth
+attempt's tree had relieved the patch.
+
+The fourth attempt (run R4) goes after the patch itself. The tree builder
+gives each table entry's gated net, 49 registers spread over most of the
+partition, a two-level tree of five buffers of the root buffer's size
+(BUFx16f, 1.19 um wide) and three dummy loads, and the branch points of the
+64 entries coincide. A branch drives about 13 registers, which BUFx8
+(0.65 um) does easily. The tree stage now resizes every buffer below a gate
+with at most 100 registers to BUFx8 and lets the builder add no dummy
+loads. Giving the builder a smaller tree buffer (``-tree_buf``) left those
+buffers at BUFx16f. On the same placement as R3d:
+
+.. code-block:: text
+
+                                        R3d         R4
+   BUFx16f below the entry gates        360         0
+   densest 9 x 8 um window              93%         83%
+   9 x 8 um windows over 75% full       481         139
+   the R3d patch (x 41-50, y 17-25)     79%         74%
+   area after the tree                  3,934 um2   3,852 um2
+   hold buffers                         289         230
+   core_clk at the slow corner          210-277 ps  222-284 ps
+   slow corner after the tree           -6.1 ps     -9.3 ps
+
+R4 was routed with four passes and kept its violations, as the Makefile
+now does for the partition, because a route to the end would have taken
+longer than the rest of the pass:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 13169.
+   [INFO DRT-0199]   Number of violations = 2957.
+   [INFO DRT-0199]   Number of violations = 2358.
+   [INFO DRT-0199]   Number of violations = 614.
+   5_route 6080.90 s, 12331340 kB
+
+After the same four passes R3d had 656. Four fifths of the 614 still lie
+in the table's region at x = 33 to 66 um, y = 8 to 25 um, on M2 to M4
+(spacing, end-of-line keep-out and shorts). The smaller tree buffers took
+the densest windows from 93% to 83% but did not move the table's own
+registers and their read multiplexers, which fill that region. Four
+attempts have now missed a clean route. The routed partition reads
+-88.6 ps (TNS -4,272 ps) at the slow corner on its SPEF, with both corners
+loaded.
+
+Extraction was not read by the timer in any of these runs. The flow called
+``extract_parasitics`` and reported timing after it, but that command fills
+the database only, and the reports kept the placement or global-route
+estimates. The stages now write the SPEF and read it back. R4's global
+route reads -51.7 ps at the slow corner and -19.4 ps of hold at the fast
+corner with both corners loaded, and the partition has no timing repair
+after global routing.
 
 The table gives each run's density target (with one site of padding where
 marked), the shares of M2 and M3 held back, and the violations after the
 pass named.
 
-==========  =========  ==========  ===========  ===============  ===========
-attempt     density    held back   GR overflow  DR violations    result
-==========  =========  ==========  ===========  ===============  ===========
-1           0.70       0.10/0.25   0            46,613 (pass 0)  stopped
-2           0.62       0.15/0.25   0            30,451 (pass 0)  stopped
+==========  ==========  ==========  ===========  ===============  ===========
+attempt     density     held back   GR overflow  DR violations    result
+==========  ==========  ==========  ===========  ===============  ===========
+1           0.70        0.10/0.25   0            46,613 (pass 0)  stopped
+2           0.62        0.15/0.25   0            30,451 (pass 0)  stopped
 3a          0.70, pad   0.45/0.40   not removed  \-               stopped
 3b          0.70, pad   0.30/0.20   0            8,944 (90%)      stopped
-3c          0.62       0.30/0.20   0            13,558 (pass 0)  stopped
-3d          0.62       0.30/0.20   0            180 (pass 7)     stopped
-3e          0.62       0.30/0.20   \-           \-               stopped
-3f          0.62       0.30/0.20   0            \-               running
-==========  =========  ==========  ===========  ===============  ===========
+3c          0.62        0.30/0.20   0            13,558 (pass 0)  stopped
+3d          0.62        0.30/0.20   0            180 (pass 7)     stopped
+3e          0.62        0.30/0.20   \-           \-               stopped
+3f          0.62        0.30/0.20   0            8,288 (80%)      stopped
+4           0.62        0.30/0.20   0            614 (pass 3)     bounded
+==========  ==========  ==========  ===========  ===============  ===========
 
 Placed timing of attempt 2 at the slow corner: WNS -0.6 ps, TNS -1.6 ps.
 After the clock tree of attempt 1: core_clk 221 to 277 ps and p_clk 106 to

@@ -223,3 +223,72 @@ reported 1,233,708 violations at half of its first pass. It was stopped;
 the cause is not found yet, and until it is, the top's ECO stage runs with
 ``ECO_REPAIR=0``, which passes the routed database on unchanged, so the
 hold misses above stand.
+
+8 Extracted wires and repair at global route
+============================================
+
+T8's routed report equalled its global-route report line for line. The
+flow called ``extract_parasitics`` and reported timing after it, but that
+command fills the database only, and the timer kept the global-route
+estimates. A session that wrote T8's SPEF and read it back (fast corner
+alone, then slow alone) found the real state of the routed top:
+
+.. code-block:: text
+
+   T8 as reported, slow corner          -141.1 ps (req_ready only)
+   T8 on its SPEF, slow corner          -217.4 ps, TNS -32,231 ps, 149 slew misses
+   T8 on its SPEF, fast corner hold     -39.3 ps, 757 endpoints
+
+The worst setup paths run from a partition's ``slot_valid`` through the
+queue's arbiter, a crossbar column and the pair merge into a queue macro's
+``wdata_in``, where weak OR2x2 gates drive the long wires between the
+cluster's halves (an OR2x2 with 225 ps of delay on 22 fF). The same paths
+miss hold at the fast corner, where the macro needs 50 ps. The stages now
+read the SPEF back after extraction, and the top repairs slew and setup on
+global-route wires before detailed routing (``route_repair``), which the
+placement estimate had hidden.
+
+Run T9 is the whole top again with that repair, on the views of the
+partition's fourth tree (R4). Global route before and after the repair, with
+both corners loaded:
+
+.. code-block:: text
+
+   before repair   slow -155.3 ps  TNS -35,188 ps
+   after repair    slow -134.7 ps  TNS -11,716 ps   1,505 resized, 40 buffers, 19 clones
+
+After the repair the worst setup paths are the eight ``req_ready`` outputs
+(-20 to -135 ps, see above), the same macro write paths (-117 ps at worst,
+91 endpoints in all) and eight ``outstanding`` counters of the channel
+outputs on mem_clk (-65 ps at worst). Repair spent its effort on the
+req_ready outputs, which it cannot mend from the top, and slew misses
+remain on cloned gates (406 ps on ``clone15926/A``).
+
+T9 routed clean in 19 passes, in 63 minutes on eight threads (22.7 GB),
+and read on its own SPEF, with both corners loaded:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 11116.
+   [INFO DRT-0199]   Number of violations = 1926.
+   [INFO DRT-0199]   Number of violations = 1417.
+   [INFO DRT-0199]   Number of violations = 154.
+   ...
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   slow     max  wns    -121.9 ps  tns    -13101.1 ps
+
+With the fast corner alone loaded, T9 misses hold by 50.5 ps and has four
+slew or capacitance misses.
+
+The ECO was tried again on T8 with its parasitics read from a SPEF written
+in a session of its own. At the fast corner it inserted 2,187 hold buffers,
+which took hold from -39.3 to +12.0 ps, and routing them again globally
+(4,122 nets) had not ended after 80 minutes, all of it in the global
+router's maze stage on one thread. A check session found that an
+incremental global route started on a database read from disk holds none
+of the routed nets' demand (0% of every layer), and with 67 new buffers
+it reported a total wirelength of 0 um. The same trial on T9 (1,204 hold
+buffers, 2,280 nets) stalled at the same place and was stopped. The ECO
+stage therefore still runs with ``ECO_REPAIR=0``, and T9's timing misses
+stand in the final layout.
