@@ -166,7 +166,7 @@ $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.sum
 	    openroad -exit -no_init -no_splash -threads $(THREADS) \
 	    flow/stages/5_eco.tcl > $(@D)/logs/5_eco_$$corner.log 2>&1 || { tail -5 $(@D)/logs/5_eco_$$corner.log; exit 1; }; \
 	  cat $(@D)/logs/5_eco_$$corner.time; grep '^eco:' $(@D)/logs/5_eco_$$corner.log; first=0; \
-	done
+	done; touch $@
 
 # The final stage writes the database, DEF, netlist and GDS together.
 $(BUILD)/%/6_final.sum: $(BUILD)/%/5_eco.odb FORCE
