@@ -74,7 +74,15 @@ lib  = { slow = "build/sam_port/views_6_final/sam_port_slow.lib", typical = "bui
 # Crossings
 # ----------------------------------------------------------------------------
 
-# p_rst_n0 to p_rst_n7 reach only the partitions, whose own runs judge them.
+# The partitions release their raw resets through two-stage synchronizers of
+# their own in each of their domains, which the partition's run judges. The
+# top sees only their pins, so these are taken on the reason.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "p_rst_n*"]
+to     = ["u_port*.core_rst_n", "u_port*.p_rst_n"]
+reason = "raw resets into the port partitions, released there through two-stage reset synchronizers in each domain, which the partition's own sign-off run judges"
+
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "mem_rst_n"]
@@ -123,6 +131,16 @@ reason = "scan flops are swapped in and chains stitched on the placed database"
 what   = "constant_output"
 names  = ["ch*_cmd_data[48]", "ch*_cmd_data[49]", "ch*_cmd_data[50]", "ch*_cmd_data[51]", "ch*_cmd_data[52]", "ch*_cmd_data[53]", "ch*_cmd_data[54]", "ch*_cmd_data[55]", "ch*_cmd_data[56]", "ch*_cmd_data[57]", "ch*_cmd_data[58]", "ch*_cmd_data[59]", "ch*_cmd_data[60]", "ch*_cmd_data[61]", "ch*_cmd_data[62]"]
 reason = "reserved field of the command word, zero in every command by the interface specification"
+
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_rdata[23]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[29]", "cfg_rdata[31]"]
+reason = "reserved register bits read as 0, and the identifier has 0 in these bits"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]", "cfg_wstrb", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the interface specification ignores address bits 1 and 0 and the write strobes, and no register holds a bit above 22"
 
 # ----------------------------------------------------------------------------
 # Power

@@ -83,6 +83,12 @@ set lef_files [list [file normalize $platform_dir/lef/asap7_tech_1x_201209.lef]]
 foreach tag {L R SL} {
   lappend lef_files [file normalize $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef]
 }
+
+# Without its LEF, KLayout places a mirrored partition by its origin and
+# not by its outline.
+foreach partition $partitions {
+  lappend lef_files [file normalize $partition_views/$partition.lef]
+}
 set channel [open $platform_dir/KLayout/asap7.lyt]
 set technology [read $channel]
 close $channel
