@@ -344,6 +344,22 @@ package sam_scoreboard_pkg;
       return result;
     endfunction
 
+    // A four-burst request whose burst address has its low bits set, so that
+    // burst 1 carries through exactly that many bits (all 34 wrap to 0).
+    function request_t carry(int ones);
+      request_t result;
+
+      result     = request(1'b0);
+      result.len = 2'd3;
+      for (int i = 0; i < 34; i++)
+        if (i < ones)
+          result.addr[6 + i] = 1'b1;
+        else if (i == ones)
+          result.addr[6 + i] = 1'b0;
+      result.parity = request_parity_bit(result.addr, result.len, result.write, result.tag);
+      return result;
+    endfunction
+
   endclass
 
 endpackage

@@ -64,6 +64,11 @@ module sam_tb;
     end
   end
 
+  // A port clock marked for parking stops before its first rising edge with
+  // req_ready at 0, and runs again once the mark is cleared.
+  bit [PORTS-1:0] port_clock_park   = '0;
+  bit [PORTS-1:0] port_clock_parked = '0;
+
   for (genvar i = 0; i < PORTS; i++) begin : port_clock
     initial begin
       real high;
@@ -72,7 +77,13 @@ module sam_tb;
       high = $floor(port_pin_period[i] * 500.0) / 1000.0;
       #(port_phase[i]);
       forever begin
-        #(port_pin_period[i] - high) p_clk[i] = 1'b1;
+        #(port_pin_period[i] - high);
+        if (port_clock_park[i] && !req_ready[i]) begin
+          port_clock_parked[i] = 1'b1;
+          wait (!port_clock_park[i]);
+          port_clock_parked[i] = 1'b0;
+        end
+        p_clk[i] = 1'b1;
         #(high) p_clk[i] = 1'b0;
       end
     end
@@ -408,7 +419,7 @@ module sam_tb;
         reset_edges[i]++;
       else
         reset_edges[i] = 0;
-      if (judge_outputs && req_ready[i] && (!core_rst_n || !p_rst_n[i])) begin
+      if (judge_outputs && req_ready[i] && (!core_rst_n || !p_rst_n[i]) && !scan_mode) begin
         ready_in_reset++;
         if (reset_edges[i] > ready_latest_edge)
           ready_latest_edge = reset_edges[i];
@@ -1665,6 +1676,24 @@ module sam_tb;
     enable_ports(8'h00);
     wait_drain(3000, "registers partial enable");
 
+    // p_clk0 stopped at the edge where ready falls after a disable. The
+    // acknowledgement needs later p_clk edges, so PORT_IDLE bit 0 stays 0
+    // until the clock runs again.
+    enable_and_check(8'h01, "enable before stopping p_clk0");
+    port_clock_park[0] = 1'b1;
+    enable_ports(8'h00);
+    for (int n = 0; n < 200 && !port_clock_parked[0]; n++)
+      wait_core(1);
+    if (!port_clock_parked[0])
+      fail("p0_req_ready did not fall within 200 core cycles of the disable");
+    wait_core(100);
+    read_value(REG_PORT_IDLE, value);
+    if (value[0])
+      fail("PORT_IDLE bit 0 set with p_clk0 stopped at the edge where ready fell");
+    port_clock_park[0] = 1'b0;
+    response_time = $realtime;
+    wait_port_idle(0, response_time, "p_clk0 running again");
+
     toggle_ports();
   endtask
 
@@ -1810,6 +1839,13 @@ module sam_tb;
     wait_core(400);
     stop_streams();
     wait_drain(3000, "hash guard end");
+
+    // Burst addresses carrying through every run length
+    for (int ones = 1; ones <= 34; ones++)
+      for (int i = 0; i < PORTS; i++)
+        host_queue[i].push_back(rng.carry(ones));
+    wait_hosts_empty(1000);
+    wait_drain(3000, "burst address carries");
   endtask
 
   // ==========================================================================
@@ -2013,7 +2049,7 @@ module sam_tb;
   // ==========================================================================
 
   // The resets act in functional mode, and scan_mode rises once the block is
-  // idle, because the interface specification defines no reset in scan mode.
+  // idle, because scan_mode at 1 holds every synchronous reset released.
   task automatic test_scan();
     wait_core(20);
     @(negedge scan_clk);
@@ -2029,6 +2065,38 @@ module sam_tb;
     wait_drain(400, "scan");
     if (sb.commands_checked != 2 * CHANNELS)
       fail($sformatf("scan clock: %0d of %0d commands came out", sb.commands_checked, 2 * CHANNELS));
+
+    // Port resets pulsed with scan_mode at 1 must leave the idle ports as
+    // they were. scan_en stays at 0, because the netlists shift with it.
+    @(negedge scan_clk);
+    p_rst_n = '0;
+    repeat (8)
+      @(posedge scan_clk);
+    @(negedge scan_clk);
+    p_rst_n = '1;
+    repeat (4)
+      @(posedge scan_clk);
+    push_directed(1);
+    wait_hosts_empty(400);
+    wait_drain(400, "scan after port resets in scan mode");
+    if (sb.commands_checked != 3 * CHANNELS)
+      fail($sformatf("scan clock after port resets in scan mode: %0d of %0d commands came out",
+                     sb.commands_checked - 2 * CHANNELS, CHANNELS));
+  endtask
+
+  // ==========================================================================
+  // End of every run
+  // ==========================================================================
+
+  // With the run's traffic drained, every port must report idle within the
+  // bound after a disable. A table entry that is never freed shows here.
+  task automatic check_final_idle();
+    real response_time;
+
+    enable_ports(8'h00);
+    response_time = $realtime;
+    for (int i = 0; i < PORTS; i++)
+      wait_port_idle(i, response_time, "end of run");
   endtask
 
   // ==========================================================================
@@ -2101,6 +2169,7 @@ module sam_tb;
       "scan":         test_scan();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
+    check_final_idle();
     finish_run();
   end
 
