@@ -64,6 +64,29 @@ if {[llength $asynchronous_inputs] > 0} {
   close $channel
 }
 
+# A layer's obstruction covers only the area that the database occupies,
+# and a clock-tree database leaves the strip below the first row empty. The
+# top routed through that strip (run T9) and shorted to the routed
+# partition's wires there, so every obstruction covers the whole outline.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/$block.lef
+  set lef_file $views_dir/$block.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDefUnits]
+  set outline [format "RECT  %g %g %g %g ;" [expr {[$die xMin] / double($dbu)}] \
+    [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  set channel [open $lef_file]
+  set text [read $channel]
+  close $channel
+  set start [string first "\n  OBS\n" $text]
+  if {$start < 0} {
+    error "abstract: no obstructions in $lef_file"
+  }
+  set end [string first "\n  END\n" $text $start]
+  set obstructions [string range $text $start $end]
+  regsub -all {RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;} $obstructions $outline obstructions
+  set text [string replace $text $start $end $obstructions]
+  set channel [open $lef_file w]
+  puts -nonewline $channel $text
+  close $channel
 }
