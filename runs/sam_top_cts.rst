@@ -292,3 +292,34 @@ it reported a total wirelength of 0 um. The same trial on T9 (1,204 hold
 buffers, 2,280 nets) stalled at the same place and was stopped. The ECO
 stage therefore still runs with ``ECO_REPAIR=0``, and T9's timing misses
 stand in the final layout.
+
+9 Finished top and the partition's outline
+==========================================
+
+T9 was finished on views of the partition's final database (R4) and
+judged by sign-off (runs/first_pass.rst). Two faults of the flow showed
+there. KLayout streamed the four partitions of the north row (FS) at their
+origin instead of their outline, because the technology file it read named
+no partition LEF, so LVS found them out of place. The finish stage now lists
+each partition's LEF, and the streamed instances sit on their outlines.
+
+LVS then found one short joining VDD, VSS, ``ch10_cmd_data[14]`` and
+``ch13_cmd_data[30]``. Both nets run through the strip below the first row
+of a south partition (y = 12.0 to 13.06 um), which the clock-tree views
+left free of obstructions, since ``write_abstract_lef
+-bloat_occupied_layers`` covers only the occupied area. The routed
+partition has wires there, and sign-off's macros check also found the
+final LEF's obstructions different from those the top was built with:
+
+.. code-block:: text
+
+   views_4_cts   LAYER M1 ;  RECT  0 1.057 99.36 66.96 ;
+   views_6_final LAYER M1 ;  RECT  0 0.139 99.36 66.96 ;
+
+Every obstruction of every view now spans the whole outline, and T10 is
+the top rebuilt from its floorplan on the corrected views.
+
+T9's static IR drop is 6.9% on VDD and 7.8% on VSS at the queue macros in
+the cluster (1.5 mW each), against the top's 2.1% share, with the supplies
+fed at their 65 and 56 M7 pin shapes. The top's grid does not yet carry the
+cluster's current.
