@@ -13,18 +13,20 @@ route does not end on a database read from disk (sam_top_cts.rst, section 8).
 ==================
 
 The table gives each sign-off check that did not pass, with its figure. The
-partition's figures are from its run at 3bc72e3 and the top's from its run
-at 5be3a52. Checks not listed passed or do not apply. A check that failed
-only because its pending row had become stale is not listed; those rows are
-gone.
+partition's figures are from its run at 3bc72e3, repeated at 0e3d26b with
+the new bench checks and the pending rows brought up to date, which ended
+SIGNOFF OPEN (20 checks passed, every failure on the pending list). The
+top's are from its run at 5be3a52, which ended SIGNOFF FAIL, mostly on
+pending rows that no longer failed; those rows are gone. Checks not listed
+passed or do not apply.
 
 ================  ===========================================  ===========================================
 check             sam_port (R4)                                sam_top (T9)
 ================  ===========================================  ===========================================
 routing           614 router violations kept, in the table's   clean
                   region
-drc               41 rule hits on M4 and V3 to V4 (36 of 70    TOP_DRC
-                  windows run)
+drc               41 rule hits on M4 and V3 to V4 (36 of 70    13 rule hits (212 of 1058 windows run), all
+                  windows run)                                 but one inside the partitions
 lvs               50 shorts, from the routing violations       1 short joining VDD, VSS, ``ch10_cmd_data[14]``
                                                                and ``ch13_cmd_data[30]``
 slack, func SS    -88.6 ps, 204 endpoints                      -111.7 ps, 447 endpoints; ``req_ready``
@@ -34,8 +36,8 @@ slack, func FF    hold -0.6 ps, 2 scan inputs                  hold -50.7 ps, 16
 slack, shift      hold -103.7 ps (p_clk to core_clk crossings  hold -427.4 ps (core_clk to mem_clk
                   under one scan clock)                        crossings under one scan clock)
 electrical        passes                                       40 slew misses at SS (383 ps against 320)
-ir                0.69% against a 0.4% share                   TOP_IR
-mutants           21 of 30 (70%); 25 of 30 with the new        TOP_MUTANTS
+ir                0.69% against a 0.4% share                   6.9% (VDD), 7.8% (VSS) against 2.1%
+mutants           21 of 30 (70%); 25 of 30 with the new        27 of 30, 18 of 20
                   bench checks
 ================  ===========================================  ===========================================
 

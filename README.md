@@ -10,26 +10,28 @@ corner (SS, 0.63 V, 100 C) as one top level, `sam_top`, around eight copies
 of the hardened port partition `sam_port` and sixteen `fakeregfile_64x64`
 queue macros.
 
-![Routed top, run T8](runs/sam_top_route.png)
+![Routed top, run T9](runs/sam_top_route.png)
 
-The picture is the routed top of run T8 (eight partitions in two rows, the
-queue cluster at the band's centre), built on the partition's clock-tree
-views.
+The picture is the finished top of run T9: eight partitions in two rows
+around the queue cluster at the band's centre, with the crossbar's wires
+between them. It is built on the partition's clock-tree views and finished
+on its final views.
 
-**Status: not signed off.** Both levels are placed and clocked at full size
-with scan. The top routes with no violations (run T8), on the partition's
-clock-tree views. The partition's detailed routing on M2 to M5 has missed a
-clean result in three attempts: the third fell from 13,523 violations to 180
-in eight passes and stalled in one patch of stacked clock buffers
-(runs/sam_port_route.rst). A bounded route that keeps its violations was
-running when this landed, to take the partition to GDS all the same, so
-neither level has a GDS or a final netlist yet, and no whole `signoff` run
-has been made. After the top's tree the slow
-corner misses only on the eight `p<i>_req_ready` outputs, by up to 141 ps,
-whose launching register sits inside the partition (runs/sam_top_cts.rst).
-Every check that has not passed stands in `signoff/pending` with its figure
-and reason. The function checks (design, bench, coverage, mutants) and the
-early constraint checks pass at both levels.
+**Status: not signed off.** Both levels have been taken to GDS at full size
+and judged by `signoff` for the first time, and neither passes. The
+partition's detailed routing on M2 to M5 has missed a clean result in four
+attempts. The fourth (R4) gives the table's gated clock trees smaller
+buffers and is bounded at four passes, so it keeps 614 router violations,
+four fifths of them in the table's region (runs/sam_port_route.rst). The
+top routes clean in 19 passes (T9). The stages read extracted parasitics
+back only since this pass, and the routed layouts miss timing on them: the
+partition by 88.6 ps, the top by 111.7 ps at the slow corner, mostly on the
+crossbar's paths into the queue macros (runs/sam_top_cts.rst, section 8).
+The timing ECO does not run yet, because its incremental global route does
+not end on a database read from disk. Every check that has not passed
+stands in `signoff/pending` with its figure and reason. The function checks,
+the scan shift simulation of both final netlists and the idle power target
+pass.
 
 ## Targets and results
 
@@ -38,23 +40,23 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock, slow corner | 941 ps | placement: sam_port -0.6 ps (R3d), sam_top -7.4 ps (T8); after the trees sam_port -6.1 ps, sam_top -141.1 ps, all on the eight `p<i>_req_ready` outputs | R3d, T8 |
+| clock, slow corner | 941 ps | sign-off on the final layouts: sam_port -88.6 ps (204 endpoints), sam_top -111.7 ps (447 endpoints) and -138.1 ps on the `req_ready` outputs; flat timing across both levels -181.6 ps (north ports' request inputs into the partition FIFOs) | R4 signoff at 3bc72e3, T9 signoff and flat-timing at 5be3a52 |
 | arbitration loop | 941 ps | +19.3 ps at placement | T4 at 930442f |
 | throughput | at least 7.95 bursts per cycle | 7.9976 | bench workload, signoff function run at 0ae3f9d |
 | first burst | at most 13 core cycles | 10 | bench latency, signoff function run at 0ae3f9d |
-| placed cells | about 208,000 | 202,241 (8 x 22,122 + 25,265) at ORT_DEPTH 64; 214,552 after the clock trees and hold repair | R3d, T8 |
-| top's own cells | planned 16,000 | 25,265 placed | T8 |
+| placed cells | about 208,000 | 202,308 placed (8 x 22,122 + 25,332) at ORT_DEPTH 64; 212,415 in the final layouts (8 x 22,877 + 29,399) | R4, T9 |
+| top's own cells | planned 16,000 | 25,332 placed, 29,399 final | T9 |
 | outline | 2:1, long edge south | 455.76 x 227.88 um, 2.000:1 | T4 |
 | partition start utilization | 58% | 58% at the floorplan (99.36 x 66.96 um) | P11 |
 | channels between partitions | at most 12 um | 11.664 um | T4 |
-| SLVT share | at most 28% | 2.0% (partition), 1.8% block-wide | P11 and T2 |
-| core_clk insertion, skew | 590 ps, 100 ps | 214 to 526 ps, 78 ps (the cfg_clk divider counted in insertion, not skew) | T7 |
-| cfg_clk, p_clk, mem_clk trees | 700; 590 and 100; 350 and 80 ps | 580; 275 and 16; 256 and 28 ps | T7 |
-| static IR drop | 2.5% (0.4% partition, 2.1% top) | not run | |
-| idle power | at most 15% of full load | 13.9% on the clock-tree databases, 15.2% on the placed ones (RTL activity of the bench's idle window); final databases not measured | scripts/activity at ec0c60b |
-| routing layers | partition M1 to M5, top M1 to M7 | top routed clean on M2 to M7 (T8); partition at best 180 violations on M2 to M5 after eight passes, stalled | T8, R3d |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff mutants run on the bench of this landing |
-| CI (`.ci/run`) | about 20 minutes | 24.6 minutes on a clean clone with 4 placement threads and 2 sign-off jobs, passed | 1a3f067 |
+| SLVT share | at most 28% | 3.2% (partition), 3.4% block-wide, final layouts | check-targets at 4ed8326 |
+| core_clk insertion, skew | 590 ps, 100 ps | final top, slow corner: 212 to 564 ps, skew 140.1 ps (fails); fast corner 85.1 ps | T9, clock-report at 4ed8326 |
+| cfg_clk, p_clk, mem_clk trees | 700; 590 and 100; 350 and 80 ps | final top, slow corner: 579; 279 and 23; 260 and 33 ps | T9, clock-report at 4ed8326 |
+| static IR drop | 2.5% (0.4% partition, 2.1% top) | sam_port 0.69% (fails its 0.4% share); sam_top 6.9% (VDD) and 7.8% (VSS) at the queue cluster (fails its 2.1% share) | signoff at 3bc72e3 (sam_port) and 5be3a52 (sam_top) |
+| idle power | at most 15% of full load | 13.3% on the final layouts (13.66 of 102.86 mW, RTL activity of the bench's idle window) | idle-power at 4ed8326 |
+| routing layers | partition M1 to M5, top M1 to M7 | top routed clean on M2 to M7 (T9); partition 614 violations on M2 to M5 after a bounded four-pass route (R4) | T9, R4 |
+| mutants | 26 of 30, 14 of 20 (top); 85% (partition) | top 27 of 30 and 18 of 20 (bench before this pass's new checks); partition 21 of 30 (70%, fails) | signoff at 3bc72e3 (sam_port) and 5be3a52 (sam_top) |
+| CI (`.ci/run`) | about 20 minutes | 22.6 minutes on a clean clone with 4 placement threads and 2 sign-off jobs, passed | 02e19b0 |
 | coverage | 90% lines and branches | pass | signoff function run at 0ae3f9d |
 
 A latency case that no bench run covers: a queue that fills, has its
@@ -62,11 +64,10 @@ group's gate close and then drains wakes with a stale read-pointer
 synchronizer, and the first request to it afterwards measured 14.07 and
 14.41 ns on two seeds, which is 13 core cycles, the limit with no margin.
 
-Cell counts leave out taps. The top's own count is over its plan mostly
-because of 1,549 tie cells on the queue macros' constant pins and about 4,900
-repair buffers, and the total is 2.8% under the estimate since the scan
-chains' new order left fewer repair and hold buffers; both are reported as
-they are.
+Cell counts leave out taps and fill. The top's own count is over its plan
+mostly because of 1,549 tie cells on the queue macros' constant pins and the
+repair, hold and clock buffers. The placed total is 2.7% under the
+estimate and the final total 2.1% over it; both are reported as they are.
 
 ## RTL freeze
 
@@ -93,7 +94,7 @@ The test command, which CI runs, is
 
     .ci/run
 
-It calls `make ci`, which took 24.6 minutes on a clean clone with four flow
+It calls `make ci`, which took 22.6 minutes on a clean clone with four flow
 threads and two sign-off jobs: the function checks of `signoff` (lock,
 design, bench, coverage and mutants of `sam_top`; lock, design, bench and
 coverage of `sam_port`), the partition's flow through placement with the
@@ -109,6 +110,11 @@ clock-tree views (`views_4_cts`) and finished on its final views
     make route-sam_port eco-sam_port finish-sam_port abstract-sam_port
     make route-sam_top eco-sam_top finish-sam_top
     make signoff
+
+The partition's route stops after four passes and keeps its violations
+(`ROUTE_PASSES_sam_port`, `ROUTE_KEEP_VIOLATIONS_sam_port`), because it does
+not route clean, and the ECO stage passes each routed database on unchanged
+(`ECO_REPAIR=0`) until its reroute works.
 
 `make signoff` takes both levels to GDS, runs `signoff` on each, and then the
 project's own checks: `clock-report-BLOCK` (insertion, skew and gate-enable
