@@ -31,7 +31,14 @@ The timing ECO does not run yet, because its incremental global route does
 not end on a database read from disk. Every check that has not passed
 stands in `signoff/pending` with its figure and reason. The function checks,
 the scan shift simulation of both final netlists and the idle power target
-pass.
+pass. The pass is recorded in runs/first_pass.rst.
+
+`signoff` cannot judge one budget as the specification states it: the top's
+`p<i>_req_ready` outputs count from the mean clock arrival at the port
+registers, which sit inside the partitions, and sign-off's mean arrival at
+the top leaves hardened blocks out. That item stands in `signoff/pending` as
+a limit of the command, and the project's flat timing across both levels,
+which sees those registers, stands in for it.
 
 ## Targets and results
 
@@ -59,10 +66,26 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 | CI (`.ci/run`) | about 20 minutes | 22.6 minutes on a clean clone with 4 placement threads and 2 sign-off jobs, passed | 02e19b0 |
 | coverage | 90% lines and branches | pass | signoff function run at 0ae3f9d |
 
-A latency case that no bench run covers: a queue that fills, has its
-group's gate close and then drains wakes with a stale read-pointer
-synchronizer, and the first request to it afterwards measured 14.07 and
-14.41 ns on two seeds, which is 13 core cycles, the limit with no margin.
+Known weaknesses, each found by a run or a check and not yet mended:
+
+- A queue that fills, has its group's gate close and then drains wakes with
+  a stale read-pointer synchronizer, and the first request to it afterwards
+  measured 14.07 and 14.41 ns on two seeds, which is 13 core cycles, the
+  limit with no margin. No bench run covers it.
+- Five of the partition's mutants survive the bench. Four change nothing
+  that the specification bounds at the ports (refill order between
+  channels, an entry gate's clock phase, a refused hash row), and one, in
+  the enable's synchronizer, shows only when core_clk runs over 1.5 times
+  slower than p_clk.
+- In shift mode every clock is scan_clk, and the functional crossings
+  (p_clk to core_clk in the partition, core_clk to mem_clk at the top) miss
+  hold by up to 104 and 427 ps through their different trees. Their D
+  inputs are not captured while scan_en is 1, but no exception says so yet.
+- The top's core_clk skew is 140.1 ps on extracted wires (limit 100 ps),
+  where placement estimates gave 78 ps, and its IR drop at the queue
+  cluster is 6.9 and 7.8%.
+- The partition's IR drop is 0.69% against its 0.4% share, since its M5
+  straps were spread to 10.8 um to relieve routing.
 
 Cell counts leave out taps and fill. The top's own count is over its plan
 mostly because of 1,549 tie cells on the queue macros' constant pins and the
