@@ -48,6 +48,9 @@ read extracted parasitics back (sam_top_cts.rst, section 8).
 The pictures are the placed partition P11 (``sam_port_place.png``, the port
 FIFO in yellow by the east edge and the skid slots in orange along the band
 edge), the placed top T4 (``sam_top_place_density.png`` and
-``sam_top_place_congestion.png``), and the routed top T8
-(``sam_top_route.png``, and ``sam_top_route_cluster.png`` over the queue
-cluster).
+``sam_top_place_congestion.png``), the finished partition R4
+(``sam_port_route.png``), the finished top T9 (``sam_top_route.png``), and
+T8's wires over the queue cluster (``sam_top_route_cluster.png``).
+
+The first whole sign-off pass, on R4 and T9, is recorded in
+``first_pass.rst``.
