@@ -62,8 +62,8 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 | static IR drop | 2.5% (0.4% partition, 2.1% top) | sam_port 0.69% (fails its 0.4% share); sam_top 6.9% (VDD) and 7.8% (VSS) at the queue cluster (fails its 2.1% share) | signoff at 3bc72e3 (sam_port) and 5be3a52 (sam_top) |
 | idle power | at most 15% of full load | 13.3% on the final layouts (13.66 of 102.86 mW, RTL activity of the bench's idle window) | idle-power at 4ed8326 |
 | routing layers | partition M1 to M5, top M1 to M7 | top routed clean on M2 to M7 (T9); partition 614 violations on M2 to M5 after a bounded four-pass route (R4) | T9, R4 |
-| mutants | 26 of 30, 14 of 20 (top); 85% (partition) | top 27 of 30 and 18 of 20 (bench before this pass's new checks); partition 21 of 30 (70%, fails) | signoff at 3bc72e3 (sam_port) and 5be3a52 (sam_top) |
-| CI (`.ci/run`) | about 20 minutes | 22.6 minutes on a clean clone with 4 placement threads and 2 sign-off jobs, passed | 02e19b0 |
+| mutants | 26 of 30, 14 of 20 (top); 85% (partition) | top 27 of 30 and 19 of 20; partition 25 of 30 (83.3%, fails the 85% bar) | signoff at 0e3d26b (sam_port), CI at bf3a519 (sam_top) |
+| CI (`.ci/run`) | about 20 minutes | 20.8 minutes on a clean clone with 4 placement threads and 2 sign-off jobs, passed | bf3a519 |
 | coverage | 90% lines and branches | pass | signoff function run at 0ae3f9d |
 
 Known weaknesses, each found by a run or a check and not yet mended:
@@ -117,7 +117,7 @@ The test command, which CI runs, is
 
     .ci/run
 
-It calls `make ci`, which took 22.6 minutes on a clean clone with four flow
+It calls `make ci`, which took 20.8 minutes on a clean clone with four flow
 threads and two sign-off jobs: the function checks of `signoff` (lock,
 design, bench, coverage and mutants of `sam_top`; lock, design, bench and
 coverage of `sam_port`), the partition's flow through placement with the
