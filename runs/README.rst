@@ -34,6 +34,7 @@ T6   sam_top   64     cts        -123.0  -493     12.0   \-        \-      \-   
 T7   sam_top   64     cts        -121.4  -499     12.0   \-        \-      \-          sam_top_cts.rst
 T8   sam_top   64     route      -217.4  -32,231  -39.3  0         0       \-          sam_top_cts.rst
 T9   sam_top   64     route      -121.9  -13,101  -50.5  0         0       60,973      sam_top_cts.rst
+T10  sam_top   64     route      -108.2  -8,792   -47.7  0         0       \-          sam_top_cts.rst
 ===  ========  =====  =========  ======  =======  =====  ========  ======  ==========  =======================
 
 Route rows up to R3f give the timing of the clock-tree database that was

@@ -323,3 +323,17 @@ T9's static IR drop is 6.9% on VDD and 7.8% on VSS at the queue macros in
 the cluster (1.5 mW each), against the top's 2.1% share, with the supplies
 fed at their 65 and 56 M7 pin shapes. The top's grid does not yet carry the
 cluster's current.
+
+Run T10 routed clean in 45 minutes on eight threads and was finished on
+the corrected final views. A run of sign-off's LVS, macros, structure,
+crossings, slack, clocks and electrical checks on it (IR drop, routing and
+DRC were still running when the work landed) found LVS clean, the macros'
+LEF equal to the one the top was built with, and:
+
+.. code-block:: text
+
+   T10  setup/func/SS    -84.7 ps  444 endpoints  (T9 -111.7 ps, 447)
+   T10  output_setup/SS  -127.8 ps on p1_req_ready (T9 -138.1 ps)
+   T10  hold/func/FF     -47.7 ps  188 endpoints  (T9 -50.7 ps, 162)
+   T10  slew/func/SS     51 pins over 320 ps, 469 ps at worst (T9 40, 383 ps)
+   T10  core_clk skew    139.2 ps at the slow corner (clock report)

@@ -23,9 +23,12 @@ partition's detailed routing on M2 to M5 has missed a clean result in four
 attempts. The fourth (R4) gives the table's gated clock trees smaller
 buffers and is bounded at four passes, so it keeps 614 router violations,
 four fifths of them in the table's region (runs/sam_port_route.rst). The
-top routes clean in 19 passes (T9). The stages read extracted parasitics
+top routes clean in 19 passes (T9). Sign-off's LVS found one short in T9
+where the top had routed through a strip of the partition that its
+clock-tree views left free; the views now cover the whole outline, and the
+rebuilt top (T10) is LVS clean. The stages read extracted parasitics
 back only since this pass, and the routed layouts miss timing on them: the
-partition by 88.6 ps, the top by 111.7 ps at the slow corner, mostly on the
+partition by 88.6 ps, the top by 111.7 ps (T9) and 84.7 ps (T10) at the slow corner, mostly on the
 crossbar's paths into the queue macros (runs/sam_top_cts.rst, section 8).
 The timing ECO does not run yet, because its incremental global route does
 not end on a database read from disk. Every check that has not passed
@@ -47,7 +50,7 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock, slow corner | 941 ps | sign-off on the final layouts: sam_port -88.6 ps (204 endpoints), sam_top -111.7 ps (447 endpoints) and -138.1 ps on the `req_ready` outputs; flat timing across both levels -181.6 ps (north ports' request inputs into the partition FIFOs) | R4 signoff at 3bc72e3, T9 signoff and flat-timing at 5be3a52 |
+| clock, slow corner | 941 ps | sign-off on the final layouts: sam_port -88.6 ps (204 endpoints), sam_top -111.7 ps (T9, 447 endpoints) and -84.7 ps (T10, 444 endpoints), -127.8 ps on the `req_ready` outputs (T10); flat timing across both levels -181.6 ps (north ports' request inputs into the partition FIFOs) | R4 signoff at 3bc72e3, T9 signoff and flat-timing at 5be3a52, T10 signoff checks at fba88d8 |
 | arbitration loop | 941 ps | +19.3 ps at placement | T4 at 930442f |
 | throughput | at least 7.95 bursts per cycle | 7.9976 | bench workload, signoff function run at 0ae3f9d |
 | first burst | at most 13 core cycles | 10 | bench latency, signoff function run at 0ae3f9d |
@@ -57,7 +60,7 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 | partition start utilization | 58% | 58% at the floorplan (99.36 x 66.96 um) | P11 |
 | channels between partitions | at most 12 um | 11.664 um | T4 |
 | SLVT share | at most 28% | 3.2% (partition), 3.4% block-wide, final layouts | check-targets at 4ed8326 |
-| core_clk insertion, skew | 590 ps, 100 ps | final top, slow corner: 212 to 564 ps, skew 140.1 ps (fails); fast corner 85.1 ps | T9, clock-report at 4ed8326 |
+| core_clk insertion, skew | 590 ps, 100 ps | final top, slow corner: 212 to 564 ps, skew 140.1 ps (T9) and 139.2 ps (T10), fails; fast corner 89.3 ps (T10) | clock-report at 4ed8326 (T9) and fba88d8 (T10) |
 | cfg_clk, p_clk, mem_clk trees | 700; 590 and 100; 350 and 80 ps | final top, slow corner: 579; 279 and 23; 260 and 33 ps | T9, clock-report at 4ed8326 |
 | static IR drop | 2.5% (0.4% partition, 2.1% top) | sam_port 0.69% (fails its 0.4% share); sam_top 6.9% (VDD) and 7.8% (VSS) at the queue cluster (fails its 2.1% share) | signoff at 3bc72e3 (sam_port) and 5be3a52 (sam_top) |
 | idle power | at most 15% of full load | 13.3% on the final layouts (13.66 of 102.86 mW, RTL activity of the bench's idle window) | idle-power at 4ed8326 |
