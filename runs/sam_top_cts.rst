@@ -326,9 +326,9 @@ cluster's current.
 
 Run T10 routed clean in 45 minutes on eight threads and was finished on
 the corrected final views. A run of sign-off's LVS, macros, structure,
-crossings, slack, clocks and electrical checks on it (IR drop, routing and
-DRC were still running when the work landed) found LVS clean, the macros'
-LEF equal to the one the top was built with, and:
+crossings, routing, IR drop, slack, clocks and electrical checks on it
+found LVS and routing clean, the macros' LEF equal to the one the top was
+built with, IR drop as in T9 (6.9 and 7.8%), and:
 
 .. code-block:: text
 
