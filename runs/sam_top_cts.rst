@@ -328,7 +328,8 @@ Run T10 routed clean in 45 minutes on eight threads and was finished on
 the corrected final views. A run of sign-off's LVS, macros, structure,
 crossings, routing, IR drop, slack, clocks and electrical checks on it
 found LVS and routing clean, the macros' LEF equal to the one the top was
-built with, IR drop as in T9 (6.9 and 7.8%), and:
+built with, IR drop as in T9 (6.9 and 7.8%), DRC hits only inside the
+partitions (12, where T9 also had an M5 bend in the strip), and:
 
 .. code-block:: text
 
