@@ -131,11 +131,17 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.sum
 # the command line set both levels. The partition's route is bounded at
 # twelve passes and keeps what violations remain, which takes it to GDS and
 # sign-off as it is (runs/sam_port_route.rst). Run R5 was down to 52 after
-# four passes of five to seven minutes each.
+# four passes of five to seven minutes each. The top's route is bounded at
+# thirty: the clean run's top (T14) came to 3 violations in 22 passes
+# (about 100 minutes) and stood at 2 from its 39th to its 43rd, so the
+# route keeps what is left and the ECO route lays the nets named in its
+# last violation report again (flow/stages/5_eco_route.tcl).
 ROUTE_PASSES          ?=
 ROUTE_KEEP_VIOLATIONS ?=
 ROUTE_PASSES_sam_port          ?= 12
 ROUTE_KEEP_VIOLATIONS_sam_port ?= 1
+ROUTE_PASSES_sam_top           ?= 30
+ROUTE_KEEP_VIOLATIONS_sam_top  ?= 1
 route_passes   = $(or $(ROUTE_PASSES),$(ROUTE_PASSES_$(1)))
 route_keep     = $(or $(ROUTE_KEEP_VIOLATIONS),$(ROUTE_KEEP_VIOLATIONS_$(1)),0)
 route_settings = $(if $(call route_passes,$(1))$(filter 1,$(call route_keep,$(1))),ROUTE_PASSES=$(call route_passes,$(1)) ROUTE_KEEP_VIOLATIONS=$(call route_keep,$(1)))

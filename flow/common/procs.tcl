@@ -81,10 +81,15 @@ proc skip_repair_outputs {} {
 # ----------------------------------------------------------------------------
 
 # Nets from each scan port through its port buffers, up to the first
-# register or partition pin. Shift-mode hold sessions buffer only these.
+# register or partition pin. Shift-mode hold sessions buffer only these,
+# and the nets of the ports that a block names in shift_hold_inputs.
 proc scan_port_nets {} {
+  set patterns {scan_in* scan_out*}
+  if {[info exists ::shift_hold_inputs]} {
+    lappend patterns {*}$::shift_hold_inputs
+  }
   set scan_nets {}
-  foreach port [get_ports {scan_in* scan_out*}] {
+  foreach port [get_ports $patterns] {
     set net [get_nets -quiet [get_full_name $port]]
     while {$net ne ""} {
       lappend scan_nets $net
@@ -106,14 +111,17 @@ proc scan_port_nets {} {
   return $scan_nets
 }
 
-# Hold repair does not buffer in front of a port, and the chain ending on
-# scan_out[34] sits on the cfg_clk branch, which in shift arrives about
-# 180 ps before the mean scan_clk arrival that its budget counts from.
-# Buffers go in front of the port buffer's input, after the chain's last
-# register, so its functional loads see none of them.
-proc pad_scan_outputs {buffer_cell margin_ps} {
+# Hold repair does not buffer in front of a port. The chain ending on the
+# top's scan_out[34] sits on the cfg_clk branch, which in shift arrives
+# about 180 ps before the mean scan_clk arrival that its budget counts
+# from, and the partition's req_ready left its register 75 ps before that
+# mean arrival in shift (R8: -6.6 ps at the fast corner, routed). Buffers
+# go in front of the port buffer's input, so that the port buffer still
+# drives the port and nothing else on the net sees them. A port whose
+# driver is not a buffer is left alone and named.
+proc pad_output_ports {ports buffer_cell margin_ps} {
   set added 0
-  foreach port [get_ports -quiet scan_out*] {
+  foreach port $ports {
     set port_name [get_full_name $port]
     set driver ""
     foreach iterm [[[[ord::get_db_block] findBTerm $port_name] getNet] getITerms] {
@@ -121,7 +129,12 @@ proc pad_scan_outputs {buffer_cell margin_ps} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set path [find_timing_paths -to $port -path_delay min]
+    if {[llength $path] == 0 || [get_property $path slack] >= $margin_ps} continue
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      puts "pad: $port_name misses its hold margin and has no port buffer to pad"
+      continue
+    }
     set load [get_pins [$driver getName]/A]
     set base [string map {[ _ ] ""} $port_name]_hold
     for {set step 0} {$step < 24} {incr step} {
@@ -131,6 +144,11 @@ proc pad_scan_outputs {buffer_cell margin_ps} {
         -buffer_name ${base}_$step -net_name ${base}_${step}_net
       incr added
     }
+    puts [format "pad: %s hold slack %.1f ps" $port_name [get_property [find_timing_paths -to $port -path_delay min] slack]]
   }
-  puts "scan: $added buffers in front of scan output port buffers"
+  puts "pad: $added buffers in front of output port buffers"
+}
+
+proc pad_scan_outputs {buffer_cell margin_ps} {
+  pad_output_ports [get_ports -quiet scan_out*] $buffer_cell $margin_ps
 }

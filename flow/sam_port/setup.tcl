@@ -74,5 +74,13 @@ set route_slew_margin     20
 # Scan
 # ----------------------------------------------------------------------------
 
+# The shift hold session pads the output ports in front of their port
+# buffers. R8 missed output hold on req_ready in shift at the fast corner
+# by 6.6 ps after routing, where placement had read +0.7 ps, so the pad
+# aims at 25 ps on placement wires; in func the same port has 96 ps of
+# setup slack at the slow corner.
+set shift_pad_outputs   {req_ready scan_out*}
+set shift_pad_margin_ps 25
+
 # Chains 0 to 2 on core_clk, 3 on p_clk, as the scan ports are numbered
 set scan_chain_args  {-chains {core_clk {0 1 2} p_clk {3}}}

@@ -55,6 +55,11 @@ repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 40
 
 if {$shift_session} {
   unset_dont_touch [get_nets *]
+  # A block may pad its output ports in shift, where repair_timing leaves
+  # them (shift_pad_outputs, port patterns, to shift_pad_margin_ps).
+  if {[info exists shift_pad_outputs]} {
+    pad_output_ports [get_ports $shift_pad_outputs] BUFx2_ASAP7_75t_R $shift_pad_margin_ps
+  }
 }
 
 # A session without the slow corner can't see what its hold buffers cost at

@@ -35,6 +35,31 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # An incremental global route (-start_incremental) is not used, because on
 # a database read from disk it rebuilds its grid from the wires anyway.
 set block_db [ord::get_db_block]
+
+# A route stage that kept violations (ROUTE_KEEP_VIOLATIONS) names their
+# nets in its last report. Their wires are destroyed too, so that this
+# route lays them again beside the ECO's nets. The clean run's top (T14)
+# stood at 2 violations from its 39th pass to its 43rd, a macro pin's
+# spacing on M4 and a short on M6 beside a merge stage.
+set route_report $build_dir/reports/5_route_drc.rpt
+if {[file exists $route_report]} {
+  set channel [open $route_report]
+  set text [read $channel]
+  close $channel
+  set names [lsort -unique [regexp -all -inline {net:\S+} $text]]
+  foreach name $names {
+    set name [string range $name 4 end]
+    set net [$block_db findNet $name]
+    if {$net eq "NULL"} {
+      error "5_eco_route: the route's violation report names net $name, which the database does not have"
+    }
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      puts "eco: wires of $name destroyed, a route violation lies on it"
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 set unrouted 0
 foreach net [$block_db getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
