@@ -336,3 +336,39 @@ fast corner, from ``u_fifo.ready_q`` (R7 met it; why R8 reads 6.6 ps less
 was not traced). In func the same output meets setup by 96 ps at the slow
 corner, so a buffer in front of the port would mend it, but that needs a
 new partition view and a new top, and was not done in this pass.
+
+R9: the release run's partition
+===============================
+
+R9 is the partition of the release run (``runs/clean_run.rst``). It is R8's
+flow with one change in the shift hold session after the tree. Hold repair
+never buffers in front of a port, so that session now pads the partition's
+``req_ready`` and scan outputs in front of their port buffers until each
+reads 25 ps of hold on placement wires:
+
+.. code-block:: text
+
+   pad: req_ready hold slack 35.0 ps
+   pad: scan_out[3] hold slack 28.5 ps
+   pad: 4 buffers in front of output port buffers
+
+Synthesis, floorplan and placement are R8's, since their inputs did not
+change. The route was clean after its passes (1,454 s), and the ECO stayed
+off. Sign-off on R9 is listed below beside R8.
+
+======================================  ==========  ==========
+sign-off, sam_port                      R8          R9
+======================================  ==========  ==========
+setup, slow corner                      +6.1 ps     +4.6 ps
+hold, fast corner (func)                +5.5 ps     +6.2 ps
+hold, fast corner (shift)               -6.6 ps     +4.7 ps
+static IR drop, VDD                     0.34%       0.345%
+placed cells (sign-off's count)         22,911      22,913
+mutants (all draw)                      25 of 30    25 of 30
+verdict                                 OPEN        OPEN
+======================================  ==========  ==========
+
+Every check passes on R9 but the mutant bar, whose five survivors are those
+of R8. The worst shift hold is now inside the partition (``slot_valid[7]``,
++4.7 ps at the fast corner), and ``req_ready`` is no longer among the ten
+worst paths.
