@@ -499,7 +499,7 @@ clock-report-shift-fails: $(BUILD)/sam_port/$(CLOCK_STAGE).odb
 
 # SLVT share, the partition's starting utilization and the idle power ratio
 .PHONY: $(BLOCKS:%=check-targets-%)
-$(BLOCKS:%=check-targets-%): check-targets-%: $(BUILD)/%/$(CLOCK_STAGE).odb
+$(BLOCKS:%=check-targets-%): check-targets-%: $(BUILD)/%/$(CLOCK_STAGE).odb $(ACTIVITY_DIR)/windows.txt
 	@mkdir -p $(BUILD)/$*/reports
 	BLOCK=$* ODB=$< START_ODB=$(BUILD)/$*/2_floorplan.odb PARTITION_ODB=$(BUILD)/sam_port/$(CLOCK_STAGE).odb \
 	  ACTIVITY_DIR=$(ACTIVITY_DIR) \
@@ -596,6 +596,7 @@ SCAN_STAGE      ?= 6_final
 
 .PHONY: scan-shift scan-shift-fails
 scan-shift: $(BUILD)/sam_port/$(SCAN_STAGE).odb $(BUILD)/sam_top/$(SCAN_STAGE).odb
+	@mkdir -p $(BUILD)/scan
 	scripts/scan_shift_sim --netlist $(BUILD)/sam_port/$(SCAN_STAGE).v --top sam_port \
 	  --chains $(BUILD)/sam_port/scan_chains.txt --work $(BUILD)/scan/final_port \
 	  > $(BUILD)/scan/final_port.log 2>&1 || { tail -5 $(BUILD)/scan/final_port.log; exit 1; }
