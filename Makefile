@@ -498,6 +498,8 @@ clock-report-shift-fails: $(BUILD)/sam_port/$(CLOCK_STAGE).odb
 	@echo "shift clock report fails on the bad input as it must"
 
 # SLVT share, the partition's starting utilization and the idle power ratio
+ACTIVITY_DIR ?= $(BUILD)/activity
+
 .PHONY: $(BLOCKS:%=check-targets-%)
 $(BLOCKS:%=check-targets-%): check-targets-%: $(BUILD)/%/$(CLOCK_STAGE).odb $(ACTIVITY_DIR)/windows.txt
 	@mkdir -p $(BUILD)/$*/reports
@@ -514,7 +516,6 @@ $(BLOCKS:%=check-targets-%): check-targets-%: $(BUILD)/%/$(CLOCK_STAGE).odb $(AC
 
 # SAIF of the workload run's load and idle windows, for the top's own logic
 # and for each partition, from an RTL run of the bench
-ACTIVITY_DIR     ?= $(BUILD)/activity
 ACTIVITY_THREADS ?= 2
 
 $(ACTIVITY_DIR)/windows.txt: design.json $(RTL_sam_top) $(wildcard tb/*.sv) tests/cases/activity_tb.sv scripts/activity
