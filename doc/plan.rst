@@ -623,31 +623,37 @@ settings release them.
 ==================
 
 The figures of trial synthesis and placement are listed below, at
-``ORT_DEPTH`` 64. They replace the estimates above where the two differ. The
-runs that made them are recorded in the project's run records.
+``ORT_DEPTH`` 64, with the release run's layouts beside them (partition R9
+and top T15). They replace the estimates above where the two differ.
 
-=================================  ================  ========================
+=================================  ================  ==============================
 figure                             plan              measured
-=================================  ================  ========================
+=================================  ================  ==============================
 partition outline                  104 × 72 um       99.36 × 66.96 um
-partition starting utilization     58%               58.0% at the freeze, 57.5% (R8)
+partition starting utilization     58%               58.0% at the freeze, 57.5% (R9)
 die                                476 × 238 um      455.76 × 227.88 um, 2:1
 channels between columns           12 um             11.664 um
-partition cells, placed            24,000            21,973 (R8)
-top's own cells, placed            16,000            25,285 (T14)
-block cells, placed                208,000           201,069 (R8, T14)
+partition cells, placed            24,000            21,973 (R9)
+top's own cells, placed            16,000            25,246 (T15)
+block cells, placed                208,000           201,030 (R9, T15)
 partition band-edge pins           1,094             854
 arbitration loop, placed           868 ps budget     843.7 ps, +19.3 ps slack
-=================================  ================  ========================
+arbitration loop, routed           868 ps budget     -37.0 ps slack in sign-off (T15)
+``core_clk`` insertion, skew       590 ps, 90 ps     221.8 to 499.9 ps, 78.1 ps (T15)
+IR drop, partition and top         0.4%, 2.1%        0.345% (R9), 1.93% (T15)
+=================================  ================  ==============================
 
 The outline is 32 um wider than tall, which is the condition for a 2:1 die
 with 12 um channels and an 82 um band. The top's own count is above its plan
 because the queue macros' constant pins take 1,549 tie cells and repair adds
-about 4,900 buffers. The loop figure rests on the queue macro's typical-only
-timing view with a 10% derate and is an estimate.
+about 4,900 buffers. The loop figures rest on the queue macro's typical-only
+timing view with a 10% derate and are estimates. The routed loop misses its
+budget by 37.0 ps on T15 after the ECO's threshold swaps (-71.9 ps before
+them), where section 5 expected 48 to 108 ps of margin, because the tree's
+levels are placed by the placer and not at this plan's positions.
 
-The cell counts are those of the clean run's placements (R8 and T14),
-on the RTL changed after the freeze (section 10) with the outline kept; the
+The cell counts are those of the release run's placements, on the RTL
+changed after the freeze (section 10) with the outline kept; the
 partition's start then fell to 57.5%. Before, the placement that the third
 routing attempt used gave 22,122 cells a partition and 202,241 in all.
 The block's count had fallen from 207,407 when the scan chains were

@@ -46,6 +46,9 @@ T13f   sam_top   64     eco        -150.2  \-       -91.3  \-        \-      \- 
 T13    sam_top   64     route      -80.1   -4,371   -181   0         0       60,959      sam_top_crossbar.rst
 R8     sam_port  64     signoff    +6.1    0        -6.6   0         0       3,849       clean_run.rst
 T14    sam_top   64     route      \-      \-       \-     0         2       60,977      clean_run.rst
+R9     sam_port  64     signoff    +4.6    0        +6.2   0         0       3,849       release_run.rst
+T15r   sam_top   64     route      -71.9   -1,730   \-     0         7       60,984      release_run.rst
+T15    sam_top   64     signoff    -37.0   -434     +3.7   0         163     61,017      release_run.rst
 =====  ========  =====  =========  ======  =======  =====  ========  ======  ==========  =======================
 
 Route rows up to R3f give the timing of the clock-tree database that was
@@ -63,6 +66,11 @@ T13 gives the timing on its route's own SPEF before the ECO, and R8 its
 sign-off. T14 is the clean run's top, in detailed routing with two
 violations when this table was written (``clean_run.rst``).
 
+R9 and T15 are the release run (``release_run.rst``). T15r gives the top's
+route on its own SPEF at the slow corner, and T15 its sign-off after the
+ECO, whose route left 163 violations; its hold is the func fast corner's,
+and shift misses hold by up to 130.1 ps.
+
 T11 and T12 give the timing on the route's own SPEF with both corners
 loaded and T12 its hold from sign-off at the fast corner. R7e is R7 after
 the ECO stage, with the slow corner alone.
@@ -71,7 +79,7 @@ The pictures are the placed partition P11 (``sam_port_place.png``, the port
 FIFO in yellow by the east edge and the skid slots in orange along the band
 edge), the placed top T4 (``sam_top_place_density.png`` and
 ``sam_top_place_congestion.png``), the finished partition R8
-(``sam_port_route.png``), the finished top T12 (``sam_top_route.png``), and
+(``sam_port_route.png``), the finished top T15 (``sam_top_route.png``), and
 T8's wires over the queue cluster (``sam_top_route_cluster.png``).
 
 The first whole sign-off pass, on R4 and T9, is recorded in

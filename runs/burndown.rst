@@ -14,6 +14,7 @@ pass     commit     setup  hold   slew, cap    clocks  IR     routing  function 
 =======  =========  =====  =====  ===========  ======  =====  =======  ========  ===========
 R7, T12  3116d9a    1 / 3  0 / 5  0 / 6        0 / 2   2 / 1  0 / 0    1 / 0     3
 R8, T14  e5d1c49    0 / -  1 / -  0 / -        0 / -   0 / -  0 / -    1 / -     -
+R9, T15  fc1724a    0 / 3  0 / 3  0 / 0        0 / 3   0 / 0  0 / 0    1 / 0     2
 =======  =========  =====  =====  ===========  ======  =====  =======  ========  ===========
 
 The classes hold these sign-off checks: setup (``setup``, ``output_setup``),
@@ -28,6 +29,19 @@ judged at e5d1c49, and a dash stands where its top T14, still in detailed
 routing when this table was written, gave nothing to count. The partition's own
 clock report and targets check pass on R8, and the top's own scripts were
 not run.
+
+The third row is the release run (``release_run.rst``), built at
+``fc1724a``. The partition was judged again from the project's root, and
+the top's counts come from the run's own folder, leaving out its three
+bookkeeping failures (two pending rows with nothing left under them and the
+figures file). Its top setup count holds the crossbar at the slow corner and the tool
+row's two corners on ``req_ready``, its hold count the shift mode at three
+corners (``scan_in[33]``), and its clock count mem_clk's port skew and its
+clock-pin slew in func and shift, on leaf nets that the ECO's route shorted.
+Hold in func, slew and capacitance and IR drop are closed at the top. The
+two own scripts are the clock report (mem_clk) and flat timing (the request
+inputs' setup, one fast hold path and shift hold). The partition's one item
+is the mutant bar.
 
 R7 and T12 are the first full pass (``first_pass.rst`` and ``signoff.csv``).
 Its top setup count holds the tool row on the ``req_ready`` outputs; its three
