@@ -15,7 +15,8 @@ module sam_tb;
 
   // The bench times its waits and checks in core_period, port_period and
   // mem_period. The pin clocks run at their own periods, which differ from
-  // those only in the scan run, where every clock root takes scan_clk.
+  // those in the scan run, where every clock root takes scan_clk, and for
+  // the port clocks in the latency and reset_port runs.
   real core_period = 0.941;
   real port_period = 0.941;
   real mem_period  = 1.0;
@@ -404,6 +405,13 @@ module sam_tb;
   bit               watch_accept    [PORTS];
   real              watched_accept  [PORTS];
 
+  // Edges since a reset of the port FIFO was released
+  int  release_port_edges [PORTS] = '{default: 0};
+  int  release_core_edges [PORTS] = '{default: 0};
+  real last_port_edge     [PORTS] = '{default: 0.0};
+  real port_edge_step     [PORTS] = '{default: 0.0};
+  int  ready_early        = 0;
+
   initial begin
     for (int i = 0; i < PORTS; i++) begin
       accept_count[i]   = 0;
@@ -412,6 +420,18 @@ module sam_tb;
       watched_accept[i] = 0.0;
     end
   end
+
+  function automatic void check_release_ready(input int port, input string clock);
+    if (judge_outputs && !scan_mode && req_ready[port] && core_rst_n && p_rst_n[port] &&
+        (release_port_edges[port] < 2 || release_core_edges[port] < 2)) begin
+      ready_early++;
+      if (ready_early <= 4)
+        fail($sformatf("p%0d_req_ready is 1 at a %s edge after %0d p_clk and %0d core_clk edges of its FIFO's reset release",
+                       port, clock, release_port_edges[port], release_core_edges[port]));
+      else
+        sb.errors++;
+    end
+  endfunction
 
   for (genvar i = 0; i < PORTS; i++) begin : host
     always @(posedge host_clk[i]) begin
@@ -469,6 +489,30 @@ module sam_tb;
         end
       end
 
+    end
+
+    // Ready after a release
+    // A reset of the port FIFO is released through a two-stage synchronizer
+    // at each end, so ready stays 0 until two edges of both p_clk and
+    // core_clk have passed. It is sampled at the edges of both clocks,
+    // because a core_clk edge can fall between the p_clk edge that raises
+    // ready and the next one.
+    always @(posedge host_clk[i]) begin
+      check_release_ready(i, "p_clk");
+      if (!core_rst_n || !p_rst_n[i])
+        release_port_edges[i] = 0;
+      else if (release_port_edges[i] < 2)
+        release_port_edges[i]++;
+      port_edge_step[i] = $realtime - last_port_edge[i];
+      last_port_edge[i] = $realtime;
+    end
+
+    always @(posedge core_root_clk) begin
+      check_release_ready(i, "core_clk");
+      if (!core_rst_n || !p_rst_n[i])
+        release_core_edges[i] = 0;
+      else if (release_core_edges[i] < 2)
+        release_core_edges[i]++;
     end
 
     // Inputs change on the falling edge, away from every edge that samples
@@ -1512,6 +1556,10 @@ module sam_tb;
       watch_accept[order[n]] = 1'b0;
     end
 
+    // Write side out of reset a core cycle ahead of the read side
+    for (int i = 0; i < PORTS; i += 2)
+      port_reset_early_release(i);
+
     // Each port reset alone from idle, with every gate closed
     stop_streams();
     wait_drain(3000, "port resets drain");
@@ -1529,6 +1577,47 @@ module sam_tb;
     wait_core(200);
     stop_streams();
     wait_drain(3000, "port resets");
+  endtask
+
+  // Early write-side release
+  // The even ports run 0.5% faster than core_clk in this run, so their edges
+  // slide past core_clk's by about 5 ps per cycle. The reset is released
+  // just after a core_clk edge that the port's next edge follows within
+  // 6 ps. Two port edges later the write side is out of reset, while the
+  // read side's synchronizer has seen only one core_clk edge.
+  localparam real EARLY_GAP_MIN = 0.0015;
+  localparam real EARLY_GAP_MAX = 0.0065;
+
+  task automatic port_reset_early_release(input int port);
+    real next_edge;
+    real released;
+    int  previous;
+    bit  aligned;
+
+    if (port_pin_period[port] >= core_pin_period)
+      fail($sformatf("port %0d: p_clk must be faster than core_clk for an early release", port));
+    p_rst_n[port]         = 1'b0;
+    port_reset_time[port] = $realtime;
+    sb.mark_pending(port, 1'b1, 0.0);
+    #(8.0 * port_period);
+
+    aligned = 1'b0;
+    for (int n = 0; n < 400 && !aligned; n++) begin
+      @(posedge core_clk);
+      next_edge = last_port_edge[port] + port_edge_step[port];
+      aligned   = next_edge - $realtime >= EARLY_GAP_MIN && next_edge - $realtime <= EARLY_GAP_MAX;
+    end
+    if (!aligned)
+      fail($sformatf("port %0d: no p_clk edge within %0.4f ns after a core_clk edge", port, EARLY_GAP_MAX));
+    #0.001;
+    p_rst_n[port] = 1'b1;
+    released      = $realtime;
+    previous      = accept_count[port];
+    wait_core(40);
+    if (accept_count[port] == previous)
+      fail($sformatf("port %0d took no request within 40 cycles of an early write-side release", port));
+    else
+      note($sformatf("p_rst_n%0d released %0.3f ns before a p_clk edge", port, next_edge - released));
   endtask
 
   // ==========================================================================
@@ -2346,6 +2435,11 @@ module sam_tb;
     if (test_name == "latency")
       for (int i = 0; i < PORTS; i++)
         port_pin_period[i] = port_period * (1.0 + 0.0014 * (real'(i) - 3.5));
+
+    // Even ports faster than core_clk and odd ports slower, by 0.5%
+    if (test_name == "reset_port")
+      for (int i = 0; i < PORTS; i++)
+        port_pin_period[i] = port_period * ((i % 2 == 0) ? 0.995 : 1.005);
 
     scan_run = (test_name == "scan");
 
