@@ -81,6 +81,35 @@ puts "eco: before, [timing_summary]"
 
 set block_db [ord::get_db_block]
 
+# Hold repair buffers a scan input's whole net, where a chain hop between
+# clock branches misses only at one register's SI pin (T15: scan_in[33]
+# into queue 0's arbiter chain, -130 ps in shift). Buffers go in front of
+# each such pin alone. The pins are collected before the first insertion,
+# which renames the nets around them.
+proc pad_scan_pins {buffer_cell margin_ps} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin_ps \
+                  -group_path_count 5000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![catch {get_property $pin lib_pin_name} lib_pin] && $lib_pin eq "SI"} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  set pins [lsort -unique $pins]
+  set added 0
+  foreach pin_name $pins {
+    set base [string map {[ _ ] _ . _ / _ $ _} $pin_name]_pad
+    for {set step 0} {$step < 12} {incr step} {
+      set path [find_timing_paths -to [get_pins $pin_name] -path_delay min]
+      if {[llength $path] == 0 || [get_property $path slack] >= $margin_ps} break
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pin_name] \
+        -buffer_name ${base}_$step -net_name ${base}_${step}_net
+      incr added
+    }
+  }
+  puts "eco: $added buffers in front of [llength $pins] scan data pins"
+}
+
 proc net_signature {net} {
   set terms {}
   foreach iterm [$net getITerms] {
@@ -108,6 +137,59 @@ if {!$repair} {
   puts "eco: repair turned off (ECO_REPAIR=0)"
 }
 
+# ----------------------------------------------------------------------------
+# Inputs whose hold the partitions meet
+# ----------------------------------------------------------------------------
+
+# The top's timer counts the request inputs' hold from the p_clk pin, where
+# the specification counts from the port registers inside the partitions,
+# whose own hold buffers meet it (flat timing, func fast). The earlier hold
+# sessions still buffered them for the timer's count: T15 carried 3,353
+# buffers on its 456 request inputs, and their delay on the long wires from
+# the south edge took flat timing to -185.8 ps of setup at the slow corner.
+# ECO_HOLD_SKIP_INPUTS names these ports. Func sessions leave their hold out
+# of repair and take the hold repair's buffers off their nets, keeping the
+# port buffers and the placement's repeaters.
+proc request_hold_buffers {ports} {
+  set buffers {}
+  foreach port $ports {
+    set net [[ord::get_db_block] findNet [get_full_name $port]]
+    while {$net ne "NULL"} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} break
+      set inst [[lindex $loads 0] getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} break
+      if {[string match hold* [$inst getName]]} {
+        lappend buffers [$inst getName]
+      }
+      set net [[$inst findITerm Y] getNet]
+    }
+  }
+  return $buffers
+}
+
+set skip_hold_inputs [expr {[info exists ::env(ECO_HOLD_SKIP_INPUTS)] ? $::env(ECO_HOLD_SKIP_INPUTS) : ""}]
+if {$repair && $skip_hold_inputs ne "" && !$shift_session} {
+  set skip_ports [get_ports $skip_hold_inputs]
+  set_false_path -hold -from $skip_ports
+  set names [request_hold_buffers $skip_ports]
+  puts "eco: [llength $skip_ports] inputs left out of hold repair, [llength $names] of their hold buffers removed"
+  # remove_buffers with no name that it matches strips every buffer, the
+  # clock tree too, so the count is checked.
+  if {[llength $names] > 0} {
+    set count [llength [$block_db getInsts]]
+    remove_buffers {*}$names
+    if {[llength [$block_db getInsts]] != $count - [llength $names]} {
+      error "5_eco: remove_buffers took [expr {$count - [llength [$block_db getInsts]]}] cells, where [llength $names] were named"
+    }
+  }
+}
+
 # R7's req_valid path read +0.6 ps here and -1.6 ps in sign-off's own
 # extraction, so setup is sized with a margin for that difference.
 set eco_setup_margin_ps 10
@@ -129,6 +211,7 @@ if {$repair && $shift_session} {
   repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 15
   unset_dont_touch [get_nets *]
   pad_scan_outputs BUFx2_ASAP7_75t_R $hold_margin_ps
+  pad_scan_pins BUFx2_ASAP7_75t_R $hold_margin_ps
 } elseif {$repair} {
   repair_design -slew_margin 20
   repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $eco_setup_margin_ps -max_buffer_percent 15
