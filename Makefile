@@ -213,7 +213,6 @@ $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.sum
 	done; \
 	BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(SDC_$*) CORNERS=slow PARTITION_VIEWS=$(PARTITION_VIEWS) \
 	  ROUTE_PASSES=$(call route_passes,$*) ROUTE_KEEP_VIOLATIONS=$(call route_keep,$*) \
-	  ECO_REPAIR=$(call eco_repair,$*) ECO_SETUP=$(call eco_setup,$*) \
 	  /usr/bin/time -f "5_eco_route %e s, %M kB" -o $(@D)/logs/5_eco_route.time \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) \
 	  flow/stages/5_eco_route.tcl > $(@D)/logs/5_eco_route.log 2>&1 || { tail -5 $(@D)/logs/5_eco_route.log; exit 1; }; \

@@ -155,46 +155,9 @@ read_spef $build_dir/5_eco.spef
 step_done "extraction" $start
 
 set scene [sta::find_scene $corner]
-proc routed_summary {label} {
-  set scene [sta::find_scene $::corner]
-  puts [format "eco: %s, %s setup %.1f ps, hold %.1f ps, %d slew violations" $label $::corner \
-    [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
-    [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
-    [sta::max_slew_violation_count]]
-}
-routed_summary routed
+puts [format "eco: routed, %s setup %.1f ps, hold %.1f ps, %d slew violations" $corner \
+  [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+  [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+  [sta::max_slew_violation_count]]
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-
-# ----------------------------------------------------------------------------
-# Threshold swaps on the routed wires
-# ----------------------------------------------------------------------------
-
-# The sessions before the route timed the nets they changed without wires.
-# A swap for a threshold twin keeps the cell's outline and pins, so setup
-# is mended once more on the extracted wires without another route.
-if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP) && [info exists eco_setup_moves]
-    && $eco_setup_moves eq "vt_swap" && $corner eq "slow"} {
-  set start [clock milliseconds]
-  skip_repair_outputs
-  set masters {}
-  foreach inst [$block_db getInsts] {
-    lappend masters [[$inst getMaster] getName]
-  }
-  repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_buffer_removal
-  set swapped 0
-  foreach inst [$block_db getInsts] master $masters {
-    set now [[$inst getMaster] getName]
-    if {$now eq $master} continue
-    regsub {_ASAP7_75t_(L|R|SL)$} $now {} now_base
-    regsub {_ASAP7_75t_(L|R|SL)$} $master {} before_base
-    if {$now_base ne $before_base} {
-      error "5_eco_route: [$inst getName] went from $master to $now, which needs a new route"
-    }
-    incr swapped
-  }
-  puts "eco: $swapped cells swapped for a threshold twin on the routed wires"
-  routed_summary swapped
-  write_db $build_dir/5_eco.odb
-  step_done "threshold swaps" $start
-}
 write_stage_reports 5_eco_route
