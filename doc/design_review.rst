@@ -6,7 +6,8 @@ Each finding below was shown by a failing case when the plan was reviewed
 before design work, R1 to R11 on its first version and S1 and S2 on the
 revised one, and the table gives its fix and the run that covers it.
 Every bench run named below ran in the release run's sign-off of R9 and
-T15 (runs/clean_run.rst) and runs again in CI.
+T15 (runs/release_run.rst), again in the closure pass's sign-off of R9 and
+T16 (runs/closure_pass.rst), and runs in CI.
 Rows C1 to C4 come from the review of the changes made after the RTL freeze
 (plan, section 10), where a change with no fault still has a row that lists
 the cases worked.
@@ -120,15 +121,15 @@ the cases worked.
        placed repeaters and a late queue-cluster clock, and look-ahead
        arbitration is the fallback (plan, section 5).
      - placed timing at the slow corner, reporting the loop's worst path,
-       then setup at the slow corner in sign-off of T15, the release run's
-       top
+       then setup at the slow corner in sign-off of T16, the closure
+       pass's top (+5.7 ps; T15 missed by 37.0 ps)
    * - R10
      - The first split gave the top the small share of the 2.5% IR limit,
        although the top feeds a 24 mW queue cluster in about 120 by 56 um
        and a hardened partition's own drop is small.
      - moderate
      - 0.4% for ``sam_port`` and 2.1% for ``sam_top`` (plan, section 7).
-     - ir in sign-off of R9 and T15, the release run's partition and top
+     - ir in sign-off of R9 and T16, the closure pass's partition and top
    * - R11
      - The heights 12 + 72 + 70 + 72 gave 226 um against a width of 476 um,
        2.11:1. The macros' signal pins are on their 28 um edge, so a group of
@@ -138,7 +139,7 @@ the cases worked.
      - The band is 82 um and the die 476 by 238 um, with the macros upright
        in facing pairs (plan, section 4).
      - the floorplan check of outline ratio, channel widths and macro
-       orientation, and the outline goals in sign-off of T15
+       orientation, and the outline goals in sign-off of T16
    * - S1
      - A port was reported idle while its last request was still in the
        split and hash stages, and a matrix write could land in the middle of

@@ -650,7 +650,11 @@ about 4,900 buffers. The loop figures rest on the queue macro's typical-only
 timing view with a 10% derate and are estimates. The routed loop misses its
 budget by 37.0 ps on T15 after the ECO's threshold swaps (-71.9 ps before
 them), where section 5 expected 48 to 108 ps of margin, because the tree's
-levels are placed by the placer and not at this plan's positions.
+levels are placed by the placer and not at this plan's positions. T16,
+the same route through the closure pass's ECO, meets it with +5.7 ps in
+sign-off, again only after 127 threshold swaps; its ``core_clk`` reads
+222.3 to 499.0 ps with 76.5 ps of skew, and its IR drop 1.93%
+(runs/closure_pass.rst).
 
 The cell counts are those of the release run's placements, on the RTL
 changed after the freeze (section 10) with the outline kept; the

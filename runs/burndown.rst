@@ -15,6 +15,7 @@ pass     commit     setup  hold   slew, cap    clocks  IR     routing  function 
 R7, T12  3116d9a    1 / 3  0 / 5  0 / 6        0 / 2   2 / 1  0 / 0    1 / 0     3
 R8, T14  e5d1c49    0 / -  1 / -  0 / -        0 / -   0 / -  0 / -    1 / -     -
 R9, T15  fc1724a    0 / 3  0 / 3  0 / 0        0 / 3   0 / 0  0 / 0    1 / 0     2
+R9, T16  e289cbc    0 / 2  0 / 6  0 / 0        0 / 3   0 / 0  0 / 0    0 / 0     2
 =======  =========  =====  =====  ===========  ======  =====  =======  ========  ===========
 
 The classes hold these sign-off checks: setup (``setup``, ``output_setup``),
@@ -42,6 +43,18 @@ Hold in func, slew and capacitance and IR drop are closed at the top. The
 two own scripts are the clock report (mem_clk) and flat timing (the request
 inputs' setup, one fast hold path and shift hold). The partition's one item
 is the mutant bar.
+
+The fourth row is the closure pass (``closure_pass.rst``): R9 judged
+again with the new bench, and T16, the release run's routed top through
+the changed ECO stage, both from the project's root. The partition has
+nothing open. Of the top's eleven items, five are tool rows: the two
+corners of the ``req_ready`` outputs and the three corners of func hold,
+where every miss is a request input counted from the p_clk pin. The other
+three hold items are shift at three corners (three scan inputs' first
+registers, and the request inputs counted as in func), and the clock items
+are mem_clk's, as on T15. The crossbar's setup is closed. The two own
+scripts are the clock report (mem_clk) and flat timing (the request
+inputs' setup, one fast hold path and shift hold).
 
 R7 and T12 are the first full pass (``first_pass.rst`` and ``signoff.csv``).
 Its top setup count holds the tool row on the ``req_ready`` outputs; its three

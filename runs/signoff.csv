@@ -19,22 +19,24 @@ sam_port,setup_slack_ns,0.004635
 sam_port,synth_cells,21669
 sam_port,timed_endpoints,24955
 sam_port,wire_length_um,172496
-sam_top,bench_bursts_per_cycle,7.9976
+sam_top,bench_bursts_per_cycle,8.0007
 sam_top,bench_first_burst_cycles,10
-sam_top,bench_idle_end_ns,5577.78
-sam_top,bench_idle_start_ns,4614.19
+sam_top,bench_idle_end_ns,5562.72
+sam_top,bench_idle_start_ns,4599.14
 sam_top,bench_load_end_ns,4473.04
 sam_top,bench_load_start_ns,614.944
-sam_top,cell_area_um2,3785.1
+sam_top,bench_port_rate,1
+sam_top,cell_area_um2,3548.35
 sam_top,core_area_um2,103612
 sam_top,die_area_um2,103859
+sam_top,die_aspect_ratio,2
 sam_top,excepted_endpoints,1115
 sam_top,exceptions,12
-sam_top,hold_slack_ns,-0.129256
+sam_top,hold_slack_ns,-0.133849
 sam_top,max_delays_ns,0.941
 sam_top,period_ns,0.941
-sam_top,power_mw,132.301
-sam_top,setup_slack_ns,-0.212429
-sam_top,synth_cells,20089
+sam_top,power_mw,194.438
+sam_top,setup_slack_ns,-0.13053
+sam_top,synth_cells,20105
 sam_top,timed_endpoints,17011
-sam_top,wire_length_um,1.02667e+06
+sam_top,wire_length_um,993582

@@ -10,57 +10,61 @@ corner (SS, 0.63 V, 100 C) as one top level, `sam_top`, around eight copies
 of the hardened port partition `sam_port` and sixteen `fakeregfile_64x64`
 queue macros.
 
-![Routed top, run T15](runs/sam_top_route.png)
+![Routed top, run T16](runs/sam_top_route.png)
 
-The picture is the finished top of run T15, from the release run: eight
-partitions in two rows around the queue cluster at the band's centre, with
-the crossbar's wires on M6 and M7 between them and the denser power mesh
-over the cluster's columns.
+The picture is the finished top of run T16: eight partitions in two rows
+around the queue cluster at the band's centre, with the crossbar's wires
+on M6 and M7 between them and the denser power mesh over the cluster's
+columns.
 
-**Status: not signed off.** Neither level passes `signoff`. Release 1.0
-comes from one `make signoff` run from a fresh clone (runs/release_run.rst),
-whose partition is R9 and whose top is T15.
+**Status: the partition is signed off, the top is not.** The latest pass
+(runs/closure_pass.rst) judged both levels from the project's root with
+the locked limits compared. Release 1.0, the last run from a fresh clone,
+is described below and in runs/release_run.rst.
 
-The partition R9 ends in SIGNOFF OPEN with one item left, the mutant bar
-(25 of 30 against 26). Every other check passes with the locked limits
-compared: setup at every corner (+4.6 ps at the slow one), hold in func and
-shift (+4.7 ps at worst), slew, clocks, routing, DRC and its 0.4% share of
-IR drop (0.345%). `req_ready`'s output hold in shift, which R8 missed by
-6.6 ps, is met because the flow now pads output ports in front of their
-port buffers in the shift hold session, where repair never buffers.
+The partition R9 ends in SIGNOFF PASS, and `signoff run --release` on it
+passes too (commit `cac3586`, the layout of the release run). Its last
+open item, the mutant bar, is met at 26 of 30 since the bench checks that
+`req_ready` stays low until a port FIFO reset's release has passed both
+synchronizers. Setup passes at every corner (+4.6 ps at the slow one),
+hold in func and shift (+4.7 ps at worst), slew, clocks, routing, DRC and
+its 0.4% share of IR drop (0.345%).
 
-The top T15 ends in SIGNOFF FAIL in the release run's own folder, with slack, clocks and levels open, and three bookkeeping failures: two pending rows with nothing left under them (slew and IR, since removed) and `runs/signoff.csv`, which still holds T12's figures because the top was not judged again from the project's root with `--record` in this pass. Its hold in func now passes at every
-corner, and so do slew and capacitance, the p_clk and cfg_clk trees and
-core_clk's skew (78.1 ps at the slow corner, where T12 read 126.6 ps). The
-crossbar misses setup at the slow corner by 37.0 ps on 30 endpoints (T12:
-212.4 ps on 564), from a partition's slot valid through queue 9's arbiter
-and the pair merge into its macro's write data. The route was bounded at 30
-passes and kept 7 violations, and the ECO's route of its 811 changed nets
-did not converge: it left 163 violations, mostly shorts and spacing on M2,
-and among them clock nets of mem_clk shorted to the rails, on which
-mem_clk's skew fails (134.5 ps against 80). The ECO's route also keeps no
-resistance-aware layer assignment, which the route stage uses for the
-critical nets. In shift, `scan_in[33]` misses hold into queue 0's arbiter
-chain by up to 130.1 ps. IR drop now meets the top's share (1.93% against 2.1%), DRC passes on the 212 windows that sign-off drew (of 1,058), and routing, LVS, the bench, the top's mutants (29 of 30) and its port budgets other than `req_ready` pass.
+The top T16 ends in SIGNOFF OPEN: every failure is on the pending list,
+and 27 checks pass, among them LVS, IR drop (1.93% against its 2.1%
+share), DRC in the 212 windows drawn, routing, the level below and the
+top's mutants. T16 is the release run's routed top (T15r) taken through
+a changed ECO stage. Setup now passes at every corner (+5.7 ps at the
+slow one, where T15 missed by 37.0 ps on the crossbar). Two rows of the
+pending list are limits of the command, whose mean clock arrival at the
+top leaves the partitions' registers out: the `p<i>_req_ready` outputs
+(-130.5 ps at the slow corner) and the request inputs' hold (-89.0 ps at
+the fast corner, every miss a request input; every other endpoint meets
+hold with +3.9 ps). Flat timing across both levels, which counts both
+from the port registers as the specification does, stands in for them.
+Three rows are open for real:
 
-Flat timing of R9 and T15, which counts the request inputs from the port
-registers inside the partitions as the specification does, misses setup
-at the slow corner by 185.8 ps on those inputs: the hold buffers that the
-flow adds so that sign-off's hold count from the `p_clk` pin is met drive
-the long wires from the south edge with 100 to 130 ps of slew. The
-specification's own hold budget needs none of them (flat hold +29.9 ps
-at the slow corner). The long wire wants one strong driver with the hold
-delay at the partition's end, so that both counts can be met; where they
-cannot, the specification's count decides and sign-off's becomes a limit
-of the command. This is the first item of the next pass.
+- In shift, `scan_in[33]`, `scan_in[32]` and `scan_in[9]` miss hold into
+  their chains' first registers by up to 133.8 ps, 65.5 ps and 3.0 ps.
+  The ECO's shift session padded 13 other scan data pins and left these.
+- One mem_clk branch is under-driven by the route stage's tree: it gives
+  `g_queue[5].u_queue.read_pointer[0]` 187.2 ps of clock-pin slew against
+  60 ps, and one port register is 52.7 ps from the mean arrival against
+  50 ps. T15 read the same figures after a different ECO route.
+- Flat timing misses setup at the slow corner by 74.2 ps on the request
+  inputs (T15: 185.8 ps). The ECO took the top's 2,650 hold buffers off
+  them, but timed the merged nets on parasitics that no longer fitted
+  them and left one repeater driving a wire of 372 ps. It also misses a
+  fast-corner hold path by 1.8 ps, and shift hold inside the partitions
+  and at the request inputs' D paths.
 
-`signoff` cannot judge one budget as the specification states it: the top's
-`p<i>_req_ready` outputs count from the mean clock arrival at the port
-registers, which sit inside the partitions, and sign-off's mean arrival at
-the top leaves hardened blocks out. Tried again with `signoff` 1.6d, the
-budget still counts from the clock pin. That item stands in
-`signoff/pending` as a limit of the command, and the project's flat timing
-across both levels, which sees those registers, stands in for it.
+The ECO's route of its 1,818 changed nets left 427 router violations,
+mostly cut spacing and shorts on V6 and M6 over the queue cluster, which
+neither the routing check nor the DRC windows drawn by sign-off see (T15:
+163). The request inputs' hold buffers belong out of the flow before
+routing, so that the route stage lays and repeats those wires and the
+ECO has nothing to remove; that change reruns both levels and is the
+first item of the next pass.
 
 ## Targets and results
 
@@ -69,26 +73,26 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock, slow corner | 941 ps | sam_port R9 +4.6 ps (sign-off); sam_top T15 -37.0 ps (sign-off, 30 endpoints, the crossbar); T12 -212.4 ps | release run built at fc1724a; R9 sign-off at 4fbf6a2 |
-| arbitration loop | 941 ps | T15 -103.2 ps at global route before repair, 0.0 ps after it, -71.9 ps routed and extracted, +10.0 ps in the ECO's estimate before its changed nets were routed again; -37.0 ps in sign-off after the ECO (30 endpoints) | T15, release run |
+| clock, slow corner | 941 ps | sam_port R9 +4.6 ps (sign-off); sam_top T16 +5.7 ps (sign-off, the crossbar into queue 13's macro); T15 -37.0 ps, T12 -212.4 ps | R9 sign-off at cac3586; T16 sign-off, closure pass |
+| arbitration loop | 941 ps | T15r -71.9 ps routed and extracted; T16 +10.1 ps in the ECO's estimate after 127 threshold swaps, +5.7 ps in sign-off | T16, closure pass |
 | throughput | at least 7.95 bursts per cycle | 8.0007 | bench workload in R9's sign-off |
 | port rate | one burst per cycle per port | 1.0000 on every port_rate pattern | bench port_rate in R9's sign-off |
 | first burst | at most 13 core cycles | 10, requests to drained queues included | bench latency in R9's sign-off |
-| placed cells | about 208,000 | 201,030 placed (8 x 21,973 + 25,246) | R9 and T15 placement, release run |
-| top's own cells | planned 16,000 | 25,246 placed (T15) | T15 placement, release run |
+| placed cells | about 208,000 | 201,030 placed (8 x 21,973 + 25,246); 210,661 after the tree, repair and T16's ECO (check-targets) | R9 and T15 placement, release run; T16 |
+| top's own cells | planned 16,000 | 25,246 placed (T15); 27,357 on T16's finished layout | T15 placement; T16 |
 | outline | 2:1, long edge south, at most 103,859 um2 | 455.76 x 227.88 um (103,858.59 um2), 2.000:1 | every top since T4 |
 | partition outline | at most 6,654 um2 | 99.36 x 66.96 um (6,653.15 um2) | R9 sign-off |
 | partition start utilization | 58% | 57.5% of the core at the floorplan (58.0% at the freeze) | R9 |
 | channels between partitions | at most 12 um | 11.664 um | every top since T4 |
-| SLVT share | at most 28% | 7.2% in the partition (1,657 of 22,913, R9); 7.0% block-wide (15,037 of 213,368, T15) | check-targets in the release run |
-| core_clk insertion, skew | 590 ps, 100 ps | T15, slow corner: 221.8 to 499.9 ps, skew 78.1 ps (fast 49.2 ps), pass; R9 alone 167.7 to 263.8 ps, skew 68.2 ps | clock-report in the release run |
-| cfg_clk, p_clk, mem_clk trees | 700; 590 and 100; 350 and 80 ps | T15, slow corner: cfg_clk 459.5 to 555.1 ps, pass; p_clk 181.0 to 287.5 ps, skew 29.4 ps, pass; mem_clk 176.2 to 337.5 ps, skew 134.5 ps, fails (clock-pin slew 193.7 ps on leaf nets that the ECO's route shorted) | clock-report in the release run |
-| static IR drop | 2.5% (0.4% partition, 2.1% top) | sam_port R9 0.345% (2.41 mV); sam_top T15 1.93% on VDD (13.5 mV) and 1.92% on VSS, pass (T12 2.20%, fail) | R9 and T15 sign-off |
-| idle power | at most 15% of full load | 14.1% (14.28 of 101.24 mW, standard cells, typical corner), pass | idle-power in the release run |
-| routing layers | partition M1 to M5, top M1 to M7 | partition R9 routed clean on M2 to M5; top T15 on M2 to M7, with 7 router violations after the route stage and 163 after the ECO's route | R9, T15 |
-| mutants | 26 of 30, 14 of 20 (top); 85% (partition) | partition 25 of 30 (83.3%, fails the bar), control 20 of 20; top 29 of 30 and 19 of 20 (T15) | R9 and T15 sign-off |
+| SLVT share | at most 28% | 7.2% in the partition (1,657 of 22,913, R9); 7.1% block-wide (15,027 of 210,661, T16) | check-targets, release run and closure pass |
+| core_clk insertion, skew | 590 ps, 100 ps | T16, slow corner: 222.3 to 499.0 ps, skew 76.5 ps (fast 48.9 ps), pass; R9 alone 167.7 to 263.8 ps, skew 68.2 ps | clock-report, closure pass and release run |
+| cfg_clk, p_clk, mem_clk trees | 700; 590 and 100; 350 and 80 ps | T16, slow corner: cfg_clk 459.9 to 555.7 ps, pass; p_clk 181.2 to 287.9 ps, skew 29.4 ps, pass; mem_clk 176.8 to 338.1 ps, skew 134.2 ps, fails (one branch with 245.6 ps of slew into its leaf buffer, as on T15) | clock-report, closure pass |
+| static IR drop | 2.5% (0.4% partition, 2.1% top) | sam_port R9 0.345% (2.41 mV); sam_top T16 1.93% on VDD (13.5 mV) and 1.92% on VSS, pass | R9 and T16 sign-off |
+| idle power | at most 15% of full load | 14.2% (14.28 of 100.71 mW, standard cells, typical corner), pass | idle-power on T16 |
+| routing layers | partition M1 to M5, top M1 to M7 | partition R9 routed clean on M2 to M5; top on M2 to M7, with 7 router violations after the route stage (T15r) and 427 after T16's ECO route (T15: 163) | R9, T15r, T16 |
+| mutants | 26 of 30, 14 of 20 (top); 85% (partition) | partition 26 of 30 (86.7%), control 20 of 20; top 29 of 30 and 19 of 20 | R9 sign-off at cac3586, T16 sign-off |
 | CI (`.ci/run`) | about 20 minutes | 20.0 minutes on a clean clone with 4 placement threads and 2 sign-off jobs, passed | 4fbf6a2 |
-| coverage | 90% lines and branches | partition 100% (R9 sign-off); top pass (T15 sign-off) | R9 and T15 sign-off |
+| coverage | 90% lines and branches | partition 100% (R9 sign-off); top pass (T16 sign-off) | R9 and T16 sign-off |
 
 Known weaknesses, each found by a run or a check and not yet mended:
 
@@ -97,10 +101,10 @@ Known weaknesses, each found by a run or a check and not yet mended:
   over the plan's estimate on T12, mostly on M2 and M3 and on long
   unrepeated wires (runs/sam_top_crossbar.rst). Layer assignment by slack
   moves it onto M6 and M7, and repair at global route meets it on the
-  router's estimate, but T15 still reads -71.9 ps once routed and
-  extracted, and the ECO's threshold swaps are left to close the rest. The
-  tree's levels are still placed by the placer rather than at the plan's
-  positions.
+  router's estimate, but T15r still reads -71.9 ps once routed and
+  extracted, and only the ECO's 127 threshold swaps take it to +5.7 ps
+  (T16). The tree's levels are still placed by the placer rather than at
+  the plan's positions.
 - The interface specification (section 6) says that each port takes one
   burst per `core_clk` cycle while its FIFO holds a request, with no
   condition on how its bursts spread over the channels. One channel's slot
@@ -112,24 +116,28 @@ Known weaknesses, each found by a run or a check and not yet mended:
   offer change (plan, section 10.1). Either the specification's sentence
   takes a condition on the channel shares, or a slot must reload in its
   grant cycle, which the plan ruled out for timing.
-- Five of the partition's mutants survive the bench (25 of 30 against the
-  85% bar). Two change only the refill order between one port's channels,
-  which the specification leaves free, one captures the same stable command
-  half a cycle early, one writes hash row 6 when the unused row 14 is
-  written (the register file refuses rows above 10 and never passes them
-  on), and one, in the enable's synchronizer, shows only with core_clk at
-  more than 1.5 times the p_clk period. Targeted runs of the specification's
-  cases left all five alive.
+- Four of the partition's mutants survive the bench (26 of 30, which
+  meets the 85% bar). Two change only the refill order between one port's
+  channels, which the specification leaves free, one captures the same
+  stable command half a cycle early, and one writes hash row 6 when the
+  unused row 14 is written (the register file refuses rows above 10 and
+  never passes them on). Traces of every channel output and `req_ready`
+  in all twelve runs were identical with and without each of them, apart
+  from the order of different ports' commands on one channel.
 - The partition's ECO stage is off: on R8 its route of 82 changed nets
   stopped at its pass bound with 60 violations and took setup from +8.1 to
   -6.0 ps, where R7e had routed 86 changed nets clean.
-- The top keeps hold buffers on the 456 request inputs into the
-  partitions (3,360 on T12), because sign-off at the top counts their hold
-  from the `p_clk` pin while the port registers sit inside the partitions.
-  Flat timing, which counts from the port registers as the specification
-  does, needs none of them for hold, and on R9 and T15 it shows what they
-  cost: setup on the request inputs misses by 185.8 ps at the slow corner,
-  because small hold buffers drive the long wires from the south edge.
+- The request inputs' hold is met where the specification counts it, at
+  the port registers inside the partitions, and the top's ECO takes off
+  the 2,650 hold buffers that the earlier sessions put on them for
+  sign-off's count from the `p_clk` pin. It does so after routing, so its
+  route had 1,818 nets to lay again (427 violations left), and it timed
+  the merged wires on parasitics that no longer fitted them, so one
+  repeater drives a 372 ps wire and flat setup still misses by 74.2 ps.
+  The hold sessions after the tree should leave these inputs out instead.
+  In shift their D paths into the port registers now miss hold in flat
+  timing (-55.5 ps at the boundary), where the func buffers had covered
+  them.
 - In shift mode every clock is scan_clk, and the functional crossings
   became paths inside one clock that missed hold through their different
   trees. Shift-only exceptions now remove their hold checks, and
@@ -138,13 +146,10 @@ Known weaknesses, each found by a run or a check and not yet mended:
   cycle with scan_en at 0 is not timed in any mode. Functional inputs keep
   their hold check in shift, because sign-off requires it of a clocked
   port. The ECO's shift sessions buffer only the nets of the scan ports and
-  the channel credits, and on T15 they left three kinds of shift hold miss
-  in their own estimate at the fast corner: a request input at a
-  partition's pin (-33.3 ps, counted from the `p_clk` pin as in func), a
-  configuration register into a queue macro's read enable (-28.8 ps, a
-  crossing in func), and scan chain hops between clock domains at their
-  scan inputs (-20.2 ps). Padding the scan inputs in front of the pin
-  mended the hops in a trial on T15's database; it is not in the flow yet.
+  the channel credits, and pad scan data pins that miss in front of the
+  pin (13 pins on T16). Three scan inputs still miss hold at their first
+  register on T16 (`scan_in[33]` by 133.8 ps), and why the session left
+  them was not found.
 - A queue group's clock keeps running while a stopped channel holds
   commands in its queue, because the gate now waits for each queue's write
   side to see it empty (plan, section 10.3). The idle power target assumes
@@ -153,7 +158,15 @@ Known weaknesses, each found by a run or a check and not yet mended:
 - The top's detailed route took 135 minutes on T15 from about 24,000
   violations after its first pass, and left 7 after its bound of 30
   passes, all but one at queue 12's macro pins and merge level (T14 stopped
-  at 2 in the same place). The ECO's route of its 811 changed nets then left 163 violations after its 30 passes, mostly on M2, with mem_clk leaf nets among them, so the ECO stage as it stands costs the top its clean route.
+  at 2 in the same place). The ECO's route then left 163 violations on
+  T15 (811 nets) and 427 on T16 (1,818 nets), because its global route
+  counts only its own nets' demand and lays them over the crossbar's M6
+  and M7 tracks. Neither sign-off's routing check nor the DRC windows it
+  drew see them. The ECO's route stops once in each run with DRT-1231 on
+  the same scan enable pin and starts again, which costs about 25 minutes.
+- Threshold swaps on the routed database, tried after the ECO's route,
+  destroyed the wires of the swapped cells' nets, so setup is mended only
+  before that route.
 
 Cell counts leave out taps and fill. The top's own count is over its plan
 mostly because of 1,549 tie cells on the queue macros' constant pins and the
@@ -225,7 +238,11 @@ nets named in the route's last violation report again with the nets that
 the ECO changed. The ECO stage is the top's closing stage: hold at the fast
 corner, slew and threshold swaps for setup at the slow corner on extracted
 wires, and in shift buffers on the nets of the scan ports and the channel
-credits only (`ECO_CORNERS_sam_top`). The partition pads its output ports
+credits only, with pads in front of scan data pins that still miss
+(`ECO_CORNERS_sam_top`). Its func sessions leave the request inputs out of
+hold repair and take the earlier sessions' hold buffers off them
+(`ECO_HOLD_SKIP_INPUTS_sam_top`), and its route of the changed nets uses
+the route stage's resistance-aware layer assignment. The partition pads its output ports
 in its shift hold session instead. Its ECO is off
 (`ECO_REPAIR_sam_port = 0`), because its route of the changed nets left
 60 violations on R8 (runs/sam_port_route.rst); `ECO_REPAIR=1` turns it on.
