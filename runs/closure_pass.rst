@@ -132,8 +132,15 @@ miss in the same way, and three scan inputs miss at their first register:
 ``scan_in[33]`` into queue 0's arbiter chain (-133.8 ps at the slow
 corner), ``scan_in[32]`` into queue 10's read pointer synchronizer
 (-65.5 ps) and ``scan_in[9]`` into ``u_port2`` (-3.0 ps at the fast
-corner). The shift session padded 13 other SI pins and left these three,
-for a reason not found in this pass. mem_clk's two misses read the same
+corner). The first two registers sit behind queue groups' clock gates. In the
+flow's shift sessions scan_en holds every gate's test enable at 1, and
+OpenSTA then passes no rising edge through the gate, so those sessions
+never timed these registers, while sign-off does (a session on T16's
+final database found neither among the 195 paths under the margin). The
+third is the partition's own scan input pin, 3.0 ps short. The
+shift session padded 13 SI pins outside the gates. The flow's shift
+sessions must release the gates' test enables, as the project's clock
+report already does. mem_clk's two misses read the same
 on T15 and T16, whose ECO routes differ, so they do not come from the
 ECO's shorts as the release record supposed. The project's clock report
 shows the cause: the net into ``clkbuf_leaf_37_mem_clk_trunk_2_out`` has

@@ -46,7 +46,9 @@ Three rows are open for real:
 
 - In shift, `scan_in[33]`, `scan_in[32]` and `scan_in[9]` miss hold into
   their chains' first registers by up to 133.8 ps, 65.5 ps and 3.0 ps.
-  The ECO's shift session padded 13 other scan data pins and left these.
+  The first two registers sit behind clock gates, which the flow's shift
+  sessions do not time, because scan_en holds the gates' test enables at 1 and
+  OpenSTA then passes no rising edge; sign-off times them.
 - One mem_clk branch is under-driven by the route stage's tree: it gives
   `g_queue[5].u_queue.read_pointer[0]` 187.2 ps of clock-pin slew against
   60 ps, and one port register is 52.7 ps from the mean arrival against
@@ -148,8 +150,9 @@ Known weaknesses, each found by a run or a check and not yet mended:
   port. The ECO's shift sessions buffer only the nets of the scan ports and
   the channel credits, and pad scan data pins that miss in front of the
   pin (13 pins on T16). Three scan inputs still miss hold at their first
-  register on T16 (`scan_in[33]` by 133.8 ps), and why the session left
-  them was not found.
+  register on T16 (`scan_in[33]` by 133.8 ps): two of the registers sit
+  behind clock gates, which the flow's shift sessions leave untimed, because the
+  gates' test enables are held at 1 there.
 - A queue group's clock keeps running while a stopped channel holds
   commands in its queue, because the gate now waits for each queue's write
   side to see it empty (plan, section 10.3). The idle power target assumes
