@@ -93,7 +93,7 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 | idle power | at most 15% of full load | 14.2% (14.28 of 100.71 mW, standard cells, typical corner), pass | idle-power on T16 |
 | routing layers | partition M1 to M5, top M1 to M7 | partition R9 routed clean on M2 to M5; top on M2 to M7, with 7 router violations after the route stage (T15r) and 427 after T16's ECO route (T15: 163) | R9, T15r, T16 |
 | mutants | 26 of 30, 14 of 20 (top); 85% (partition) | partition 26 of 30 (86.7%), control 20 of 20; top 29 of 30 and 19 of 20 | R9 sign-off at cac3586, T16 sign-off |
-| CI (`.ci/run`) | about 20 minutes | 20.0 minutes on a clean clone with 4 placement threads and 2 sign-off jobs, passed | 4fbf6a2 |
+| CI (`.ci/run`) | about 20 minutes | 17.5 minutes on a clean clone with 4 placement threads and 2 sign-off jobs, empty HOME, passed | 3f07bcc |
 | coverage | 90% lines and branches | partition 100% (R9 sign-off); top pass (T16 sign-off) | R9 and T16 sign-off |
 
 Known weaknesses, each found by a run or a check and not yet mended:
@@ -188,6 +188,13 @@ both layouts with `make signoff`, the views that `make views` writes from
 them (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC, the pin file
 and the trunk report, listed below), the integration notes
 (`doc/integration.rst`) and the list of open items (`signoff/pending`).
+
+The closure pass after it (runs/closure_pass.rst) kept every stage of
+the release run up to the top's routed database and changed the bench and
+the top's ECO. Under the release bars the partition R9 now passes
+(`signoff run --release`, SIGNOFF PASS), and the top T16 fails on its open
+items, as every open item does under those bars (TOP_RELEASE). The views
+that `make views` writes now come from R9 and T16.
 
 ## RTL freeze
 
