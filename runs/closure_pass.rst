@@ -186,6 +186,15 @@ shift exception proof       pass    both levels
 scan shift simulation       pass    every chain of both final netlists
 ==========================  ======  ==================================================
 
+``signoff run --release`` on T16 gave SIGNOFF FAIL with 28 checks passed
+and slack and clocks failed, the items of the pending rows, since an open
+item fails under the release bars. Its figures equal those of the
+``--record`` run (the record check passes).
+
+The views were written from R9 and T16 by ``make views`` and read back in
+fresh sessions, every read passing. CI passed on a clean clone of
+``3f07bcc`` in 17.5 minutes with an empty HOME.
+
 3 Comparison and next pass
 ==========================
 

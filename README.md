@@ -193,7 +193,7 @@ The closure pass after it (runs/closure_pass.rst) kept every stage of
 the release run up to the top's routed database and changed the bench and
 the top's ECO. Under the release bars the partition R9 now passes
 (`signoff run --release`, SIGNOFF PASS), and the top T16 fails on its open
-items, as every open item does under those bars (TOP_RELEASE). The views
+items, as every open item does under those bars (SIGNOFF FAIL, 28 passed; failed: slack and clocks, the pending rows above). The views
 that `make views` writes now come from R9 and T16.
 
 ## RTL freeze
