@@ -82,12 +82,12 @@ each removed chain left one long net. Its first attempt stopped in the
 router's third pass with DRT-1231 on the same pin as in the release run
 (``g_queue[2].u_queue.u_read_gray_sync.stage1[4]`` SE), and the second ran
 its 30 passes from 9,728 violations down to 427 in 2 hours. Of those, 154
-are cut spacing on V6, 126 shorts and 96 metal
-spacing, 82 of the 427 name a supply net, and they lie mostly on V6 and M6 over the queue cluster
+are cut spacing on V6, 126 shorts and 96 metal spacing. A supply net is
+named in 82 of them, and most lie on V6 and M6 over the queue cluster
 (x 150 to 300 um, y 0 to 150 um). The ECO's global route reported 2.09%
-usage, which means it counts only its own nets' demand. It sent the
-merged request nets up by resistance across the crossbar's M6 and M7
-tracks, where the detailed router could not make room.
+usage, which means it counts only its own nets' demand. It sent the merged
+request nets up by resistance across the crossbar's M6 and M7 tracks,
+where the detailed router could not make room.
 
 2.3 Sign-off
 ------------
@@ -118,30 +118,30 @@ Sign-off of T16 with ``--record`` gave:
    PASS  levels       1 of 1 items passed
    SIGNOFF OPEN sam_top (not signed off): 27 passed; open: slack, clocks
 
-Every failure is on the pending list, so the top is SIGNOFF OPEN where
-T15 was SIGNOFF FAIL. The level below now passes, and so do LVS, IR drop
+Every failure is on the pending list, so the top is SIGNOFF OPEN where T15
+was SIGNOFF FAIL. The level below now passes, and so do LVS, IR drop
 (1.93% on VDD, 1.92% on VSS) and DRC in the windows drawn. The router's
-427 violations are not seen by the routing check, which passes, nor in
-the 212 windows that the DRC deck drew. Setup at every corner now passes: the crossbar, which missed by 37.0 ps on
-T15, is met after the slow session's 127 threshold swaps (+5.7 ps into
-queue 13's macro at the slow corner). Every func hold
-miss is a request input into its partition, counted from the p_clk pin
-(the tool row ``sam_top:slack:hold/func/*``), and every other endpoint
-meets hold (+3.9 ps at the fast corner, into queue 1's write address). In shift, the request inputs
-miss in the same way, and three scan inputs miss at their first register:
-``scan_in[33]`` into queue 0's arbiter chain (-133.8 ps at the slow
-corner), ``scan_in[32]`` into queue 10's read pointer synchronizer
-(-65.5 ps) and ``scan_in[9]`` into ``u_port2`` (-3.0 ps at the fast
-corner). The first two registers sit behind queue groups' clock gates. In the
-flow's shift sessions scan_en holds every gate's test enable at 1, and
-OpenSTA then passes no rising edge through the gate, so those sessions
-never timed these registers, while sign-off does (a session on T16's
-final database found neither among the 195 paths under the margin). The
-third is the partition's own scan input pin, 3.0 ps short. The
-shift session padded 13 SI pins outside the gates. The flow's shift
-sessions must release the gates' test enables, as the project's clock
-report already does. mem_clk's two misses read the same
-on T15 and T16, whose ECO routes differ, so they do not come from the
+427 violations are not seen by the routing check, which passes, nor in the
+212 windows that the DRC deck drew. Setup at every corner now passes: the
+crossbar, which missed by 37.0 ps on T15, is met after the slow session's
+127 threshold swaps (+5.7 ps into queue 13's macro at the slow corner).
+Every func hold miss is a request input into its partition, counted from
+the p_clk pin (the tool row ``sam_top:slack:hold/func/*``), and every
+other endpoint meets hold (+3.9 ps at the fast corner, into queue 1's
+write address). In shift, the request inputs miss in the same way, and
+three scan inputs miss at their first register: ``scan_in[33]`` into queue
+0's arbiter chain (-133.8 ps at the slow corner), ``scan_in[32]`` into
+queue 10's read pointer synchronizer (-65.5 ps) and ``scan_in[9]`` into
+``u_port2`` (-3.0 ps at the fast corner). The first two registers sit
+behind queue groups' clock gates. In the flow's shift sessions scan_en
+holds every gate's test enable at 1, and OpenSTA then passes no rising
+edge through the gate, so those sessions never timed these registers,
+while sign-off does (a session on T16's final database found neither among
+the 195 paths under the margin). The third is the partition's own scan
+input pin, 3.0 ps short. The shift session padded 13 SI pins outside the
+gates. The flow's shift sessions must release the gates' test enables, as
+the project's clock report already does. mem_clk's two misses read the
+same on T15 and T16, whose ECO routes differ, so they do not come from the
 ECO's shorts as the release record supposed. The project's clock report
 shows the cause: the net into ``clkbuf_leaf_37_mem_clk_trunk_2_out`` has
 245.6 ps of slew at that leaf buffer's input, a branch that the route
