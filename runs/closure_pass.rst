@@ -220,3 +220,11 @@ then have none to remove. That change reruns both levels from the
 floorplan, because it touches the shared stage scripts, and did not fit
 in this pass. The ECO's global route also needs the other nets' usage, or
 a smaller change, so that its route converges.
+
+The flow's shift sessions, after the tree and in the ECO, must release the
+clock gates' test enables as the clock report does, so that the registers
+behind the queue groups' gates are timed and their scan inputs padded.
+The mem_clk branch into ``clkbuf_leaf_37_mem_clk_trunk_2_out`` needs a
+stronger driver or a shorter wire in the route stage. The request inputs
+in shift then need hold delay at the partition's end of their wires only
+if flat timing in shift still misses once their wires are repeated.
