@@ -137,7 +137,9 @@ behind queue groups' clock gates. In the flow's shift sessions scan_en
 holds every gate's test enable at 1, and OpenSTA then passes no rising
 edge through the gate, so those sessions never timed these registers,
 while sign-off does (a session on T16's final database found neither among
-the 195 paths under the margin). The third is the partition's own scan
+the 195 paths under the margin; with the case analysis on scan_en
+released it found both, at -105.3 ps and -37.0 ps at the fast corner, as
+sign-off reads them). The third is the partition's own scan
 input pin, 3.0 ps short. The shift session padded 13 SI pins outside the
 gates. The flow's shift sessions must release the gates' test enables, as
 the project's clock report already does. mem_clk's two misses read the
