@@ -154,7 +154,7 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sum
 
 # Timing repair on the routed database, rerouting only what it changed
 $(BUILD)/%/5_eco.sum: $(BUILD)/%/5_route.odb FORCE
-	$(call input_hash,$< flow/stages/5_extract.tcl flow/stages/5_eco.tcl flow/stages/5_eco_route.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(FINAL_VIEWS_$*),ECO_CORNERS=$(call eco_corners,$*) ECO_REPAIR=$(call eco_repair,$*) ECO_SETUP=$(call eco_setup,$*) ECO_HOLD_SKIP_INPUTS="$(ECO_HOLD_SKIP_INPUTS_$*)"$(if $(call route_settings,$*), $(call route_settings,$*)))
+	$(call input_hash,$< flow/stages/5_extract.tcl flow/stages/5_eco.tcl flow/stages/5_eco_route.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(FINAL_VIEWS_$*),ECO_CORNERS=$(call eco_corners,$*) ECO_REPAIR=$(call eco_repair,$*) ECO_SETUP=$(call eco_setup,$*)$(if $(call route_settings,$*), $(call route_settings,$*)))
 
 # The ECO is the closing stage at both levels. Its first session repairs
 # hold at the fast corner with the slow corner loaded beside it, so that no
@@ -186,12 +186,6 @@ ECO_SETUP_sam_top   ?= 1
 eco_repair = $(or $(ECO_REPAIR),$(ECO_REPAIR_$(1)),0)
 eco_setup  = $(or $(ECO_SETUP),$(ECO_SETUP_$(1)),0)
 
-# The top's request inputs count their hold from the port registers inside
-# the partitions, which meet it, so the top's ECO leaves them out of hold
-# repair and takes the earlier sessions' hold buffers off them
-# (flow/stages/5_eco.tcl).
-ECO_HOLD_SKIP_INPUTS_sam_top = p*_req_valid p*_req_addr* p*_req_len* p*_req_write p*_req_tag* p*_req_parity
-
 # Each session reads its parasitics from a SPEF that 5_extract.tcl writes in
 # a session of its own. A last session routes the nets whose wires the
 # repairs destroyed.
@@ -205,7 +199,7 @@ $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.sum
 	    flow/stages/5_extract.tcl > $(@D)/logs/5_extract_$$corner.log 2>&1 || { tail -5 $(@D)/logs/5_extract_$$corner.log; exit 1; }; \
 	  BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(SDC_$*) CORNERS="$$corners" SIGNOFF_MODE=$$mode ECO_FIRST=$$first PARTITION_VIEWS=$(PARTITION_VIEWS) \
 	    ROUTE_PASSES=$(call route_passes,$*) ROUTE_KEEP_VIOLATIONS=$(call route_keep,$*) \
-	    ECO_REPAIR=$(call eco_repair,$*) ECO_SETUP=$(call eco_setup,$*) ECO_HOLD_SKIP_INPUTS="$(ECO_HOLD_SKIP_INPUTS_$*)" \
+	    ECO_REPAIR=$(call eco_repair,$*) ECO_SETUP=$(call eco_setup,$*) \
 	    /usr/bin/time -f "5_eco_$$name %e s, %M kB" -o $(@D)/logs/5_eco_$$name.time \
 	    openroad -exit -no_init -no_splash -threads $(THREADS) \
 	    flow/stages/5_eco.tcl > $(@D)/logs/5_eco_$$name.log 2>&1 || { tail -5 $(@D)/logs/5_eco_$$name.log; exit 1; }; \

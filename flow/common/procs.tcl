@@ -77,6 +77,81 @@ proc skip_repair_outputs {} {
 }
 
 # ----------------------------------------------------------------------------
+# Inputs left out of hold repair
+# ----------------------------------------------------------------------------
+
+# A block may name inputs whose hold the timer counts from a point that the
+# specification does not (hold_skip_inputs in its setup.tcl): the top's
+# request inputs count from the port registers inside the partitions, whose
+# own hold buffers meet it, where the top's timer counts from the p_clk pin.
+# Hold buffers for that count lengthen the inputs' long wires (T15: 3,353
+# buffers, flat setup -185.8 ps at the slow corner), so these inputs lose
+# their hold check in the flow's functional hold sessions. The committed
+# constraints keep it, and sign-off and flat timing judge it.
+proc skip_hold_inputs {} {
+  if {[info exists ::hold_skip_inputs] && [llength $::hold_skip_inputs] > 0} {
+    set ports [get_ports $::hold_skip_inputs]
+    set_false_path -hold -from $ports
+    puts "repair: hold of [llength $ports] inputs left to sign-off and flat timing"
+    return $ports
+  }
+  return {}
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates' test enables in shift
+# ----------------------------------------------------------------------------
+
+# In shift the constraints hold scan_en at 1, and with it every clock gate's
+# test enable. OpenSTA then disables the gate's unconditional CLK to GCLK
+# arc, since the conditional arc of an open gate holds, and that arc carries
+# only the falling edge, so no rising edge reaches the registers behind the
+# gate and shift sessions never time them (T16: sign-off found scan_in[33]
+# into a queue group's gated registers 133.8 ps short of hold). A shift
+# session moves the case analysis from the port to every other pin that the
+# port's net reaches through its buffers and inverters (the scan flops' SE
+# pins and the partitions' scan_en pins), so that the scan muxes still
+# select SI and only the gates' test enables are free. The project's clock
+# report releases the same pins.
+proc release_gate_test_enables {{port_name scan_en}} {
+  set port  [get_ports $port_name]
+  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+  if {$value ni {0 1}} {
+    error "release_gate_test_enables: $port_name has no case analysis to move"
+  }
+  unset_case_analysis $port
+  set held(0) {}
+  set held(1) {}
+  set gates 0
+  set queue [list [list [get_nets [get_full_name $port]] $value]]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net net_value
+    set queue [lrange $queue 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set ref [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match ICG* $ref]} {
+        incr gates
+      } elseif {[regexp {^(BUF|HB[0-9])} $ref]} {
+        set out [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+        lappend queue [list [get_nets -of_objects $out] $net_value]
+      } elseif {[string match INV* $ref]} {
+        set out [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+        lappend queue [list [get_nets -of_objects $out] [expr {1 - $net_value}]]
+      } else {
+        lappend held($net_value) $pin
+      }
+    }
+  }
+  foreach v {0 1} {
+    if {[llength $held($v)] > 0} {
+      set_case_analysis $v $held($v)
+    }
+  }
+  puts "shift: $port_name released at $gates clock gates, held at [expr {[llength $held(0)] + [llength $held(1)]}] other pins"
+  return $gates
+}
+
+# ----------------------------------------------------------------------------
 # Scan port nets
 # ----------------------------------------------------------------------------
 

@@ -216,6 +216,7 @@ proc detach_macro_clocks {} {
 proc attach_macro_clocks {} {
   global macro_clock_pins macro_leaf_buffer
   set block [ord::get_db_block]
+  set macro_buffers [dict create]
   foreach item $macro_clock_pins {
     lassign $item name pin neighbours
     set iterm [[$block findInst $name] findITerm $pin]
@@ -239,8 +240,48 @@ proc attach_macro_clocks {} {
     set net [add_clock_buffer [string map {\\ "" [ _ ] _ . _} $name]_$pin $parent \
       [expr {$x + $side}] $y $macro_leaf_buffer]
     $iterm connect $net
+    dict lappend macro_buffers [$parent getName] [$block findInst [string map {\\ "" [ _ ] _ . _} $name]_$pin]
   }
   puts [format "clock: %d macro clock pins at leaf depth" [llength $macro_clock_pins]]
+  split_crowded_branches $macro_buffers
+}
+
+# The macros' buffers join the nets that feed the tree builder's leaf
+# buffers, which can take such a net past the builder's cluster size. On
+# T16 one mem_clk branch net drove 14 leaf buffers, 8 macro buffers and a
+# register over 60 by 50 um, and its far leaf buffer saw 245.6 ps of slew
+# at its input, which gave its registers up to 193.2 ps of clock-pin slew.
+# The macros' buffers on a net over the cluster size move to a sibling of
+# the net's driver, of the same cell, fed from the driver's input at the
+# buffers' centre, so that they keep their depth in the tree.
+proc split_crowded_branches {macro_buffers} {
+  global clock_cluster_size
+  set block [ord::get_db_block]
+  set split 0
+  dict for {net_name buffers} $macro_buffers {
+    set net [$block findNet $net_name]
+    set loads [llength [sink_pins $net]]
+    if {$loads <= $clock_cluster_size || [llength $buffers] < 2} continue
+    set driver [clock_driver $net]
+    if {[$driver findITerm A] eq "NULL"} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set inputs {}
+    foreach buffer $buffers {
+      lassign [$buffer getLocation] x y
+      set sum_x [expr {$sum_x + [dbu_to_um $x]}]
+      set sum_y [expr {$sum_y + [dbu_to_um $y]}]
+      lappend inputs [$buffer findITerm A]
+    }
+    set sibling [add_clock_buffer [$driver getName]_macros [[$driver findITerm A] getNet] \
+      [expr {$sum_x / [llength $buffers]}] [expr {$sum_y / [llength $buffers]}] \
+      [[$driver getMaster] getName]]
+    move_sinks $inputs $sibling
+    puts [format "clock: %s drove %d loads, %d macro buffers moved to a sibling" \
+      $net_name $loads [llength $buffers]]
+    incr split
+  }
+  puts "clock: $split crowded branch nets split"
 }
 
 # A register that the tree builder hangs on a leaf buffer far away gets a
@@ -255,6 +296,7 @@ proc attach_far_sinks {} {
   global far_sink_reach far_sink_buffer
   set block [ord::get_db_block]
   set moved 0
+  set stray 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver ""
@@ -266,9 +308,58 @@ proc attach_far_sinks {} {
     if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} continue
     set parent [[$driver findITerm A] getNet]
     lassign [$driver getLocation] driver_x driver_y
+    set branch 0
+    foreach iterm [sink_pins $net] {
+      # The builder's dummy loads (clkload*) are buffers that drive nothing.
+      set load [$iterm getInst]
+      if {[string match BUF* [[$load getMaster] getName]]
+          && [$load getFirstOutput] ne "NULL" && [[$load getFirstOutput] getNet] ne "NULL"} {
+        set branch 1
+      }
+    }
     foreach iterm [sink_pins $net] {
       set inst [$iterm getInst]
       if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+      if {$branch} {
+        # A register that the builder hung on a branch net, beside the
+        # buffers that it drives, arrives a buffer early and takes the
+        # branch net's slew (T16: g_queue[5].u_queue.read_pointer[0],
+        # 187.2 ps of clock-pin slew at the typical corner, and the port
+        # register ch6_cmd_data[0] 52.7 ps before the mean arrival). It
+        # moves to the nearest leaf net below that branch, or gets a
+        # buffer of its own there if none is within reach.
+        lassign [pin_location $iterm] x y
+        set best ""
+        set best_distance $far_sink_reach
+        foreach other [sink_pins $net] {
+          set load [$other getInst]
+          if {![string match BUF* [[$load getMaster] getName]]} continue
+          set output [$load getFirstOutput]
+          if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+          set leaf_net [$output getNet]
+          set registers 0
+          foreach sink [sink_pins $leaf_net] {
+            if {[regexp {^(DFF|SDF)} [[[$sink getInst] getMaster] getName]]} {
+              incr registers
+            }
+          }
+          if {$registers == 0} continue
+          lassign [$load getLocation] leaf_x leaf_y
+          set distance [expr {abs([dbu_to_um $leaf_x] - $x) + abs([dbu_to_um $leaf_y] - $y)}]
+          if {$distance < $best_distance} {
+            set best $leaf_net
+            set best_distance $distance
+          }
+        }
+        if {$best eq ""} {
+          set name [string map {\\ "" [ _ ] _ . _ $ _} [$inst getName]]_clock
+          set best [add_clock_buffer $name $net $x [expr {$y + 0.27}] $far_sink_buffer]
+        }
+        move_sinks [list $iterm] $best
+        puts [format "clock: %s on branch net %s, moved to %s" [$inst getName] [$net getName] [$best getName]]
+        incr stray
+        continue
+      }
       lassign [pin_location $iterm] x y
       set distance [expr {abs($x - [dbu_to_um $driver_x]) + abs($y - [dbu_to_um $driver_y])}]
       if {$distance <= $far_sink_reach} continue
@@ -280,6 +371,7 @@ proc attach_far_sinks {} {
     }
   }
   puts "clock: $moved far registers given their own leaf buffer"
+  puts "clock: $stray registers on branch nets moved to leaf depth"
 }
 
 # ----------------------------------------------------------------------------

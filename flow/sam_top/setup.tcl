@@ -65,6 +65,14 @@ set max_slvt_share            0.28
 # global-route repair ended on p1_req_ready), so the flow leaves it out.
 set repair_skip_outputs       {p*_req_ready}
 
+# The request inputs count their hold from the port registers inside the
+# partitions, whose own hold buffers meet it (flat timing), where the top's
+# timer counts from the p_clk pin (run T12: -38.1 ps at the fast corner,
+# T16 with no buffers -89.0 ps). Buffers for that count lengthened the
+# inputs' long wires (T15: 3,353 of them, flat setup -185.8 ps at the slow
+# corner), so the flow's functional hold sessions leave them out.
+set hold_skip_inputs          {p*_req_valid p*_req_addr* p*_req_len* p*_req_write p*_req_tag* p*_req_parity}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

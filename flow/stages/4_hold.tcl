@@ -36,6 +36,9 @@ set shift_session [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MOD
 # paths get hold buffers too.
 if {!$shift_session} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
+  skip_hold_inputs
+} else {
+  release_gate_test_enables
 }
 
 # In shift every scan port counts from the mean scan_clk arrival over all

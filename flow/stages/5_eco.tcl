@@ -46,6 +46,8 @@ apply_placement_padding
 set shift_session [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"}]
 if {!$shift_session} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
+} else {
+  release_gate_test_enables
 }
 
 # ----------------------------------------------------------------------------
@@ -143,13 +145,15 @@ if {!$repair} {
 
 # The top's timer counts the request inputs' hold from the p_clk pin, where
 # the specification counts from the port registers inside the partitions,
-# whose own hold buffers meet it (flat timing, func fast). The earlier hold
-# sessions still buffered them for the timer's count: T15 carried 3,353
-# buffers on its 456 request inputs, and their delay on the long wires from
-# the south edge took flat timing to -185.8 ps of setup at the slow corner.
-# ECO_HOLD_SKIP_INPUTS names these ports. Func sessions leave their hold out
-# of repair and take the hold repair's buffers off their nets, keeping the
-# port buffers and the placement's repeaters.
+# whose own hold buffers meet it (flat timing, func fast). A block names
+# these inputs in hold_skip_inputs (its setup.tcl), and the hold sessions
+# after the tree (4_hold.tcl) leave them out already, so that the route
+# lays and repeats their wires without hold buffers. The ECO's functional
+# sessions leave them out too, and take off any hold repair buffer that is
+# still on their nets, keeping the port buffers and the repeaters. On T15,
+# built before the hold sessions left them out, the ECO removed 2,650 such
+# buffers and left merged wires that its sessions had timed on the old
+# parasitics (T16: a 372 ps wire behind one repeater).
 proc request_hold_buffers {ports} {
   set buffers {}
   foreach port $ports {
@@ -173,12 +177,12 @@ proc request_hold_buffers {ports} {
   return $buffers
 }
 
-set skip_hold_inputs [expr {[info exists ::env(ECO_HOLD_SKIP_INPUTS)] ? $::env(ECO_HOLD_SKIP_INPUTS) : ""}]
-if {$repair && $skip_hold_inputs ne "" && !$shift_session} {
-  set skip_ports [get_ports $skip_hold_inputs]
-  set_false_path -hold -from $skip_ports
+if {$repair && !$shift_session} {
+  set skip_ports [skip_hold_inputs]
   set names [request_hold_buffers $skip_ports]
-  puts "eco: [llength $skip_ports] inputs left out of hold repair, [llength $names] of their hold buffers removed"
+  if {[llength $skip_ports] > 0} {
+    puts "eco: [llength $skip_ports] inputs left out of hold repair, [llength $names] of their hold buffers removed"
+  }
   # remove_buffers with no name that it matches strips every buffer, the
   # clock tree too, so the count is checked.
   if {[llength $names] > 0} {
