@@ -180,11 +180,4 @@ if {$timing_mode eq "shift"} {
 
   # The request register captures its scan input in shift, never a FIFO word
   set_false_path -hold -from [get_cells {u_fifo.g_entry*word*}] -to [get_pins {u_split.request*/D}]
-
-  # The port FIFO's words, write pointer and ready register capture their
-  # scan inputs in shift, never the request inputs. At the top these inputs
-  # count from the mean scan_clk arrival, where the partitions' p_clk trees
-  # capture about 200 ps later (T16 flat timing: -55.5 ps at the slow
-  # corner into u_fifo.g_entry[3].word[52]).
-  set_false_path -hold -to [get_pins {u_fifo.g_entry*word*/D u_fifo.ready_q*/D u_fifo.u_write_sync.d*/D u_fifo.write_bin*/D}]
 }
