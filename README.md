@@ -249,10 +249,14 @@ the ECO changed. The ECO stage is the top's closing stage: hold at the fast
 corner, slew and threshold swaps for setup at the slow corner on extracted
 wires, and in shift buffers on the nets of the scan ports and the channel
 credits only, with pads in front of scan data pins that still miss
-(`ECO_CORNERS_sam_top`). Its func sessions leave the request inputs out of
-hold repair and take the earlier sessions' hold buffers off them
-(`ECO_HOLD_SKIP_INPUTS_sam_top`), and its route of the changed nets uses
-the route stage's resistance-aware layer assignment. The partition pads its output ports
+(`ECO_CORNERS_sam_top`). The top's request inputs are left out of hold
+repair from the tree stage on (`hold_skip_inputs` in
+`flow/sam_top/setup.tcl`), so the route lays and repeats their wires
+without hold buffers, and the ECO's route of the changed nets uses the
+route stage's resistance-aware layer assignment. Every shift session
+moves scan_en's case analysis from the port to the scan flops' SE pins
+and the partitions' pins, so that the registers behind clock gates are
+timed in shift too. The partition pads its output ports
 in its shift hold session instead. Its ECO is off
 (`ECO_REPAIR_sam_port = 0`), because its route of the changed nets left
 60 violations on R8 (runs/sam_port_route.rst); `ECO_REPAIR=1` turns it on.
