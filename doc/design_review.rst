@@ -7,7 +7,8 @@ before design work, R1 to R11 on its first version and S1 and S2 on the
 revised one, and the table gives its fix and the run that covers it.
 Every bench run named below ran in the release run's sign-off of R9 and
 T15 (runs/release_run.rst), again in the closure pass's sign-off of R9 and
-T16 (runs/closure_pass.rst), and runs in CI.
+T16 (runs/closure_pass.rst), in the closure run's sign-off of R10 and T17
+(runs/closure_run.rst, bench passed at both levels), and runs in CI.
 Rows C1 to C4 come from the review of the changes made after the RTL freeze
 (plan, section 10), where a change with no fault still has a row that lists
 the cases worked.

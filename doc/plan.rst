@@ -654,7 +654,12 @@ levels are placed by the placer and not at this plan's positions. T16,
 the same route through the closure pass's ECO, meets it with +5.7 ps in
 sign-off, again only after 127 threshold swaps; its ``core_clk`` reads
 222.3 to 499.0 ps with 76.5 ps of skew, and its IR drop 1.93%
-(runs/closure_pass.rst).
+(runs/closure_pass.rst). T17, built from a fresh clone with no hold buffers
+on the request inputs, routes the loop at -53.6 ps before the ECO and
++10.0 ps in the ECO's estimate after 151 swaps; its sign-off's worst setup
+path is the channel credit inputs instead (-111.8 ps), its ``core_clk``
+reads 234.7 to 506.9 ps with 82.2 ps of skew, ``mem_clk`` 191.9 to
+292.5 ps with 69.7 ps, and its IR drop 1.90% (runs/closure_run.rst).
 
 The cell counts are those of the release run's placements, on the RTL
 changed after the freeze (section 10) with the outline kept; the

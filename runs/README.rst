@@ -50,6 +50,8 @@ R9     sam_port  64     signoff    +4.6    0        +6.2   0         0       3,8
 T15r   sam_top   64     route      -71.9   -1,730   \-     0         7       60,984      release_run.rst
 T15    sam_top   64     signoff    -37.0   -434     +3.7   0         163     61,017      release_run.rst
 T16    sam_top   64     signoff    +5.7    0        +3.9   0         427     60,819      closure_pass.rst
+R10    sam_port  64     signoff    +5.5    0        +6.7   0         0       3,824       closure_run.rst
+T17    sam_top   64     signoff    -111.8  -698     \-     0         90      \-          closure_run.rst
 =====  ========  =====  =========  ======  =======  =====  ========  ======  ==========  =======================
 
 Route rows up to R3f give the timing of the clock-tree database that was
@@ -78,6 +80,13 @@ leaves out the request inputs, whose misses (-89.0 ps at the fast corner)
 are sign-off's count from the p_clk pin, and its DRC column gives the
 ECO route's violations.
 
+R10 and T17 are the closure run from a fresh clone of ``f88a189``
+(``closure_run.rst``). T17's hold column is left empty because every
+func hold miss is a request input counted from the p_clk pin (-89.3 ps
+at the fast corner); its DRC column gives the ECO route's violations
+after the 5 passes it was bounded to by hand, and its area column is
+empty because the sign-off figure is not the placement report's.
+
 T11 and T12 give the timing on the route's own SPEF with both corners
 loaded and T12 its hold from sign-off at the fast corner. R7e is R7 after
 the ECO stage, with the slow corner alone.
@@ -86,7 +95,7 @@ The pictures are the placed partition P11 (``sam_port_place.png``, the port
 FIFO in yellow by the east edge and the skid slots in orange along the band
 edge), the placed top T4 (``sam_top_place_density.png`` and
 ``sam_top_place_congestion.png``), the finished partition R8
-(``sam_port_route.png``), the finished top T16 (``sam_top_route.png``), and
+(``sam_port_route.png``), the finished top T17 (``sam_top_route.png``), and
 T8's wires over the queue cluster (``sam_top_route_cluster.png``).
 
 The first whole sign-off pass, on R4 and T9, is recorded in

@@ -95,3 +95,79 @@ port skew, core_clk, slow   21.7 ps (limit 47.05 ps)
 IR drop                     0.343% on VDD (2.4 mV), 0.30% on VSS (limit 0.4%)
 mutants                     26 of 30 (86.7%), control 20 of 20
 ==========================  =================================================
+
+3 Course of the run
+===================
+
+==============================  ==========  ==================================
+stage                           wall time   note
+==============================  ==========  ==================================
+partition, synthesis to route   30 min      route 1,339 s, clean
+partition sign-off              about 35 min  beside the top's flow
+top, synthesis to tree          12 min      placement 326 s, tree 134 s
+top, route                      173 min     30 passes, 7 violations left, 31.8 GB at its peak
+top, ECO sessions               3 min       fast, slow, shift_fast, shift_slow
+top, ECO route, as made         stopped     30-pass bound, 90 violations after 4 passes
+top, ECO route, bounded         see below   5 passes, by hand
+==============================  ==========  ==================================
+
+The top's route took 38 minutes longer than T15's and needed its whole
+bound of 30 passes (26,736 violations after the first, 714 after the
+eighth, 7 at the end). The ECO's route of its 521 nets had 90 violations
+left after its fourth pass, at five to six minutes a pass, so its bound
+of 30 passes would have ended after the session's time for sign-off. It
+was stopped, and the same stage script was run again by hand on the ECO
+sessions' database with ``ROUTE_PASSES=5``, eight threads as in the run;
+finish, sign-off and the project's own checks then ran on its result.
+That bound is the only setting of T17 that ``make signoff`` at this commit
+does not reproduce. The partition's sign-off in the run's folder (SIGNOFF
+PASS) was judged again from the root (section 2); the top's sign-off in
+the run's folder was stopped with the ECO route, and the top was judged
+from the root alone.
+
+4 Top, T17
+==========
+
+The ECO sessions found the routed top at -53.6 ps of setup at the slow
+corner (T15r: -71.9 ps) and left it at +10.0 ps in their own estimate
+after 151 threshold swaps and 12 resizes; the fast session added 116 hold
+cells and removed no request-input buffer, because the hold sessions after
+the tree had put none there. The shift sessions padded 4 scan data pins.
+The ECO route had 521 nets to lay again (T16: 1,818).
+
+Sign-off from the project's root (``--record`` and ``--release``, three
+jobs each, side by side) gave the following. The verdicts and the open
+items are listed in section 6.
+
+=============================  =================================================
+figure                         T17
+=============================  =================================================
+setup, func, slow              -111.8 ps on 33 endpoints, every one a channel
+                               credit input into its queue's outstanding
+                               counter (``ch5_credit``); T16 +5.7 ps
+req_ready outputs, slow        -131.7 ps, counted from the clock pin (tool row)
+hold, func, fast               -89.3 ps, every miss a request input, counted
+                               from the ``p_clk`` pin (tool row)
+hold, shift, slow              -55.3 ps, every miss a request input
+                               (``p4_req_addr[7]``); T16 -133.8 ps at
+                               ``scan_in[33]``, whose gated first register
+                               now meets hold
+IR drop                        1.90% on VDD, 1.92% on VSS (limit 2.1%), estimate
+LVS                            fails: 8 shorts between nets, left by the
+                               ECO route bounded at 5 passes
+=============================  =================================================
+
+5 Own checks
+============
+
+The clock report passes at both levels in func and shift. mem_clk, which
+failed on T15 and T16, now reads 191.9 to 292.5 ps with 69.7 ps of skew
+at the slow corner (limit 350 and 80 ps; T16 176.8 to 338.1 ps, 134.2 ps),
+with its worst clock-pin slew 36.7 ps; core_clk reads 234.7 to 506.9 ps,
+skew 82.2 ps (slow) and 52.0 ps (fast). The targets check passes (SLVT
+7.2%, 15,067 of 210,515 placed cells), idle power 14.1% of full load
+(14.24 of 100.68 mW) passes, the scan shift simulation passes on both
+final netlists, and the partition's views were built and read back.
+
+Flat timing fails: func slow setup -112.2 ps (the credit inputs, as in
+sign-off), boundary setup -53.2 ps, func fast hold -4.3 ps (T16 -1.8 ps).

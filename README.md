@@ -10,63 +10,53 @@ corner (SS, 0.63 V, 100 C) as one top level, `sam_top`, around eight copies
 of the hardened port partition `sam_port` and sixteen `fakeregfile_64x64`
 queue macros.
 
-![Routed top, run T16](runs/sam_top_route.png)
+![Routed top, run T17](runs/sam_top_route.png)
 
-The picture is the finished top of run T16: eight partitions in two rows
+The picture is the finished top of run T17 (fresh clone of `f88a189`): eight partitions in two rows
 around the queue cluster at the band's centre, with the crossbar's wires
 on M6 and M7 between them and the denser power mesh over the cluster's
 columns.
 
-**Status: the partition is signed off, the top is not.** The latest pass
-(runs/closure_pass.rst) judged both levels from the project's root with
-the locked limits compared. Release 1.0, the last run from a fresh clone,
-is described below and in runs/release_run.rst.
+**Status: the partition is signed off, the top is not.** The latest run
+(runs/closure_run.rst) built both levels with `make signoff THREADS=8
+SIGNOFF_JOBS=4` from a fresh clone of `f88a189` into an empty build folder,
+and each level was judged again from the project's root with the locked
+limits compared.
 
-The partition R9 ends in SIGNOFF PASS, and `signoff run --release` on it
-passes too (commit `cac3586`, the layout of the release run). Its last
-open item, the mutant bar, is met at 26 of 30 since the bench checks that
-`req_ready` stays low until a port FIFO reset's release has passed both
-synchronizers. Setup passes at every corner (+4.6 ps at the slow one),
-hold in func and shift (+4.7 ps at worst), slew, clocks, routing, DRC and
-its 0.4% share of IR drop (0.345%).
+The partition R10 ends in SIGNOFF PASS, with `--record` (27 passed) and
+with `--release` (28 passed): setup +5.5 ps at the slow corner, hold
++6.7 ps in func and +5.8 ps in shift at the fast one, clock-pin slew
+53.3 ps, IR drop 0.343%, mutants 26 of 30.
 
-The top T16 ends in SIGNOFF OPEN: every failure is on the pending list,
-and 27 checks pass, among them LVS, IR drop (1.93% against its 2.1%
-share), DRC in the 212 windows drawn, routing, the level below and the
-top's mutants. T16 is the release run's routed top (T15r) taken through
-a changed ECO stage. Setup now passes at every corner (+5.7 ps at the
-slow one, where T15 missed by 37.0 ps on the crossbar). Two rows of the
-pending list are limits of the command, whose mean clock arrival at the
-top leaves the partitions' registers out: the `p<i>_req_ready` outputs
-(-130.5 ps at the slow corner) and the request inputs' hold (-89.0 ps at
-the fast corner, every miss a request input; every other endpoint meets
-hold with +3.9 ps). Flat timing across both levels, which counts both
-from the port registers as the specification does, stands in for them.
-Three rows are open for real:
+The top T17 ends in SIGNOFF FAIL. Three changes of this pass work as
+intended: the request inputs carry no hold buffers (the route laid their
+wires, and the ECO rerouted 521 nets where T16's rerouted 1,818), the
+scan inputs' first registers behind the queue groups' clock gates now
+meet shift hold (T16: `scan_in[33]` -133.8 ps), and mem_clk passes the
+clock report (skew 69.7 ps against 80 ps, worst clock-pin slew 36.7 ps;
+T16 134.2 ps and 187.2 ps). Two items fail that are not on the pending
+list of the run:
 
-- In shift, `scan_in[33]`, `scan_in[32]` and `scan_in[9]` miss hold into
-  their chains' first registers by up to 133.8 ps, 65.5 ps and 3.0 ps.
-  The first two registers sit behind clock gates, which the flow's shift
-  sessions do not time, because scan_en holds the gates' test enables at 1 and
-  OpenSTA then passes no rising edge; sign-off times them.
-- One mem_clk branch is under-driven by the route stage's tree: it gives
-  `g_queue[5].u_queue.read_pointer[0]` 187.2 ps of clock-pin slew against
-  60 ps, and one port register is 52.7 ps from the mean arrival against
-  50 ps. T15 read the same figures after a different ECO route.
-- Flat timing misses setup at the slow corner by 74.2 ps on the request
-  inputs (T15: 185.8 ps). The ECO took the top's 2,650 hold buffers off
-  them, but timed the merged nets on parasitics that no longer fitted
-  them and left one repeater driving a wire of 372 ps. It also misses a
-  fast-corner hold path by 1.8 ps, and shift hold inside the partitions
-  and at the request inputs' D paths.
+- Setup at the slow corner misses by 111.8 ps on the 33 channel credit
+  inputs into the queues' outstanding counters, whose nets carry four
+  hold repair buffers each; T16 met setup by +5.7 ps. Which hold session
+  placed them is not yet traced.
+- LVS finds 8 shorts between nets. The ECO's route, as the flow sets it
+  (30 passes), was still at 90 violations after 4 passes of five to six
+  minutes, so it was stopped and run again by hand with 5 passes to fit
+  sign-off into the session; the shorts are among the 90 violations it
+  left. T17 is therefore not exactly what `make signoff` at this commit
+  builds.
 
-The ECO's route of its 1,818 changed nets left 427 router violations,
-mostly cut spacing and shorts on V6 and M6 over the queue cluster, which
-neither the routing check nor the DRC windows drawn by sign-off see (T15:
-163). The request inputs' hold buffers belong out of the flow before
-routing, so that the route stage lays and repeats those wires and the
-ECO has nothing to remove; that change reruns both levels and is the
-first item of the next pass.
+Two rows of the pending list are limits of the command, whose mean clock
+arrival at the top leaves the partitions' registers out: the
+`p<i>_req_ready` outputs (-131.7 ps at the slow corner) and the request
+inputs' hold in func (-89.3 ps at the fast corner, every miss a request
+input). Flat timing across both levels, which counts both from the port
+registers, stands in for them. In shift the only misses left are request
+inputs too (-55.3 ps), but there flat timing misses by 7.7 ps as well, so
+that row stays open. Flat timing also fails on the credit inputs' setup
+(-112.2 ps) and one func hold path at the fast corner (-4.3 ps).
 
 ## Targets and results
 
@@ -75,26 +65,26 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock, slow corner | 941 ps | sam_port R9 +4.6 ps (sign-off); sam_top T16 +5.7 ps (sign-off, the crossbar into queue 13's macro); T15 -37.0 ps, T12 -212.4 ps | R9 sign-off at cac3586; T16 sign-off, closure pass |
-| arbitration loop | 941 ps | T15r -71.9 ps routed and extracted; T16 +10.1 ps in the ECO's estimate after 127 threshold swaps, +5.7 ps in sign-off | T16, closure pass |
+| clock, slow corner | 941 ps | sam_port R10 +5.5 ps (sign-off); sam_top T17 -111.8 ps (sign-off, the channel credit inputs, whose nets carry hold buffers); T16 +5.7 ps, T15 -37.0 ps | R10 and T17 sign-off, closure run from a fresh clone of f88a189 |
+| arbitration loop | 941 ps | T17 routed -53.6 ps before the ECO and +10.0 ps in the ECO's estimate after 151 threshold swaps; in sign-off the worst setup path is now the credit inputs, not the loop; T16 +5.7 ps | T17, closure run |
 | throughput | at least 7.95 bursts per cycle | 8.0007 | bench workload in R9's sign-off |
 | port rate | one burst per cycle per port | 1.0000 on every port_rate pattern | bench port_rate in R9's sign-off |
 | first burst | at most 13 core cycles | 10, requests to drained queues included | bench latency in R9's sign-off |
-| placed cells | about 208,000 | 201,030 placed (8 x 21,973 + 25,246); 210,661 after the tree, repair and T16's ECO (check-targets) | R9 and T15 placement, release run; T16 |
+| placed cells | about 208,000 | 201,030 placed (8 x 21,973 + 25,246, release run); 210,515 after the tree, repair and T17's ECO (check-targets) | R9 and T15 placement; T17 |
 | top's own cells | planned 16,000 | 25,246 placed (T15); 27,357 on T16's finished layout | T15 placement; T16 |
 | outline | 2:1, long edge south, at most 103,859 um2 | 455.76 x 227.88 um (103,858.59 um2), 2.000:1 | every top since T4 |
 | partition outline | at most 6,654 um2 | 99.36 x 66.96 um (6,653.15 um2) | R9 sign-off |
 | partition start utilization | 58% | 57.5% of the core at the floorplan (58.0% at the freeze) | R9 |
 | channels between partitions | at most 12 um | 11.664 um | every top since T4 |
-| SLVT share | at most 28% | 7.2% in the partition (1,657 of 22,913, R9); 7.1% block-wide (15,027 of 210,661, T16) | check-targets, release run and closure pass |
-| core_clk insertion, skew | 590 ps, 100 ps | T16, slow corner: 222.3 to 499.0 ps, skew 76.5 ps (fast 48.9 ps), pass; R9 alone 167.7 to 263.8 ps, skew 68.2 ps | clock-report, closure pass and release run |
-| cfg_clk, p_clk, mem_clk trees | 700; 590 and 100; 350 and 80 ps | T16, slow corner: cfg_clk 459.9 to 555.7 ps, pass; p_clk 181.2 to 287.9 ps, skew 29.4 ps, pass; mem_clk 176.8 to 338.1 ps, skew 134.2 ps, fails (one branch with 245.6 ps of slew into its leaf buffer, as on T15) | clock-report, closure pass |
-| static IR drop | 2.5% (0.4% partition, 2.1% top) | sam_port R9 0.345% (2.41 mV); sam_top T16 1.93% on VDD (13.5 mV) and 1.92% on VSS, pass | R9 and T16 sign-off |
-| idle power | at most 15% of full load | 14.2% (14.28 of 100.71 mW, standard cells, typical corner), pass | idle-power on T16 |
-| routing layers | partition M1 to M5, top M1 to M7 | partition R9 routed clean on M2 to M5; top on M2 to M7, with 7 router violations after the route stage (T15r) and 427 after T16's ECO route (T15: 163) | R9, T15r, T16 |
-| mutants | 26 of 30, 14 of 20 (top); 85% (partition) | partition 26 of 30 (86.7%), control 20 of 20; top 29 of 30 and 19 of 20 | R9 sign-off at cac3586, T16 sign-off |
-| CI (`.ci/run`) | about 20 minutes | 17.5 minutes on a clean clone with 4 placement threads and 2 sign-off jobs, empty HOME, passed | 3f07bcc |
-| coverage | 90% lines and branches | partition 100% (R9 sign-off); top pass (T16 sign-off) | R9 and T16 sign-off |
+| SLVT share | at most 28% | 7.2% in the partition (1,648 of 22,913, R10); 7.2% block-wide (15,067 of 210,515, T17) | check-targets, closure run |
+| core_clk insertion, skew | 590 ps, 100 ps | T17, slow corner: 234.7 to 506.9 ps, skew 82.2 ps (fast 52.0 ps), pass; R10 alone 167.3 to 263.4 ps, skew 68.4 ps | clock-report, closure run |
+| cfg_clk, p_clk, mem_clk trees | 700; 590 and 100; 350 and 80 ps | T17, slow corner: cfg_clk 466.9 to 567.2 ps, pass; p_clk 181.4 to 286.1 ps, skew 29.1 ps, pass; mem_clk 191.9 to 292.5 ps, skew 69.7 ps, pass (T16 134.2 ps, failed) | clock-report, closure run |
+| static IR drop | 2.5% (0.4% partition, 2.1% top) | sam_port R10 0.343% (2.4 mV); sam_top T17 1.90% on VDD and 1.92% on VSS, pass, estimate | R10 and T17 sign-off |
+| idle power | at most 15% of full load | 14.1% (14.24 of 100.68 mW, standard cells, typical corner), pass | idle-power on T17 |
+| routing layers | partition M1 to M5, top M1 to M7 | partition R10 routed clean on M2 to M5; top on M2 to M7, with 7 router violations after the route stage and 90 after T17's ECO route bounded by hand at 5 passes, 8 of them shorts that LVS finds (T16: 427, none traced by LVS) | R10, T17 |
+| mutants | 26 of 30, 14 of 20 (top); 85% (partition) | partition 26 of 30 (86.7%), control 20 of 20 (R10); top 29 of 30 and 19 of 20 (T16) | R10 sign-off, closure run; T16 sign-off |
+| CI (`.ci/run`) | about 20 minutes | 18.2 minutes on a clean clone of f88a189 with 4 placement threads and 2 sign-off jobs, empty HOME, passed | f88a189 |
+| coverage | 90% lines and branches | partition 100%, top pass | R10 and T17 sign-off, closure run |
 
 Known weaknesses, each found by a run or a check and not yet mended:
 
@@ -130,16 +120,17 @@ Known weaknesses, each found by a run or a check and not yet mended:
   stopped at its pass bound with 60 violations and took setup from +8.1 to
   -6.0 ps, where R7e had routed 86 changed nets clean.
 - The request inputs' hold is met where the specification counts it, at
-  the port registers inside the partitions, and the top's ECO takes off
-  the 2,650 hold buffers that the earlier sessions put on them for
-  sign-off's count from the `p_clk` pin. It does so after routing, so its
-  route had 1,818 nets to lay again (427 violations left), and it timed
-  the merged wires on parasitics that no longer fitted them, so one
-  repeater drives a 372 ps wire and flat setup still misses by 74.2 ps.
-  The hold sessions after the tree should leave these inputs out instead.
-  In shift their D paths into the port registers now miss hold in flat
-  timing (-55.5 ps at the boundary), where the func buffers had covered
-  them.
+  the port registers inside the partitions, so the flow leaves them out
+  of hold repair from the tree stage on (`hold_skip_inputs`). In shift
+  their D paths into the port FIFO still miss in sign-off (-55.3 ps) and
+  in flat timing (-7.7 ps at the slow corner), and a shift exception on
+  those D pins cannot stand, because sign-off's constrained check keeps a
+  hold check on every clocked input.
+- On T17 the channel credit inputs carry four hold repair buffers each and
+  miss setup by 111.8 ps at the slow corner (T16 met setup). The shift
+  sessions buffer the credit nets (`shift_hold_inputs`), and since this
+  pass they time the registers behind the clock gates too; the session
+  that placed the buffers is not yet traced.
 - In shift mode every clock is scan_clk, and the functional crossings
   became paths inside one clock that missed hold through their different
   trees. Shift-only exceptions now remove their hold checks, and
@@ -149,24 +140,23 @@ Known weaknesses, each found by a run or a check and not yet mended:
   their hold check in shift, because sign-off requires it of a clocked
   port. The ECO's shift sessions buffer only the nets of the scan ports and
   the channel credits, and pad scan data pins that miss in front of the
-  pin (13 pins on T16). Three scan inputs still miss hold at their first
-  register on T16 (`scan_in[33]` by 133.8 ps): two of the registers sit
-  behind clock gates, which the flow's shift sessions leave untimed, because the
-  gates' test enables are held at 1 there.
+  pin (4 pins on T17). Every shift session moves scan_en's case analysis
+  from the port to the scan flops' SE pins, so the registers behind the
+  clock gates are timed; on T17 the scan inputs' first registers meet
+  shift hold, where T16 missed by 133.8 ps at `scan_in[33]`.
 - A queue group's clock keeps running while a stopped channel holds
   commands in its queue, because the gate now waits for each queue's write
   side to see it empty (plan, section 10.3). The idle power target assumes
   empty queues and is met, but no check measures the gate closing except
   the latency run's lower bound.
-- The top's detailed route took 135 minutes on T15 from about 24,000
-  violations after its first pass, and left 7 after its bound of 30
-  passes, all but one at queue 12's macro pins and merge level (T14 stopped
-  at 2 in the same place). The ECO's route then left 163 violations on
-  T15 (811 nets) and 427 on T16 (1,818 nets), because its global route
-  counts only its own nets' demand and lays them over the crossbar's M6
-  and M7 tracks. Neither sign-off's routing check nor the DRC windows it
-  drew see them. The ECO's route stops once in each run with DRT-1231 on
-  the same scan enable pin and starts again, which costs about 25 minutes.
+- The top's detailed route took 173 minutes on T17 (135 on T15) and
+  needed its bound of 30 passes, ending at 7 violations. The ECO's route
+  of 521 changed nets took five to six minutes a pass and stood at 90
+  violations after 4 passes, so on T17 it was stopped and bounded by hand
+  at 5 passes; 8 of the 90 violations it left are shorts that LVS finds.
+  Its global route counts only its own nets' demand and lays them over
+  the crossbar's M6 and M7 tracks (T16: 427 violations). T17 met no
+  DRT-1231 stop.
 - Threshold swaps on the routed database, tried after the ECO's route,
   destroyed the wires of the swapped cells' nets, so setup is mended only
   before that route.
@@ -178,23 +168,20 @@ estimate and the final total 2.9% over it; both are reported as they are.
 
 ## Release 1.0
 
-Release 1.0 is the commit that records the release run (runs/release_run.rst),
-built by `make signoff` from a fresh clone of `fc1724a`; the commits after it
-change records, documents, the pending list and two Makefile targets that
-the run found broken. It is not signed off: the partition is SIGNOFF OPEN on
-the mutant bar alone, and the top is open on slack, clocks and the level below; `signoff run --release` was run on the partition (SIGNOFF FAIL, on the mutant bar) and not on the top in this pass. The block user
-gets the RTL and bench, the constraints of both modes, the flow that rebuilds
-both layouts with `make signoff`, the views that `make views` writes from
-them (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC, the pin file
-and the trunk report, listed below), the integration notes
-(`doc/integration.rst`) and the list of open items (`signoff/pending`).
-
-The closure pass after it (runs/closure_pass.rst) kept every stage of
-the release run up to the top's routed database and changed the bench and
-the top's ECO. Under the release bars the partition R9 now passes
-(`signoff run --release`, SIGNOFF PASS), and the top T16 fails on its open
-items, as every open item does under those bars (SIGNOFF FAIL, 28 passed; failed: slack and clocks, the pending rows above). The views
-that `make views` writes now come from R9 and T16.
+Release 1.0 is not yet cut. Its candidate was the release run
+(runs/release_run.rst, a fresh clone of `fc1724a`), on which
+`signoff run --release` ran on the partition only. The closure run
+(runs/closure_run.rst) is the second fresh-clone `make signoff`, at
+`f88a189`: its partition R10 passes with `--release` (SIGNOFF PASS, 28
+passed), and its top T17 fails with `--release` as with `--record`, on
+the two items above and on every open row of `signoff/pending`. Because
+T17's ECO route was bounded by hand, that run is not exactly what `make
+signoff` at its commit builds, so 1.0 waits for a run that is. The block
+user gets, at the latest commit, the RTL and bench, the constraints of
+both modes, the flow that rebuilds both layouts with `make signoff`, the
+views that `make views` writes from them (listed below; built and read
+back on R10 and T17), the integration notes (`doc/integration.rst`) and
+the list of open items (`signoff/pending`). The design is not signed off.
 
 ## RTL freeze
 
