@@ -16,6 +16,7 @@ R7, T12  3116d9a    1 / 3  0 / 5  0 / 6        0 / 2   2 / 1  0 / 0    1 / 0    
 R8, T14  e5d1c49    0 / -  1 / -  0 / -        0 / -   0 / -  0 / -    1 / -     -
 R9, T15  fc1724a    0 / 3  0 / 3  0 / 0        0 / 3   0 / 0  0 / 0    1 / 0     2
 R9, T16  e289cbc    0 / 2  0 / 6  0 / 0        0 / 3   0 / 0  0 / 0    0 / 0     2
+R10,T17  f88a189    0 / 3  0 / 6  0 / 0        0 / 0   0 / 0  0 / 2    0 / -     1
 =======  =========  =====  =====  ===========  ======  =====  =======  ========  ===========
 
 The classes hold these sign-off checks: setup (``setup``, ``output_setup``),
@@ -55,6 +56,17 @@ registers, and the request inputs counted as in func), and the clock items
 are mem_clk's, as on T15. The crossbar's setup is closed. The two own
 scripts are the clock report (mem_clk) and flat timing (the request
 inputs' setup, one fast hold path and shift hold).
+
+The fifth row is the closure run (``closure_run.rst``) from a fresh
+clone, both levels judged from the project's root. The partition has
+nothing open. Of the top's eleven items, five are tool rows (``req_ready``
+at two corners, request-input hold in func at three). The other three
+hold items are shift at three corners, now only request inputs; setup
+holds the channel credit inputs at the slow corner, and routing the LVS
+shorts and the routing check of the ECO route bounded by hand. The
+function column is a dash because the top's mutants had not finished when
+the row was written. The clocks are closed. The one
+own script is flat timing.
 
 R7 and T12 are the first full pass (``first_pass.rst`` and ``signoff.csv``).
 Its top setup count holds the tool row on the ``req_ready`` outputs; its three

@@ -170,4 +170,41 @@ skew 82.2 ps (slow) and 52.0 ps (fast). The targets check passes (SLVT
 final netlists, and the partition's views were built and read back.
 
 Flat timing fails: func slow setup -112.2 ps (the credit inputs, as in
-sign-off), boundary setup -53.2 ps, func fast hold -4.3 ps (T16 -1.8 ps).
+sign-off), boundary setup -53.2 ps, func fast hold -4.3 ps (T16 -1.8 ps),
+shift hold -7.7 ps at the slow corner on the request inputs' D paths
+(T16 -87.4 ps and -55.5 ps) and -28.8 ps at the fast corner on
+``scan_out[34]``. The pin check and the shift exception proof pass. The
+top's views were built and read back.
+
+6 Verdicts, open items and next pass
+====================================
+
+==========  =================  ==========================================
+level       run from the root  verdict
+==========  =================  ==========================================
+R10         ``--record``       SIGNOFF PASS, 27 passed
+R10         ``--release``      SIGNOFF PASS, 28 passed
+T17         ``--record``       SIGNOFF FAIL: slack (credit setup, not on
+                               the run's pending list), lvs (8 shorts),
+                               clocks (a pending row with nothing left
+                               under it, since removed)
+T17         ``--release``      SIGNOFF FAIL: as above, and routing (16 of
+                               20 rules: cut shorts and spacing on V4 to
+                               V6 and M4 to M6)
+==========  =================  ==========================================
+
+Both top runs were still in their mutants, routing and DRC checks when
+this record was written; the routing failure is from the ``--release``
+run, and the mutants and DRC results of T17 were not read.
+
+Against T16 the pass closed mem_clk (clock report and sign-off's clocks
+check), the gated scan inputs' shift hold, and took flat shift hold from
+-87.4 to -7.7 ps at the slow corner. It opened three items: setup on the
+channel credit inputs, whose nets carry four hold buffers each, and LVS
+shorts and routing rule violations from the ECO route that was bounded
+by hand. The next run keeps
+the ECO route's bound of 30 passes (about 2.5 hours at T17's pace, so it
+needs a session of its own), and first traces which hold session
+buffers the credit nets and against which count, so that the slow
+corner's setup margin holds there.
+

@@ -41,7 +41,8 @@ list of the run:
   inputs into the queues' outstanding counters, whose nets carry four
   hold repair buffers each; T16 met setup by +5.7 ps. Which hold session
   placed them is not yet traced.
-- LVS finds 8 shorts between nets. The ECO's route, as the flow sets it
+- LVS finds 8 shorts between nets, and sign-off's routing check fails on
+  16 of its 20 rules (cut shorts and spacing on V4 to V6 and M4 to M6). The ECO's route, as the flow sets it
   (30 passes), was still at 90 violations after 4 passes of five to six
   minutes, so it was stopped and run again by hand with 5 passes to fit
   sign-off into the session; the shorts are among the 90 violations it
