@@ -200,6 +200,13 @@ if {$timing_mode eq "func"} {
 # ----------------------------------------------------------------------------
 
 # The tester drives and strobes every data port at mid-cycle of scan_clk.
+# A data input therefore changes half a period after the scan_clk edge,
+# and 5 ns is its latest arrival. Its earliest arrival is 2.5 ns, which
+# leaves a quarter period for the tester's edge placement and the chip's
+# paths between its pins and this block's. An earliest arrival of 0, as
+# before, stood for a tester that drives on the clock edge, which this
+# model is not, and it charged the request and credit inputs hold buffers
+# that cost their functional setup (run T17: -111.8 ps on ch5_credit).
 # The AXI4-Lite ports count from cfg_clk_out at its pin, as in func.
 if {$timing_mode eq "shift"} {
   set data_inputs  [get_ports {p*_req_valid p*_req_addr* p*_req_len* p*_req_write p*_req_tag* p*_req_parity scan_in*}]
@@ -208,7 +215,7 @@ if {$timing_mode eq "shift"} {
   set data_outputs [concat $data_outputs $channel_outputs]
   set outside [at_mean_arrival scan_clk]
   set_input_delay  {*}$outside -max 5000 $data_inputs
-  set_input_delay  {*}$outside -min 0    $data_inputs
+  set_input_delay  {*}$outside -min 2500 $data_inputs
   set_output_delay {*}$outside -max 5000 $data_outputs
   set_output_delay {*}$outside -min 0    $data_outputs
 

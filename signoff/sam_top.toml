@@ -59,11 +59,14 @@ name      = "scan_out*"
 modes     = ["func"]
 output_ns = [0.0, 0.1]
 
-# Shift mode: the tester drives and strobes every data port at mid-cycle
+# Shift mode: the tester drives and strobes every data port at mid-cycle.
+# A data input changes no earlier than a quarter period after the scan_clk
+# edge (mid-cycle, less a quarter period for the tester's edge placement
+# and the chip's paths to the pins), and arrives by mid-cycle.
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 5.0]
+input_ns  = [2.5, 5.0]
 output_ns = [0.0, 5.0]
 
 # ----------------------------------------------------------------------------
