@@ -108,10 +108,9 @@ set eco_setup_moves           vt_swap
 # crossings.
 set scan_chain_args  {-chains {core_clk {32 33} cfg_clk {34} mem_clk {35}} -generated cfg_clk -related {{core_clk cfg_clk}} -input_buffer BUFx2_ASAP7_75t_R}
 
-# In shift every input counts from the mean scan_clk arrival, and the
-# channel credits feed the queue cluster's outstanding counters, which
-# capture about 70 ps after it: T13's ECO left ch4_credit at -12.2 ps and
-# ch3_credit at -7.0 ps of hold at the fast corner. Shift sessions buffer
-# these ports' nets too. In func the credits have 450 ps of the mem_clk
-# cycle outside and a few gates inside.
-set shift_hold_inputs {ch*_credit}
+# The channel credits are no scan ports, and the shift sessions leave them
+# alone. In shift they count from a quarter period after the mean scan_clk
+# arrival (the tester's mid-cycle drive), which covers the queue cluster's
+# later capture. While the earliest arrival was 0 the shift sessions
+# buffered these nets (shift_hold_inputs), and on T17 four such buffers on
+# each credit net cost func setup 111.8 ps at the slow corner.
