@@ -154,7 +154,7 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sum
 
 # Timing repair on the routed database, rerouting only what it changed
 $(BUILD)/%/5_eco.sum: $(BUILD)/%/5_route.odb FORCE
-	$(call input_hash,$< flow/stages/5_extract.tcl flow/stages/5_eco.tcl flow/stages/5_eco_route.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(FINAL_VIEWS_$*),ECO_CORNERS=$(call eco_corners,$*) ECO_REPAIR=$(call eco_repair,$*) ECO_SETUP=$(call eco_setup,$*)$(if $(call route_settings,$*), $(call route_settings,$*)))
+	$(call input_hash,$< flow/stages/5_extract.tcl flow/stages/5_eco.tcl flow/stages/5_eco_route.tcl $(if $(filter 1,$(call eco_setup,$*)),flow/stages/5_eco_swap.tcl) $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(FINAL_VIEWS_$*),ECO_CORNERS=$(call eco_corners,$*) ECO_REPAIR=$(call eco_repair,$*) ECO_SETUP=$(call eco_setup,$*)$(if $(call route_settings,$*), $(call route_settings,$*)))
 
 # The ECO is the closing stage at both levels. Its first session repairs
 # hold at the fast corner with the slow corner loaded beside it, so that no
@@ -210,7 +210,18 @@ $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.sum
 	  /usr/bin/time -f "5_eco_route %e s, %M kB" -o $(@D)/logs/5_eco_route.time \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) \
 	  flow/stages/5_eco_route.tcl > $(@D)/logs/5_eco_route.log 2>&1 || { tail -5 $(@D)/logs/5_eco_route.log; exit 1; }; \
-	cat $(@D)/logs/5_eco_route.time; grep '^eco:' $(@D)/logs/5_eco_route.log; touch $@
+	cat $(@D)/logs/5_eco_route.time; grep '^eco:' $(@D)/logs/5_eco_route.log; \
+	$(if $(filter 1,$(call eco_setup,$*)),$(call eco_swap,$*)) touch $@
+
+# With setup sizing on, a last session swaps threshold twins for setup on
+# the routed and extracted wires (5_eco_swap.tcl), which changes no wire.
+define eco_swap
+BLOCK=$(1) BUILD_DIR=$(@D) SDC_FILE=$(SDC_$(1)) CORNERS=slow PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	  /usr/bin/time -f "5_eco_swap %e s, %M kB" -o $(@D)/logs/5_eco_swap.time \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) \
+	  flow/stages/5_eco_swap.tcl > $(@D)/logs/5_eco_swap.log 2>&1 || { tail -5 $(@D)/logs/5_eco_swap.log; exit 1; }; \
+	cat $(@D)/logs/5_eco_swap.time; grep '^eco:' $(@D)/logs/5_eco_swap.log;
+endef
 
 # The final stage writes the database, DEF, netlist and GDS together.
 $(BUILD)/%/6_final.sum: $(BUILD)/%/5_eco.odb FORCE
