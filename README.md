@@ -235,9 +235,13 @@ keeps what is left (`ROUTE_PASSES_sam_top`), and the ECO's route lays the
 nets named in the route's last violation report again with the nets that
 the ECO changed. The ECO stage is the top's closing stage: hold at the fast
 corner, slew and threshold swaps for setup at the slow corner on extracted
-wires, and in shift buffers on the nets of the scan ports and the channel
-credits only, with pads in front of scan data pins that still miss
-(`ECO_CORNERS_sam_top`). The top's request inputs are left out of hold
+wires, and in shift buffers on the nets of the scan ports only, with pads
+in front of scan data pins that still miss (`ECO_CORNERS_sam_top`). After
+the route of the changed nets, a last session swaps threshold twins for
+setup at the slow corner on the routed and extracted wires
+(`flow/stages/5_eco_swap.tcl`); a swap keeps the cell's outline and pins,
+the session checks that no net lost its wires, and it writes the database
+without extracting, which would drop the router's patches. The top's request inputs are left out of hold
 repair from the tree stage on (`hold_skip_inputs` in
 `flow/sam_top/setup.tcl`), so the route lays and repeats their wires
 without hold buffers, and the ECO's route of the changed nets uses the
