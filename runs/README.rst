@@ -52,6 +52,7 @@ T15    sam_top   64     signoff    -37.0   -434     +3.7   0         163     61,
 T16    sam_top   64     signoff    +5.7    0        +3.9   0         427     60,819      closure_pass.rst
 R10    sam_port  64     signoff    +5.5    0        +6.7   0         0       3,824       closure_run.rst
 T17    sam_top   64     signoff    -111.8  -698     \-     0         90      \-          closure_run.rst
+T18    sam_top   64     signoff    +10.6   0        \-     0         2       \-          closure_run2.rst
 =====  ========  =====  =========  ======  =======  =====  ========  ======  ==========  =======================
 
 Route rows up to R3f give the timing of the clock-tree database that was
@@ -87,6 +88,15 @@ at the fast corner); its DRC column gives the ECO route's violations
 after the 5 passes it was bounded to by hand, and its area column is
 empty because the sign-off figure is not the placement report's.
 
+T18 is the top built again at ``594b5dc`` on R10 (``closure_run2.rst``).
+Its WNS is sign-off's worst register or macro endpoint at the slow corner
+(into queue 9's macro), leaving out the ``req_ready`` outputs that the
+command counts from the clock pin (-135.3 ps, tool row); its hold column
+is empty for the same reason as T17's (-92.2 ps at the fast corner, every
+miss a request input), and in shift it meets hold (+2.9 ps at the fast
+corner). Its DRC column gives the ECO route's violations after its 30
+passes.
+
 T11 and T12 give the timing on the route's own SPEF with both corners
 loaded and T12 its hold from sign-off at the fast corner. R7e is R7 after
 the ECO stage, with the slow corner alone.
@@ -95,7 +105,7 @@ The pictures are the placed partition P11 (``sam_port_place.png``, the port
 FIFO in yellow by the east edge and the skid slots in orange along the band
 edge), the placed top T4 (``sam_top_place_density.png`` and
 ``sam_top_place_congestion.png``), the finished partition R8
-(``sam_port_route.png``), the finished top T17 (``sam_top_route.png``), and
+(``sam_port_route.png``), the finished top T18 (``sam_top_route.png``), and
 T8's wires over the queue cluster (``sam_top_route_cluster.png``).
 
 The first whole sign-off pass, on R4 and T9, is recorded in

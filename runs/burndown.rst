@@ -17,6 +17,7 @@ R8, T14  e5d1c49    0 / -  1 / -  0 / -        0 / -   0 / -  0 / -    1 / -    
 R9, T15  fc1724a    0 / 3  0 / 3  0 / 0        0 / 3   0 / 0  0 / 0    1 / 0     2
 R9, T16  e289cbc    0 / 2  0 / 6  0 / 0        0 / 3   0 / 0  0 / 0    0 / 0     2
 R10,T17  f88a189    0 / 3  0 / 6  0 / 0        0 / 0   0 / 0  0 / 2    0 / -     1
+R10,T18  594b5dc    0 / 2  0 / 3  0 / 0        0 / 0   0 / 0  0 / 4    0 / 0     1
 =======  =========  =====  =====  ===========  ======  =====  =======  ========  ===========
 
 The classes hold these sign-off checks: setup (``setup``, ``output_setup``),
@@ -73,3 +74,18 @@ Its top setup count holds the tool row on the ``req_ready`` outputs; its three
 own scripts are the clock report (core_clk skew of the top, and shift at both
 levels), flat timing, and the placed check of the top, which was not run on
 the final views.
+
+The sixth row is T18 (``closure_run2.rst``), the top built again at
+``594b5dc`` on R10, which was judged again in the run (SIGNOFF PASS). Of
+the top's nine items, all five of setup and hold are tool rows: the
+``req_ready`` outputs at two corners and request-input hold in func at
+three. Setup on the credit inputs and hold in shift are closed. The four
+routing items are one short on M6 at queue 12's macro pins, counted by
+LVS and by the routing check, and the routing check's two rules (that
+short, and a spacing violation on M4 beside it), all left by the ECO's
+route after its 30 passes; DRC passes. The function column is closed
+(mutants 100%, control 95%). The one own script that fails is flat
+timing: setup on the request wires into the partitions at the slow
+corner, and hold in shift at a partition's synchronizer and at
+``scan_out[34]``.
+

@@ -87,3 +87,119 @@ without extracting. On T17's routed database (standing in for the ECO's
 output) it took the slow corner from -53.6 to +10.0 ps with 156 swaps and
 no net without wires, and a fresh session that read the written database
 and the same SPEF read +10.0 ps too.
+
+2 Course of the run
+===================
+
+=================================  ===========  =====================================
+stage                              wall time    note
+=================================  ===========  =====================================
+partition, every stage             0            kept by content hash (R10)
+partition sign-off, in the run     about 20 min SIGNOFF PASS, 27 passed
+top, floorplan to tree and hold    about 12 min shift sessions: one miss, ``scan_out[34]``
+top, route                         7,594 s      30 passes, 5 violations left (T17: 173
+                                                min at eight threads, 7 left)
+top, ECO sessions                  about 3 min  see below
+top, ECO route                     5,223 s      280 nets, 30 passes, 2 violations left
+top, threshold swaps               36 s         none needed, +10.6 ps routed
+top, finish                        138 s
+=================================  ===========  =====================================
+
+The run was started at ``1894315`` and stopped twice within its first
+ten minutes, for ``ddd218b`` (``shift_hold_inputs``, a stage input of
+every top stage) and, during the route, for ``594b5dc``, whose Makefile
+adds the swap session to the ECO stage. The second stop ended make alone:
+the route's own process ran on and wrote its database, and ``make
+signoff`` at ``594b5dc`` then took it by its content hash and went on
+from the ECO stage. No stage input changed between the route's start and
+``594b5dc``, so every stage of T18 is what ``make signoff`` builds at
+that commit from R10's partition, assuming the flow repeats exactly at
+ten threads, as T17 and T18 did in their common hold sessions (950 and
+11 cells at eight and ten threads alike).
+
+The ECO's sessions found the routed top at -56.2 ps of setup at the slow
+corner and left it at +9.0 ps in their estimate after 159 threshold
+swaps, 7 resizes and 26 slew repeaters; the fast session added 101 hold
+cells; the ``shift_fast`` session buffered no input net, padded four
+scan data pins and ``scan_out[34]`` (11 cells), and estimated one
+internal shift hold path at -1.6 ps at the fast corner (a queue group's
+``grant_enable`` into queue 8's write enable); ``shift_slow`` changed
+nothing. 280 nets were routed again (T17: 521). The route's extraction
+read +10.6 ps of setup at the slow corner with the ``req_ready`` outputs
+left out (T17: -31.1 ps), so the swap session had nothing to swap.
+
+The two violations that the ECO route left lie at queue 12's macro pins
+(267.8, 101.5 um): a short on M6 between ``g_queue[12].u_merge.n114`` and
+``n119`` and a spacing violation on M4 between ``n115`` and the macro's
+pin. The route stage's own last five violations were laid again by the
+ECO route, which destroys the wires of the nets its report names. A
+second such round on the ECO's report was started on a copy of T18's
+database (3 nets without wires, 62 violations after its first pass) and
+stopped unfinished, to leave memory to sign-off.
+
+3 Sign-off of T18
+=================
+
+The top was judged in the run's folder and again from the project's root
+with ``--record`` and with ``--release`` (four and three jobs, side by
+side), both with the pending list rewritten for T18 (section 5), which
+the run's own folder still judged against T17's rows.
+
+=============================  =================================================
+figure                         T18
+=============================  =================================================
+setup, func, slow              every register and macro endpoint met, worst
+                               +10.6 ps into queue 9's macro (T17 -111.8 ps
+                               on the credit inputs)
+req_ready outputs              -135.3 ps slow, -4.7 ps typical, counted from
+                               the clock pin (tool row)
+hold, func                     -97.2 ps slow, -90.5 ps typical, -92.2 ps
+                               fast, every miss a request input counted from
+                               the ``p_clk`` pin (tool row)
+hold, shift                    met: +2.9 ps fast, +19.9 ps typical, +34.1 ps
+                               slow (T17 -55.3 ps)
+clocks, electrical, sdc        pass
+IR drop                        1.92% (13.5 mV, limit 2.1%), estimate
+DRC                            pass
+LVS                            one short, ``g_queue[12].u_merge.n114`` to
+                               ``n119`` on M6
+routing                        that short, and one M4 spacing violation
+                               beside it at queue 12's macro pins
+mutants                        100%, control 95%
+=============================  =================================================
+
+4 Own checks
+============
+
+In the run, on T18 and R10: the clock report passes at both levels in
+func and shift (core_clk 222.3 to 495.9 ps, skew 80.9 ps slow and 54.1 ps
+fast; mem_clk 201.7 to 299.3 ps, skew 65.6 ps; p_clk skew 29.1 ps); the
+targets check passes (SLVT 7.2%, 15,093 of 210,302 placed cells); idle
+power is 14.1% of full load (14.22 of 100.67 mW); the scan shift
+simulation passes on both final netlists; the pin check and the shift
+exception proof pass. The placed-level check
+(``make check-placed-sam_top``) passes every item on T18's placed
+database, which was built on R10's final views.
+
+Flat timing fails:
+
+============  ============  ============  ===========================================
+mode, corner  setup         hold          worst path
+============  ============  ============  ===========================================
+func slow     -57.0 ps      +28.8 ps      ``p5_req_addr[18]`` into the port FIFO: a
+                                          BUFx6f at the top drives 47 fF into the
+                                          partition's first hold buffer (364 ps)
+func fast     +85.9 ps      +0.4 ps       (T17: -4.3 ps into queue 3's macro)
+shift slow    +527.6 ps     -2.1 ps       inside ``u_port5``, ``u_enable.read_up``
+                                          into ``u_up_sync``'s first stage
+shift fast    +665.4 ps     -30.9 ps      ``scan_out[34]`` (T17 -28.8 ps)
+============  ============  ============  ===========================================
+
+Sign-off, timing the partitions by their Liberty views, meets setup on
+the request inputs. The view's input arcs do not carry the cost of the
+slew that the top's long wire brings to the partition pin, so the top's
+repair leaves that wire with one repeater; the next pass gives the top's
+repair a slew limit at the partition pins, or the view a max_transition
+on its inputs. The shift hold miss at ``u_up_sync`` is a synchronizer
+first stage that the partition's own shift exceptions do not name; the
+partition meets it alone (+5.8 ps in shift at the fast corner).

@@ -10,54 +10,37 @@ corner (SS, 0.63 V, 100 C) as one top level, `sam_top`, around eight copies
 of the hardened port partition `sam_port` and sixteen `fakeregfile_64x64`
 queue macros.
 
-![Routed top, run T17](runs/sam_top_route.png)
+![Routed top, run T18](runs/sam_top_route.png)
 
-The picture is the finished top of run T17 (fresh clone of `f88a189`): eight partitions in two rows
+The picture is the finished top of run T18 (`594b5dc`): eight partitions in two rows
 around the queue cluster at the band's centre, with the crossbar's wires
 on M6 and M7 between them and the denser power mesh over the cluster's
 columns.
 
 **Status: the partition is signed off, the top is not.** The latest run
-(runs/closure_run.rst) built both levels with `make signoff THREADS=8
-SIGNOFF_JOBS=4` from a fresh clone of `f88a189` into an empty build folder,
-and each level was judged again from the project's root with the locked
-limits compared.
+(runs/closure_run2.rst) built the top T18 with `make signoff THREADS=10
+SIGNOFF_JOBS=4` at `594b5dc`, on the partition R10 that the closure run
+(runs/closure_run.rst) built from a fresh clone of `f88a189`, whose
+inputs have not changed since; each level was judged again from the
+project's root with the locked limits compared.
 
 The partition R10 ends in SIGNOFF PASS, with `--record` (27 passed) and
 with `--release` (28 passed): setup +5.5 ps at the slow corner, hold
 +6.7 ps in func and +5.8 ps in shift at the fast one, clock-pin slew
-53.3 ps, IR drop 0.343%, mutants 26 of 30.
+53.3 ps, IR drop 0.343%, mutants 26 of 30. The run at `594b5dc` passed
+it again (27 passed).
 
-The top T17 ends in SIGNOFF FAIL. Three changes of this pass work as
-intended: the request inputs carry no hold buffers (the route laid their
-wires, and the ECO rerouted 521 nets where T16's rerouted 1,818), the
-scan inputs' first registers behind the queue groups' clock gates now
-meet shift hold (T16: `scan_in[33]` -133.8 ps), and mem_clk passes the
-clock report (skew 69.7 ps against 80 ps, worst clock-pin slew 36.7 ps;
-T16 134.2 ps and 187.2 ps). Two items fail that are not on the pending
-list of the run:
-
-- Setup at the slow corner misses by 111.8 ps on the 33 channel credit
-  inputs into the queues' outstanding counters, whose nets carry four
-  hold repair buffers each; T16 met setup by +5.7 ps. Which hold session
-  placed them is not yet traced.
-- LVS finds 8 shorts between nets, and sign-off's routing check fails on
-  16 of its 20 rules (cut shorts and spacing on V4 to V6 and M4 to M6). The ECO's route, as the flow sets it
-  (30 passes), was still at 90 violations after 4 passes of five to six
-  minutes, so it was stopped and run again by hand with 5 passes to fit
-  sign-off into the session; the shorts are among the 90 violations it
-  left. T17 is therefore not exactly what `make signoff` at this commit
-  builds.
+VERDICT_T18
 
 Two rows of the pending list are limits of the command, whose mean clock
 arrival at the top leaves the partitions' registers out: the
-`p<i>_req_ready` outputs (-131.7 ps at the slow corner) and the request
-inputs' hold in func (-89.3 ps at the fast corner, every miss a request
+`p<i>_req_ready` outputs (-135.3 ps at the slow corner) and the request
+inputs' hold in func (-97.2 ps at the slow corner, every miss a request
 input). Flat timing across both levels, which counts both from the port
-registers, stands in for them. In shift the only misses left are request
-inputs too (-55.3 ps), but there flat timing misses by 7.7 ps as well, so
-that row stays open. Flat timing also fails on the credit inputs' setup
-(-112.2 ps) and one func hold path at the fast corner (-4.3 ps).
+registers, stands in for them, and meets hold in func at the fast corner
+(+0.4 ps). Flat timing itself fails on setup at the slow corner on the
+request wires into the partitions (-57.0 ps), which the partition's
+Liberty view hides from the top (see the weaknesses below).
 
 ## Targets and results
 
@@ -66,26 +49,26 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock, slow corner | 941 ps | sam_port R10 +5.5 ps (sign-off); sam_top T17 -111.8 ps (sign-off, the channel credit inputs, whose nets carry hold buffers); T16 +5.7 ps, T15 -37.0 ps | R10 and T17 sign-off, closure run from a fresh clone of f88a189 |
-| arbitration loop | 941 ps | T17 routed -53.6 ps before the ECO and +10.0 ps in the ECO's estimate after 151 threshold swaps; in sign-off the worst setup path is now the credit inputs, not the loop; T16 +5.7 ps | T17, closure run |
+| clock, slow corner | 941 ps | sam_port R10 +5.5 ps (sign-off); sam_top T18: every setup endpoint met in sign-off at the slow corner except the `req_ready` outputs, counted from the clock pin (tool row, -135.3 ps); T17 -111.8 ps on the credit inputs | R10 sign-off (closure run); T18 sign-off at 594b5dc |
+| arbitration loop | 941 ps | T18 routed -56.2 ps before the ECO, +9.0 ps in the ECO's estimate after 159 threshold swaps, +10.6 ps on the ECO route's extraction, met in sign-off; T17 -31.1 ps after its ECO route | T18, closure run 2 |
 | throughput | at least 7.95 bursts per cycle | 8.0007 | bench workload in R9's sign-off |
 | port rate | one burst per cycle per port | 1.0000 on every port_rate pattern | bench port_rate in R9's sign-off |
 | first burst | at most 13 core cycles | 10, requests to drained queues included | bench latency in R9's sign-off |
-| placed cells | about 208,000 | 201,030 placed (8 x 21,973 + 25,246, release run); 210,515 after the tree, repair and T17's ECO (check-targets) | R9 and T15 placement; T17 |
-| top's own cells | planned 16,000 | 25,246 placed (T15); 27,357 on T16's finished layout | T15 placement; T16 |
+| placed cells | about 208,000 | 201,030 placed (8 x 21,973 + 25,246, release run); 210,302 after the tree, repair and T18's ECO (check-targets) | R9 and T15 placement; T18 |
+| top's own cells | planned 16,000 | 25,246 placed (T15); 26,998 on T18's finished layout (sign-off's count) | T15 placement; T18 |
 | outline | 2:1, long edge south, at most 103,859 um2 | 455.76 x 227.88 um (103,858.59 um2), 2.000:1 | every top since T4 |
 | partition outline | at most 6,654 um2 | 99.36 x 66.96 um (6,653.15 um2) | R9 sign-off |
 | partition start utilization | 58% | 57.5% of the core at the floorplan (58.0% at the freeze) | R9 |
 | channels between partitions | at most 12 um | 11.664 um | every top since T4 |
-| SLVT share | at most 28% | 7.2% in the partition (1,648 of 22,913, R10); 7.2% block-wide (15,067 of 210,515, T17) | check-targets, closure run |
-| core_clk insertion, skew | 590 ps, 100 ps | T17, slow corner: 234.7 to 506.9 ps, skew 82.2 ps (fast 52.0 ps), pass; R10 alone 167.3 to 263.4 ps, skew 68.4 ps | clock-report, closure run |
-| cfg_clk, p_clk, mem_clk trees | 700; 590 and 100; 350 and 80 ps | T17, slow corner: cfg_clk 466.9 to 567.2 ps, pass; p_clk 181.4 to 286.1 ps, skew 29.1 ps, pass; mem_clk 191.9 to 292.5 ps, skew 69.7 ps, pass (T16 134.2 ps, failed) | clock-report, closure run |
-| static IR drop | 2.5% (0.4% partition, 2.1% top) | sam_port R10 0.343% (2.4 mV); sam_top T17 1.90% on VDD and 1.92% on VSS, pass, estimate | R10 and T17 sign-off |
-| idle power | at most 15% of full load | 14.1% (14.24 of 100.68 mW, standard cells, typical corner), pass | idle-power on T17 |
-| routing layers | partition M1 to M5, top M1 to M7 | partition R10 routed clean on M2 to M5; top on M2 to M7, with 7 router violations after the route stage and 90 after T17's ECO route bounded by hand at 5 passes, 8 of them shorts that LVS finds (T16: 427, none traced by LVS) | R10, T17 |
-| mutants | 26 of 30, 14 of 20 (top); 85% (partition) | partition 26 of 30 (86.7%), control 20 of 20 (R10); top 29 of 30 and 19 of 20 (T16) | R10 sign-off, closure run; T16 sign-off |
-| CI (`.ci/run`) | about 20 minutes | 18.2 minutes on a clean clone of f88a189 with 4 placement threads and 2 sign-off jobs, empty HOME, passed | f88a189 |
-| coverage | 90% lines and branches | partition 100%, top pass | R10 and T17 sign-off, closure run |
+| SLVT share | at most 28% | 7.2% in the partition (1,648 of 22,913, R10); 7.2% block-wide (15,093 of 210,302, T18) | check-targets, closure runs |
+| core_clk insertion, skew | 590 ps, 100 ps | T18, slow corner: 222.3 to 495.9 ps, skew 80.9 ps (fast 54.1 ps), pass; R10 alone 167.3 to 263.4 ps, skew 68.4 ps | clock-report, T18 |
+| cfg_clk, p_clk, mem_clk trees | 700; 590 and 100; 350 and 80 ps | T18, slow corner: cfg_clk 455.2 to 549.4 ps, pass; p_clk skew 29.1 ps, pass (p_clk0 196.5 to 255.1 ps); mem_clk 201.7 to 299.3 ps, skew 65.6 ps, pass | clock-report, T18 |
+| static IR drop | 2.5% (0.4% partition, 2.1% top) | sam_port R10 0.343% (2.4 mV); sam_top T18 1.92% (13.5 mV), pass, estimate | R10 and T18 sign-off |
+| idle power | at most 15% of full load | 14.1% (14.22 of 100.67 mW, standard cells, typical corner), pass | idle-power on T18 |
+| routing layers | partition M1 to M5, top M1 to M7 | partition R10 routed clean on M2 to M5; top on M2 to M7, with 5 router violations after the route stage and 2 after T18's ECO route (30 passes), one of them a short on M6 at queue 12's macro pins that LVS finds; DRC passes (T18) | R10, T18 |
+| mutants | 26 of 30, 14 of 20 (top); 85% (partition) | partition 26 of 30 (86.7%), control 20 of 20 (R10); top 100%, control 95% (T18) | R10 sign-off, closure run; T18 sign-off |
+| CI (`.ci/run`) | about 20 minutes | 11 minutes on a clean clone of d0eb99b, beside the top's route, empty HOME, passed | d0eb99b |
+| coverage | 90% lines and branches | partition 100%, top 100% lines and branches | R10 and T18 sign-off |
 
 Known weaknesses, each found by a run or a check and not yet mended:
 
@@ -123,15 +106,25 @@ Known weaknesses, each found by a run or a check and not yet mended:
 - The request inputs' hold is met where the specification counts it, at
   the port registers inside the partitions, so the flow leaves them out
   of hold repair from the tree stage on (`hold_skip_inputs`). In shift
-  their D paths into the port FIFO still miss in sign-off (-55.3 ps) and
-  in flat timing (-7.7 ps at the slow corner), and a shift exception on
-  those D pins cannot stand, because sign-off's constrained check keeps a
-  hold check on every clocked input.
-- On T17 the channel credit inputs carry four hold repair buffers each and
-  miss setup by 111.8 ps at the slow corner (T16 met setup). The shift
-  sessions buffer the credit nets (`shift_hold_inputs`), and since this
-  pass they time the registers behind the clock gates too; the session
-  that placed the buffers is not yet traced.
+  the data inputs count from a quarter period after the `scan_clk` edge,
+  the earliest that a tester driving at mid-cycle changes them (before
+  T18 the constraints gave 0, a tester driving on the edge, and the
+  request inputs missed shift hold by 55.3 ps on T17).
+- The top's long request wires into the partitions are under-repeated:
+  flat timing reads -57.0 ps of setup at the slow corner on T18
+  (`p5_req_addr[18]`: a BUFx6f at the top drives 47 fF into the
+  partition's first hold buffer, whose delay at that slew is 364 ps),
+  where sign-off, timing the partition by its Liberty view, meets setup.
+  The view does not carry that slew's cost, so the top's repair does not
+  see it (T16: -74.2 ps, same cause).
+- Flat timing in shift misses hold by 2.1 ps at the slow corner inside a
+  partition, at `u_enable.u_up_sync`'s first stage, which the partition's
+  own shift exceptions do not name, and by 30.9 ps at the fast corner on
+  `scan_out[34]`, where sign-off's output hold passes (T18).
+- On T17 the channel credit inputs missed setup by 111.8 ps, because the
+  ECO's `shift_fast` session had buffered their nets (four hold buffers
+  each, `shift_hold_inputs`) for a shift hold count from an earliest
+  arrival of 0. T18 removes both, and meets setup (runs/closure_run2.rst).
 - In shift mode every clock is scan_clk, and the functional crossings
   became paths inside one clock that missed hold through their different
   trees. Shift-only exceptions now remove their hold checks, and
@@ -139,9 +132,11 @@ Known weaknesses, each found by a run or a check and not yet mended:
   endpoint named captures its scan input while scan_en is 1. A capture
   cycle with scan_en at 0 is not timed in any mode. Functional inputs keep
   their hold check in shift, because sign-off requires it of a clocked
-  port. The ECO's shift sessions buffer only the nets of the scan ports and
-  the channel credits, and pad scan data pins that miss in front of the
-  pin (4 pins on T17). Every shift session moves scan_en's case analysis
+  port. The ECO's shift sessions buffer only the nets of the scan ports,
+  and pad scan data pins that miss in front of the pin (4 pins on T17 and
+  T18). They see no functional path, and on T18 the `shift_fast` session
+  estimated one at -1.6 ps (a queue group's `grant_enable` into queue 8's
+  write enable at the fast corner). Every shift session moves scan_en's case analysis
   from the port to the scan flops' SE pins, so the registers behind the
   clock gates are timed; on T17 the scan inputs' first registers meet
   shift hold, where T16 missed by 133.8 ps at `scan_in[33]`.
@@ -150,17 +145,20 @@ Known weaknesses, each found by a run or a check and not yet mended:
   side to see it empty (plan, section 10.3). The idle power target assumes
   empty queues and is met, but no check measures the gate closing except
   the latency run's lower bound.
-- The top's detailed route took 173 minutes on T17 (135 on T15) and
-  needed its bound of 30 passes, ending at 7 violations. The ECO's route
-  of 521 changed nets took five to six minutes a pass and stood at 90
-  violations after 4 passes, so on T17 it was stopped and bounded by hand
-  at 5 passes; 8 of the 90 violations it left are shorts that LVS finds.
-  Its global route counts only its own nets' demand and lays them over
-  the crossbar's M6 and M7 tracks (T16: 427 violations). T17 met no
-  DRT-1231 stop.
-- Threshold swaps on the routed database, tried after the ECO's route,
-  destroyed the wires of the swapped cells' nets, so setup is mended only
-  before that route.
+- The top's detailed route took 127 minutes on T18 at ten threads (173
+  on T17 at eight) and needed its bound of 30 passes, ending at 5
+  violations. The ECO's route of 280 changed nets (T17: 521) took 87
+  minutes and its 30 passes too, and left 2 violations at queue 12's
+  macro pins, one of them a short on M6 that LVS finds. Its global route
+  counts only its own nets' demand and lays them over the crossbar's M6
+  and M7 tracks. Neither met a DRT-1231 stop.
+- Threshold swaps on the routed and extracted wires now run in a session
+  of their own after the ECO's route (`5_eco_swap.tcl`). On T16 they were
+  tried inside the route session and destroyed the wires of the swapped
+  cells' nets, because `repair_timing` takes its parasitics from the
+  detailed route when every net is routed; the session holds that check
+  at 0 while it repairs and stops if any net loses its wires. On T18 it
+  found nothing to swap.
 
 Cell counts leave out taps and fill. The top's own count is over its plan
 mostly because of 1,549 tie cells on the queue macros' constant pins and the
