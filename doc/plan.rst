@@ -659,7 +659,12 @@ on the request inputs, routes the loop at -53.6 ps before the ECO and
 +10.0 ps in the ECO's estimate after 151 swaps; its sign-off's worst setup
 path is the channel credit inputs instead (-111.8 ps), its ``core_clk``
 reads 234.7 to 506.9 ps with 82.2 ps of skew, ``mem_clk`` 191.9 to
-292.5 ps with 69.7 ps, and its IR drop 1.90% (runs/closure_run.rst).
+292.5 ps with 69.7 ps, and its IR drop 1.90% (runs/closure_run.rst). T18,
+built again at ``594b5dc`` on the same partition, routes the loop at
+-56.2 ps before the ECO and +9.0 ps in its estimate after 159 swaps, and
+meets it in sign-off with +10.6 ps into queue 9's macro; its ``core_clk``
+reads 222.3 to 495.9 ps with 80.9 ps of skew and its IR drop 1.92%
+(runs/closure_run2.rst).
 
 The cell counts are those of the release run's placements, on the RTL
 changed after the freeze (section 10) with the outline kept; the
