@@ -172,15 +172,17 @@ Release 1.0 is not yet cut. Its candidate was the release run
 `signoff run --release` ran on the partition only. The closure run
 (runs/closure_run.rst) is the second fresh-clone `make signoff`, at
 `f88a189`: its partition R10 passes with `--release` (SIGNOFF PASS, 28
-passed), and its top T17 fails with `--release` as with `--record`, on
-the two items above and on every open row of `signoff/pending`. Because
-T17's ECO route was bounded by hand, that run is not exactly what `make
-signoff` at its commit builds, so 1.0 waits for a run that is. The block
-user gets, at the latest commit, the RTL and bench, the constraints of
-both modes, the flow that rebuilds both layouts with `make signoff`, the
-views that `make views` writes from them (listed below; built and read
-back on R10 and T17), the integration notes (`doc/integration.rst`) and
-the list of open items (`signoff/pending`). The design is not signed off.
+passed). The top T18 (runs/closure_run2.rst) was built by `make signoff`
+at `594b5dc` on R10 in that run's build folder, not from a fresh clone,
+and fails with `--release`, which allows nothing open, on the pending
+rows: the command's two tool rows and the one short at queue 12's macro
+pins. 1.0 waits for a fresh-clone run whose top has no short left. The
+block user gets, at the latest commit, the RTL and bench, the
+constraints of both modes, the flow that rebuilds both layouts with `make
+signoff`, the views that `make views` writes from them (listed below;
+built and read back on R10 and T18), the integration notes
+(`doc/integration.rst`) and the list of open items (`signoff/pending`).
+The design is not signed off.
 
 ## RTL freeze
 
