@@ -203,3 +203,44 @@ repair a slew limit at the partition pins, or the view a max_transition
 on its inputs. The shift hold miss at ``u_up_sync`` is a synchronizer
 first stage that the partition's own shift exceptions do not name; the
 partition meets it alone (+5.8 ps in shift at the fast corner).
+
+The views of both levels were built from R10 and T18 with ``make views``
+and read back (``rc=0``).
+
+5 Verdicts, open items and next pass
+====================================
+
+==========  =====================  ==========================================
+level       run                    verdict
+==========  =====================  ==========================================
+R10         in the run's folder    SIGNOFF PASS, 27 passed
+T18         in the run's folder    SIGNOFF FAIL: slack and routing on T17's
+                                   pending rows (two with nothing left under
+                                   them, no row for the routing short), and
+                                   record (hold moved from T17's figure)
+T18         ``--record``, root     SIGNOFF OPEN: 26 passed; open: slack
+                                   (tool rows), lvs and routing (the short
+                                   and the spacing violation)
+T18         ``--release``, root    fails lvs, slack and routing, which
+                                   ``--release`` allows no open row in;
+                                   its DRC had not finished when this was
+                                   written, and the session's end stopped it
+==========  =====================  ==========================================
+
+The pending list for T18 (``f4852b0``) holds the two tool rows
+(``req_ready`` and request-input hold in func, with flat timing standing
+in), the short at queue 12's macro pins under LVS and routing, the
+spacing violation beside it, and flat timing.
+
+Against T17 this run closed setup on the credit inputs, hold in shift,
+and all but two of the ECO route's violations; DRC passes, and the
+crossbar's loop meets setup in sign-off. The next pass:
+
+- ends the ECO stage with a second round on the ECO route's own report
+  (destroy the named nets' wires and route them again), as a top-only
+  session in the ECO stage, for the short and the spacing violation;
+- gives the top's repair a slew limit at the partition pins, so that the
+  request wires into the partitions get their repeaters (flat setup);
+- names ``u_enable.u_up_sync``'s first stage in the partition's shift
+  exceptions, with its proof in ``scripts/check_shift_exceptions``;
+- builds both levels once more from a fresh clone for release 1.0.

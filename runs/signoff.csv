@@ -26,17 +26,17 @@ sam_top,bench_idle_start_ns,4599.14
 sam_top,bench_load_end_ns,4473.04
 sam_top,bench_load_start_ns,614.944
 sam_top,bench_port_rate,1
-sam_top,cell_area_um2,3548.35
+sam_top,cell_area_um2,3529.61
 sam_top,core_area_um2,103612
 sam_top,die_area_um2,103859
 sam_top,die_aspect_ratio,2
 sam_top,excepted_endpoints,1115
 sam_top,exceptions,12
-sam_top,hold_slack_ns,-0.133849
+sam_top,hold_slack_ns,-0.097242
 sam_top,max_delays_ns,0.941
 sam_top,period_ns,0.941
-sam_top,power_mw,194.438
-sam_top,setup_slack_ns,-0.13053
+sam_top,power_mw,194.387
+sam_top,setup_slack_ns,-0.135252
 sam_top,synth_cells,20105
 sam_top,timed_endpoints,17011
-sam_top,wire_length_um,993582
+sam_top,wire_length_um,994215

@@ -30,7 +30,17 @@ with `--release` (28 passed): setup +5.5 ps at the slow corner, hold
 53.3 ps, IR drop 0.343%, mutants 26 of 30. The run at `594b5dc` passed
 it again (27 passed).
 
-VERDICT_T18
+The top T18 ends in SIGNOFF OPEN from the root with `--record` (26
+passed; open: slack, lvs, routing). Every failing item is on the pending
+list. Setup is met at every register and macro endpoint (+10.6 ps into
+queue 9's macro at the slow corner; T17 missed by 111.8 ps on the credit
+inputs, whose nets the ECO's shift session had buffered), hold in shift
+is met (+2.9 ps at the fast corner; T17 -55.3 ps), DRC, clocks, IR drop
+(1.92%) and mutants (100%) pass. What stays open besides the command's
+two tool rows is one short on M6 and one M4 spacing violation at queue
+12's macro pins, the two violations that the ECO's route left after its
+30 passes; LVS finds the short. `--release` fails on these open rows, as
+it must.
 
 Two rows of the pending list are limits of the command, whose mean clock
 arrival at the top leaves the partitions' registers out: the
