@@ -8,6 +8,10 @@ SHELL        := /bin/bash
 .SECONDARY:
 
 THREADS      ?= 4
+# A level's own thread count, THREADS_sam_port=N or THREADS_sam_top=N,
+# overrides THREADS for that level's stages. A stage repeats exactly at a
+# fixed thread count, so a run names the count of each level.
+block_threads = $(or $(THREADS_$(1)),$(THREADS))
 # The table depth is the partition's parameter default, so that the RTL
 # and every netlist agree. ORT_DEPTH=N overrides it for a depth trial.
 ORT_DEPTH    ?= $(shell sed -n 's/.*parameter int ORT_DEPTH *= *\([0-9]*\).*/\1/p' rtl/sam_port.sv)
@@ -63,7 +67,7 @@ define openroad_stage
 	  ROUTE_PASSES=$(call route_passes,$(1)) ROUTE_KEEP_VIOLATIONS=$(call route_keep,$(1)) \
 	  PARTITION_VIEWS=$(if $(filter 5_eco 6_finish,$(2)),$(PARTITION_VIEWS),$(PARTITION_BUILD_VIEWS)) \
 	  /usr/bin/time -f '$(2) %e s, %M kB' -o $(@D)/logs/$(2).time \
-	  openroad -exit -no_init -no_splash -threads $(THREADS) \
+	  openroad -exit -no_init -no_splash -threads $(call block_threads,$(1)) \
 	  flow/stages/$(2).tcl > $(@D)/logs/$(2).log 2>&1 || { tail -5 $(@D)/logs/$(2).log; exit 1; }
 	@cat $(@D)/logs/$(2).time
 endef
@@ -122,7 +126,7 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.sum
 	  case $$session in shift_*) mode=shift; corner=$${session#shift_};; esac; \
 	  BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(SDC_$*) CORNERS=$$corner SIGNOFF_MODE=$$mode PARTITION_VIEWS=$(PARTITION_BUILD_VIEWS) \
 	    /usr/bin/time -f "$$name %e s, %M kB" -o $(@D)/logs/$$name.time \
-	    openroad -exit -no_init -no_splash -threads $(THREADS) \
+	    openroad -exit -no_init -no_splash -threads $(call block_threads,$*) \
 	    flow/stages/4_hold.tcl > $(@D)/logs/$$name.log 2>&1 || { tail -5 $(@D)/logs/$$name.log; exit 1; }; \
 	  cat $(@D)/logs/$$name.time; \
 	done
@@ -190,27 +194,28 @@ eco_setup  = $(or $(ECO_SETUP),$(ECO_SETUP_$(1)),0)
 # a session of its own. A last session routes the nets whose wires the
 # repairs destroyed.
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.sum
-	@rm -f $@; first=1; for session in $(call eco_corners,$*); do \
+	@rm -f $@ $(@D)/reports/5_eco_drc.rpt; first=1; for session in $(call eco_corners,$*); do \
 	  name=$${session/+/_}; mode=func; corners=$${session/+/ }; \
 	  case $$session in shift_*) mode=shift; corners=$${corners#shift_};; esac; \
 	  corner=$${corners%% *}; \
 	  BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(SDC_$*) CORNERS=$$corner ECO_FIRST=$$first PARTITION_VIEWS=$(PARTITION_VIEWS) \
-	    openroad -exit -no_init -no_splash -threads $(THREADS) \
+	    openroad -exit -no_init -no_splash -threads $(call block_threads,$*) \
 	    flow/stages/5_extract.tcl > $(@D)/logs/5_extract_$$corner.log 2>&1 || { tail -5 $(@D)/logs/5_extract_$$corner.log; exit 1; }; \
 	  BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(SDC_$*) CORNERS="$$corners" SIGNOFF_MODE=$$mode ECO_FIRST=$$first PARTITION_VIEWS=$(PARTITION_VIEWS) \
 	    ROUTE_PASSES=$(call route_passes,$*) ROUTE_KEEP_VIOLATIONS=$(call route_keep,$*) \
 	    ECO_REPAIR=$(call eco_repair,$*) ECO_SETUP=$(call eco_setup,$*) \
 	    /usr/bin/time -f "5_eco_$$name %e s, %M kB" -o $(@D)/logs/5_eco_$$name.time \
-	    openroad -exit -no_init -no_splash -threads $(THREADS) \
+	    openroad -exit -no_init -no_splash -threads $(call block_threads,$*) \
 	    flow/stages/5_eco.tcl > $(@D)/logs/5_eco_$$name.log 2>&1 || { tail -5 $(@D)/logs/5_eco_$$name.log; exit 1; }; \
 	  cat $(@D)/logs/5_eco_$$name.time; grep '^eco:' $(@D)/logs/5_eco_$$name.log; first=0; \
 	done; \
 	BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(SDC_$*) CORNERS=slow PARTITION_VIEWS=$(PARTITION_VIEWS) \
 	  ROUTE_PASSES=$(call route_passes,$*) ROUTE_KEEP_VIOLATIONS=$(call route_keep,$*) \
 	  /usr/bin/time -f "5_eco_route %e s, %M kB" -o $(@D)/logs/5_eco_route.time \
-	  openroad -exit -no_init -no_splash -threads $(THREADS) \
+	  openroad -exit -no_init -no_splash -threads $(call block_threads,$*) \
 	  flow/stages/5_eco_route.tcl > $(@D)/logs/5_eco_route.log 2>&1 || { tail -5 $(@D)/logs/5_eco_route.log; exit 1; }; \
 	cat $(@D)/logs/5_eco_route.time; grep '^eco:' $(@D)/logs/5_eco_route.log; \
+	test -f $(@D)/reports/5_eco_drc.rpt || : > $(@D)/reports/5_eco_drc.rpt; \
 	$(if $(filter 1,$(call eco_setup,$*)),$(call eco_swap,$*)) touch $@
 
 # With setup sizing on, a last session swaps threshold twins for setup on
@@ -218,13 +223,28 @@ $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.sum
 define eco_swap
 BLOCK=$(1) BUILD_DIR=$(@D) SDC_FILE=$(SDC_$(1)) CORNERS=slow PARTITION_VIEWS=$(PARTITION_VIEWS) \
 	  /usr/bin/time -f "5_eco_swap %e s, %M kB" -o $(@D)/logs/5_eco_swap.time \
-	  openroad -exit -no_init -no_splash -threads $(THREADS) \
+	  openroad -exit -no_init -no_splash -threads $(call block_threads,$(1)) \
 	  flow/stages/5_eco_swap.tcl > $(@D)/logs/5_eco_swap.log 2>&1 || { tail -5 $(@D)/logs/5_eco_swap.log; exit 1; }; \
 	cat $(@D)/logs/5_eco_swap.time; grep '^eco:' $(@D)/logs/5_eco_swap.log;
 endef
 
+# Route repair around the violations that the ECO route kept: the wires of
+# every net in a window around each are laid again (5_eco_fix.tcl). The
+# ECO recipe leaves an empty report where its route had nothing to lay, and
+# with no violation the stage copies the database.
+$(BUILD)/%/5_fix.sum: $(BUILD)/%/5_eco.odb FORCE
+	$(call input_hash,$< flow/stages/5_eco_fix.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(FINAL_VIEWS_$*),$(call route_settings,$*))
+
+$(BUILD)/%/5_fix.odb: $(BUILD)/%/5_fix.sum
+	BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(SDC_$*) CORNERS=slow PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	  ROUTE_PASSES=$(call route_passes,$*) ROUTE_KEEP_VIOLATIONS=$(call route_keep,$*) \
+	  /usr/bin/time -f '5_fix %e s, %M kB' -o $(@D)/logs/5_fix.time \
+	  openroad -exit -no_init -no_splash -threads $(call block_threads,$*) \
+	  flow/stages/5_eco_fix.tcl > $(@D)/logs/5_fix.log 2>&1 || { tail -5 $(@D)/logs/5_fix.log; exit 1; }
+	@cat $(@D)/logs/5_fix.time; grep '^fix:' $(@D)/logs/5_fix.log
+
 # The final stage writes the database, DEF, netlist and GDS together.
-$(BUILD)/%/6_final.sum: $(BUILD)/%/5_eco.odb FORCE
+$(BUILD)/%/6_final.sum: $(BUILD)/%/5_fix.odb FORCE
 	$(call input_hash,$< flow/stages/6_finish.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(FINAL_VIEWS_$*))
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.sum
@@ -239,7 +259,7 @@ $(BUILD)/%/6_final.gds $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v: $(BUILD)/%/6
 
 define picture
 	BLOCK=$(1) BUILD_DIR=$(@D) STAGE=$(2) QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init -no_splash -threads $(THREADS) \
+	  openroad -exit -no_init -no_splash -threads $(call block_threads,$(1)) \
 	  flow/stages/picture.tcl > $(@D)/logs/$(2)_picture.log 2>&1
 endef
 

@@ -9,7 +9,8 @@ source flow/$block/setup.tcl
 source flow/common/platform.tcl
 source flow/common/procs.tcl
 
-read_db $build_dir/5_eco.odb
+# The route repair (5_eco_fix.tcl) writes the closing database.
+read_db $build_dir/5_fix.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

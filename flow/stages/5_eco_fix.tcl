@@ -1,0 +1,185 @@
+# ============================================================================
+# 5_eco_fix.tcl  route repair around the violations that the ECO route kept
+# ============================================================================
+
+# The top's ECO route (5_eco_route.tcl) keeps what violations it cannot
+# clear in its passes. On T18 it stood at 2 from its 13th pass to its 30th,
+# a short on M6 and a spacing to a macro pin on M4, both at the write-data
+# pins of queue 12's macro, where the merge stage's OR gates below the
+# macro reach up the pin channel. The router had kept every neighbouring
+# wire in place for seventeen passes. This stage destroys the wires of
+# every net with a pin or a violation inside a window around each
+# violation left in 5_eco_drc.rpt, so that the router lays that corner of
+# the channel again as a whole, and routes once more. With no violation
+# left by the ECO route it copies the database.
+#
+# It reads the database from disk and writes it ahead of extraction, which
+# drops the router's patches (as 5_eco_route.tcl).
+
+set block     $::env(BLOCK)
+set build_dir $::env(BUILD_DIR)
+
+source flow/$block/setup.tcl
+source flow/common/platform.tcl
+source flow/common/procs.tcl
+
+proc step_done {name start} {
+  puts [format "fix: %-20s %7.1f s" $name [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
+
+# Half-width of the window around each violation's box, in um: at the
+# macro's pin edge (pins on a 0.096 um pitch) it takes in some forty pins'
+# nets and the standard cells beside the halo.
+set window_um 2.0
+
+# ----------------------------------------------------------------------------
+# Violations left by the ECO route
+# ----------------------------------------------------------------------------
+
+set report $build_dir/reports/5_eco_drc.rpt
+if {![file exists $report]} {
+  error "5_eco_fix: $report is missing; the ECO route writes it on every run"
+}
+set channel [open $report]
+set text [read $channel]
+close $channel
+
+set boxes {}
+set report_nets {}
+set count 0
+foreach line [split $text "\n"] {
+  if {[regexp {^violation type:} $line]} {
+    incr count
+  } elseif {[regexp {^\s*srcs:} $line]} {
+    foreach name [regexp -all -inline {net:\S+} $line] {
+      lappend report_nets [string range $name 4 end]
+    }
+  } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+               $line -> x0 y0 x1 y1 layer]} {
+    lappend boxes [list $x0 $y0 $x1 $y1 $layer]
+  } elseif {[regexp {^\s*(comment|type|\[)} $line] || [string trim $line] eq ""} {
+    continue
+  } elseif {![regexp {^\s*(srcs|bbox)} $line]} {
+    error "5_eco_fix: unparsed line in $report: $line"
+  }
+}
+if {[llength $boxes] != $count} {
+  error "5_eco_fix: $count violations in $report but [llength $boxes] boxes read"
+}
+puts "fix: $count violations left by the ECO route"
+
+if {$count == 0} {
+  file copy -force $build_dir/5_eco.odb $build_dir/5_fix.odb
+  puts "fix: nothing to repair, 5_eco.odb copied"
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Nets in the windows
+# ----------------------------------------------------------------------------
+
+read_db $build_dir/5_eco.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source flow/common/parasitics.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block_db [ord::get_db_block]
+set dbu [$block_db getDbUnitsPerMicron]
+set windows {}
+foreach box $boxes {
+  lassign $box x0 y0 x1 y1 layer
+  lappend windows [list \
+    [expr {round(($x0 - $window_um) * $dbu)}] [expr {round(($y0 - $window_um) * $dbu)}] \
+    [expr {round(($x1 + $window_um) * $dbu)}] [expr {round(($y1 + $window_um) * $dbu)}]]
+}
+
+proc overlaps {rect windows} {
+  lassign $rect ax0 ay0 ax1 ay1
+  foreach window $windows {
+    lassign $window bx0 by0 bx1 by1
+    if {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set victims {}
+foreach name $report_nets {
+  set net [$block_db findNet $name]
+  if {$net eq "NULL"} {
+    error "5_eco_fix: $name of $report is not in the database"
+  }
+  dict set victims $name $net
+}
+foreach inst [$block_db getInsts] {
+  set box [$inst getBBox]
+  if {![overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $windows]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[overlaps [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] $windows]} {
+      dict set victims [$net getName] $net
+    }
+  }
+}
+
+set destroyed 0
+foreach name [lsort [dict keys $victims]] {
+  set net [dict get $victims $name]
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "fix: wires of $destroyed nets destroyed in [llength $windows] windows of +-$window_um um"
+if {$destroyed == 0} {
+  error "5_eco_fix: no wire lay in the windows of $report"
+}
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+set critical_args {}
+if {[info exists route_critical_nets]} {
+  set critical_args [list -critical_nets_percentage $route_critical_nets -resistance_aware]
+}
+set start [clock milliseconds]
+global_route \
+  -congestion_report_file $build_dir/reports/5_fix_congestion.rpt \
+  -allow_congestion \
+  -verbose \
+  {*}$critical_args
+step_done "global route" $start
+
+set start [clock milliseconds]
+set pass_args {}
+if {[info exists ::env(ROUTE_PASSES)] && $::env(ROUTE_PASSES) ne ""} {
+  set pass_args [list -droute_end_iter [expr {$::env(ROUTE_PASSES) - 1}]]
+}
+tee -file $build_dir/logs/5_fix_route.log [list detailed_route \
+  -output_drc $build_dir/reports/5_fix_drc.rpt -verbose 1 {*}$pass_args]
+step_done "detailed route" $start
+
+set violations [drt::detailed_route_num_drvs]
+puts "fix: detailed route left $violations violations"
+if {![design_is_routed]} {
+  error "unrouted nets remain after the route repair"
+}
+write_db $build_dir/5_fix.odb
+if {$violations > 0} {
+  if {![info exists ::env(ROUTE_KEEP_VIOLATIONS)] || !$::env(ROUTE_KEEP_VIOLATIONS)} {
+    error "the route repair left $violations violations"
+  }
+}
