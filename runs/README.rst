@@ -53,6 +53,8 @@ T16    sam_top   64     signoff    +5.7    0        +3.9   0         427     60,
 R10    sam_port  64     signoff    +5.5    0        +6.7   0         0       3,824       closure_run.rst
 T17    sam_top   64     signoff    -111.8  -698     \-     0         90      \-          closure_run.rst
 T18    sam_top   64     signoff    +10.6   0        \-     0         2       \-          closure_run2.rst
+R11    sam_port  64     signoff    +5.5    0        +6.7   0         0       3,824       closure_run3.rst
+T19    sam_top   64     eco        \-      \-       \-     0         1       \-          closure_run3.rst
 =====  ========  =====  =========  ======  =======  =====  ========  ======  ==========  =======================
 
 Route rows up to R3f give the timing of the clock-tree database that was
@@ -97,6 +99,14 @@ miss a request input), and in shift it meets hold (+2.9 ps at the fast
 corner). Its DRC column gives the ECO route's violations after its 30
 passes.
 
+R11 and T19 are the clean run from a fresh clone of ``6682617``
+(``closure_run3.rst``). R11 is R10 built again byte for byte and passes
+sign-off in the run and from the root. T19 repeats T18 through the ECO's
+route and went on through the route repair stage, whose router report is
+its DRC column; its sign-off had not run to its end when this table was
+written, so its timing columns are empty (the ECO route's extraction
+read T18's figures).
+
 T11 and T12 give the timing on the route's own SPEF with both corners
 loaded and T12 its hold from sign-off at the fast corner. R7e is R7 after
 the ECO stage, with the slow corner alone.
@@ -105,7 +115,7 @@ The pictures are the placed partition P11 (``sam_port_place.png``, the port
 FIFO in yellow by the east edge and the skid slots in orange along the band
 edge), the placed top T4 (``sam_top_place_density.png`` and
 ``sam_top_place_congestion.png``), the finished partition R8
-(``sam_port_route.png``), the finished top T18 (``sam_top_route.png``), and
+(``sam_port_route.png``), the finished top T19 (``sam_top_route.png``), and
 T8's wires over the queue cluster (``sam_top_route_cluster.png``).
 
 The first whole sign-off pass, on R4 and T9, is recorded in

@@ -18,6 +18,7 @@ R9, T15  fc1724a    0 / 3  0 / 3  0 / 0        0 / 3   0 / 0  0 / 0    1 / 0    
 R9, T16  e289cbc    0 / 2  0 / 6  0 / 0        0 / 3   0 / 0  0 / 0    0 / 0     2
 R10,T17  f88a189    0 / 3  0 / 6  0 / 0        0 / 0   0 / 0  0 / 2    0 / -     1
 R10,T18  594b5dc    0 / 2  0 / 3  0 / 0        0 / 0   0 / 0  0 / 4    0 / 0     1
+R11,T19  6682617    0 / -  0 / -  0 / -        0 / -   0 / -  0 / -    0 / -     -
 =======  =========  =====  =====  ===========  ======  =====  =======  ========  ===========
 
 The classes hold these sign-off checks: setup (``setup``, ``output_setup``),
@@ -89,3 +90,9 @@ timing: setup on the request wires into the partitions at the slow
 corner, and hold in shift at a partition's synchronizer and at
 ``scan_out[34]``.
 
+The seventh row is the clean run (``closure_run3.rst``) from a fresh
+clone of ``6682617``. Its partition R11, R10 built again byte for byte,
+has nothing open in the run and from the project's root. A dash stands
+where its top T19, built through the route repair but not yet judged
+when this table was written, gave nothing to count; the route repair
+left one M4 spacing violation and no short in the router's report.

@@ -10,22 +10,27 @@ corner (SS, 0.63 V, 100 C) as one top level, `sam_top`, around eight copies
 of the hardened port partition `sam_port` and sixteen `fakeregfile_64x64`
 queue macros.
 
-![Routed top, run T18](runs/sam_top_route.png)
+![Routed top, run T19](runs/sam_top_route.png)
 
-The picture is the finished top of run T18 (`594b5dc`): eight partitions in two rows
+The picture is the finished top of run T19 (clean run at `6682617`): eight partitions in two rows
 around the queue cluster at the band's centre, with the crossbar's wires
 on M6 and M7 between them and the denser power mesh over the cluster's
 columns.
 
 **Status: the partition is signed off, the top is not.** The latest run
-(runs/closure_run2.rst) built the top T18 with `make signoff THREADS=10
-SIGNOFF_JOBS=4` at `594b5dc`, on the partition R10 that the closure run
-(runs/closure_run.rst) built from a fresh clone of `f88a189`, whose
-inputs have not changed since; each level was judged again from the
-project's root with the locked limits compared.
+is a clean run (runs/closure_run3.rst): `make signoff THREADS=8
+THREADS_sam_port=8 THREADS_sam_top=14 SIGNOFF_JOBS=4` from a fresh clone
+of `6682617` into an empty build folder. Its partition R11 is R10 built
+again, byte for byte, and ends in SIGNOFF PASS in the run and from the
+project's root with `--record` (27 passed) and `--release` (28 passed).
+Its top T19 repeats T18 through the ECO's route, whose two violations at
+queue 12's macro pins (one a short on M6) the new route repair stage
+cleared, leaving one M4 spacing violation beside them and no short. T19 was built through the finish; its sign-off, in the run and from the root, has not yet run to its end, so the top is not judged on this run. The figures below for the top are
+therefore T18's (runs/closure_run2.rst, `594b5dc`), which T19 equals
+apart from the repaired nets.
 
-The partition R10 ends in SIGNOFF PASS, with `--record` (27 passed) and
-with `--release` (28 passed): setup +5.5 ps at the slow corner, hold
+The partition R10, which R11 repeats, ends in SIGNOFF PASS, with
+`--record` (27 passed) and with `--release` (28 passed): setup +5.5 ps at the slow corner, hold
 +6.7 ps in func and +5.8 ps in shift at the fast one, clock-pin slew
 53.3 ps, IR drop 0.343%, mutants 26 of 30. The run at `594b5dc` passed
 it again (27 passed).
@@ -75,7 +80,7 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 | cfg_clk, p_clk, mem_clk trees | 700; 590 and 100; 350 and 80 ps | T18, slow corner: cfg_clk 455.2 to 549.4 ps, pass; p_clk skew 29.1 ps, pass (p_clk0 196.5 to 255.1 ps); mem_clk 201.7 to 299.3 ps, skew 65.6 ps, pass | clock-report, T18 |
 | static IR drop | 2.5% (0.4% partition, 2.1% top) | sam_port R10 0.343% (2.4 mV); sam_top T18 1.92% (13.5 mV), pass, estimate | R10 and T18 sign-off |
 | idle power | at most 15% of full load | 14.1% (14.22 of 100.67 mW, standard cells, typical corner), pass | idle-power on T18 |
-| routing layers | partition M1 to M5, top M1 to M7 | partition R10 routed clean on M2 to M5; top on M2 to M7, with 5 router violations after the route stage and 2 after T18's ECO route (30 passes), one of them a short on M6 at queue 12's macro pins that LVS finds; DRC passes (T18) | R10, T18 |
+| routing layers | partition M1 to M5, top M1 to M7 | partition R10 routed clean on M2 to M5; top on M2 to M7, with 5 router violations after the route stage and 2 after T18's ECO route (30 passes), one of them a short on M6 at queue 12's macro pins that LVS finds; DRC passes (T18); T19's route repair left 1, an M4 spacing violation there, and no short in the router's report | R10, T18; T19 (clean run, 6682617) |
 | mutants | 26 of 30, 14 of 20 (top); 85% (partition) | partition 26 of 30 (86.7%), control 20 of 20 (R10); top 100%, control 95% (T18) | R10 sign-off, closure run; T18 sign-off |
 | CI (`.ci/run`) | about 20 minutes | 11 minutes on a clean clone of d0eb99b, beside the top's route, empty HOME, passed | d0eb99b |
 | coverage | 90% lines and branches | partition 100%, top 100% lines and branches | R10 and T18 sign-off |
@@ -161,7 +166,13 @@ Known weaknesses, each found by a run or a check and not yet mended:
   minutes and its 30 passes too, and left 2 violations at queue 12's
   macro pins, one of them a short on M6 that LVS finds. Its global route
   counts only its own nets' demand and lays them over the crossbar's M6
-  and M7 tracks. Neither met a DRT-1231 stop.
+  and M7 tracks. Neither met a DRT-1231 stop. The route repair stage
+  (`5_eco_fix.tcl`) laid the 58 nets within 2 um of those two violations
+  again, in 37 minutes, and left one spacing violation on M4 two pins higher and no short (T19). Every one of the 18 M6
+  tracks across queue 12's pin edge at that height carries a crossbar
+  wire east to queues 12 to 15, beside an extra M6 power pair over the
+  cluster, so the corner stays tight until the floorplan or the grid
+  changes (runs/closure_run3.rst, section 1.4).
 - Threshold swaps on the routed and extracted wires now run in a session
   of their own after the ECO's route (`5_eco_swap.tcl`). On T16 they were
   tried inside the route session and destroyed the wires of the swapped
@@ -177,17 +188,13 @@ estimate and the final total 2.9% over it; both are reported as they are.
 
 ## Release 1.0
 
-Release 1.0 is not yet cut. Its candidate was the release run
-(runs/release_run.rst, a fresh clone of `fc1724a`), on which
-`signoff run --release` ran on the partition only. The closure run
-(runs/closure_run.rst) is the second fresh-clone `make signoff`, at
-`f88a189`: its partition R10 passes with `--release` (SIGNOFF PASS, 28
-passed). The top T18 (runs/closure_run2.rst) was built by `make signoff`
-at `594b5dc` on R10 in that run's build folder, not from a fresh clone,
-and fails with `--release`, which allows nothing open, on the pending
-rows: the command's two tool rows and the one short at queue 12's macro
-pins. 1.0 waits for a fresh-clone run whose top has no short left. The
-block user gets, at the latest commit, the RTL and bench, the
+Release 1.0 is not yet cut. Its candidate is the clean run at `6682617`
+(runs/closure_run3.rst), a fresh-clone `make signoff` whose partition
+R11 passes with `--release` (SIGNOFF PASS, 28 passed). Its top T19
+was built through the finish; its sign-off, in the run and from the root, has not yet run to its end. 1.0 is cut at the commit that records T19's sign-off from
+that run and its `--release` on both levels; `--release` allows nothing
+open, so the top fails it on the command's two tool rows whatever else is
+closed. The block user gets, at the latest commit, the RTL and bench, the
 constraints of both modes, the flow that rebuilds both layouts with `make
 signoff`, the views that `make views` writes from them (listed below;
 built and read back on R10 and T18), the integration notes
@@ -251,7 +258,11 @@ the route of the changed nets, a last session swaps threshold twins for
 setup at the slow corner on the routed and extracted wires
 (`flow/stages/5_eco_swap.tcl`); a swap keeps the cell's outline and pins,
 the session checks that no net lost its wires, and it writes the database
-without extracting, which would drop the router's patches. The top's request inputs are left out of hold
+without extracting, which would drop the router's patches. A route repair
+stage follows the ECO at both levels (`flow/stages/5_eco_fix.tcl`,
+`5_fix.odb`): where the ECO's route left violations, it destroys the
+wires of every net named in them or with a pin within 2 um of one and
+routes them again; with none left it copies the database. The top's request inputs are left out of hold
 repair from the tree stage on (`hold_skip_inputs` in
 `flow/sam_top/setup.tcl`), so the route lays and repeats their wires
 without hold buffers, and the ECO's route of the changed nets uses the
@@ -271,7 +282,8 @@ idle window), `flat-timing` (both levels' final netlists and SPEF in one
 session a mode and corner) and `scan-shift` (a shift through every chain of
 the final netlists). The clock report, idle power, flat timing and scan
 shift checks each have a `-fails` target that shows them failing on a bad
-input. `THREADS` (default 4) pins the thread count, and a
+input. `THREADS` (default 4) pins the thread count, `THREADS_sam_port`
+and `THREADS_sam_top` pin one level's, and a
 stage is rebuilt only when the content of its inputs changes. `ORT_DEPTH` is
 the partition's parameter default (64) and may be overridden with
 `BUILD=build/ortNN` for a trial. `make reset-xsim` runs the four-state reset
