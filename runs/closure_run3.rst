@@ -11,9 +11,12 @@ partition, fourteen for the top and four sign-off jobs:
    git clone <checkout> run && cd run && ln -s <empty folder> build
    make signoff THREADS=8 THREADS_sam_port=8 THREADS_sam_top=14 SIGNOFF_JOBS=4
 
-Each level was then judged again from the project's root, where the
-locked limits are compared, with ``--record`` and with ``--release``.
-Its partition is R11 and its top T19.
+Its partition is R11 and its top T19. The partition was judged again
+from the project's root, where the locked limits are compared, with
+``--record`` and with ``--release``. The top was built through its
+finish; its sign-off in the run was stopped unfinished and its root
+judgements have not run (section 5), so this record gives the run's
+course and the top's layout, not its verdict.
 
 1 Changes since T18
 ===================
@@ -177,13 +180,43 @@ six renamed nets.
 
 T19's sign-off had not run when this record was written: the run's own sign-off of the top
 started after the finish and was stopped unfinished, before its DRC
-ended, and the root judgements of T19 have not run.
+ended, and the root judgements of T19 with ``--record`` and
+``--release`` have not run. One check was run on T19 from the root on
+its own, for the short:
+
+.. code-block:: text
+
+   signoff run signoff/sam_top.toml --only lvs    SIGNOFF PARTIAL: lvs PASS, 7 of 7 items
+
+In the run's own sign-off, stopped unfinished, 13 checks had passed
+(size, design, structure, equiv, grid, coverage, bench, rtl, power,
+crossings, macros, placement, gatesim), and LVS failed on one item only:
+the clone at ``6682617`` still held T18's pending row for the short,
+under which nothing failed ("nothing fails under the pending row
+sam_top:lvs:shorts: remove the row"). That row is removed here.
+
+The run's own checks that had finished by then, on R11 and T19:
+
+- the clock report passes at both levels in func and shift; at the top,
+  ``core_clk`` 222.4 to 495.9 ps with 80.9 ps of skew at the slow corner
+  (54.1 ps fast), ``mem_clk`` 201.7 to 299.4 ps with 65.6 ps, ``cfg_clk``
+  455.2 to 549.3 ps, each within its limit; the partition's ``core_clk``
+  167.3 to 263.4 ps with 68.4 ps of skew;
+- the targets check passes: SLVT 7.2% at both levels (15,093 of 210,302
+  placed cells block-wide, 1,648 of 22,913 in the partition), the
+  partition's start utilization 57.5%;
+- idle power passes: 14.1% of full load (14.22 of 100.67 mW, standard
+  cells, typical corner).
+
+Flat timing, the pin check, the shift exception proof and the scan
+shift simulation had not finished and were stopped with the sign-off;
+their last results are T18's (``closure_run2.rst``, section 4).
 The pending list (``signoff/pending``) now holds the two tool rows
 (``req_ready`` and request-input hold in func, with T18's figures), flat
 timing (T18's figures), and the routing rules row for the spacing
 violation that the repair left. The rows for the short under LVS and
-routing are gone, because the repair's report holds no short; LVS has
-not yet run on T19, so that row's removal waits on its sign-off.
+routing are gone: the repair's report holds no short, and LVS passes on
+T19.
 
 The next pass:
 
