@@ -82,7 +82,7 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 | idle power | at most 15% of full load | 14.1% (14.22 of 100.67 mW, standard cells, typical corner), pass | idle-power on T18 |
 | routing layers | partition M1 to M5, top M1 to M7 | partition R10 routed clean on M2 to M5; top on M2 to M7, with 5 router violations after the route stage and 2 after T18's ECO route (30 passes), one of them a short on M6 at queue 12's macro pins that LVS finds; DRC passes (T18); T19's route repair left 1, an M4 spacing violation there, and no short in the router's report | R10, T18; T19 (clean run, 6682617) |
 | mutants | 26 of 30, 14 of 20 (top); 85% (partition) | partition 26 of 30 (86.7%), control 20 of 20 (R10); top 100%, control 95% (T18) | R10 sign-off, closure run; T18 sign-off |
-| CI (`.ci/run`) | about 20 minutes | 11 minutes on a clean clone of d0eb99b, beside the top's route, empty HOME, passed | d0eb99b |
+| CI (`.ci/run`) | about 20 minutes | 23 minutes on a clean clone of 6682617 at low priority, beside the clean run's partition and a ten-thread route trial, empty HOME, passed (11 minutes on d0eb99b beside the top's route alone) | 6682617 |
 | coverage | 90% lines and branches | partition 100%, top 100% lines and branches | R10 and T18 sign-off |
 
 Known weaknesses, each found by a run or a check and not yet mended:
