@@ -181,12 +181,23 @@ six renamed nets.
 T19's sign-off had not run when this record was written: the run's own sign-off of the top
 started after the finish and was stopped unfinished, before its DRC
 ended, and the root judgements of T19 with ``--record`` and
-``--release`` have not run. One check was run on T19 from the root on
-its own, for the short:
+``--release`` have not run. Two partial runs judged T19 from the root,
+for the short and for timing:
 
 .. code-block:: text
 
    signoff run signoff/sam_top.toml --only lvs    SIGNOFF PARTIAL: lvs PASS, 7 of 7 items
+   signoff run signoff/sam_top.toml --only slack,clocks,electrical
+                                                  SIGNOFF PARTIAL: slack OPEN (40 of 45),
+                                                  clocks, electrical, constrained,
+                                                  exceptions, sdc PASS
+
+The five slack items that fail are the two tool rows, with T18's
+figures to the tenth of a picosecond: the ``req_ready`` outputs at
+-135.3 ps (slow) and -4.7 ps (typical), and request-input hold in func
+at -97.2, -90.5 and -92.2 ps (slow, typical, fast), every miss a
+request input counted from the ``p_clk`` pin. Every other setup and
+hold item passes, in func and shift.
 
 In the run's own sign-off, stopped unfinished, 13 checks had passed
 (size, design, structure, equiv, grid, coverage, bench, rtl, power,

@@ -25,7 +25,7 @@ again, byte for byte, and ends in SIGNOFF PASS in the run and from the
 project's root with `--record` (27 passed) and `--release` (28 passed).
 Its top T19 repeats T18 through the ECO's route, whose two violations at
 queue 12's macro pins (one a short on M6) the new route repair stage
-cleared, leaving one M4 spacing violation beside them and no short. T19 was built through the finish, and LVS from the project's root passes on it (`--only lvs`, 7 of 7 items); its whole sign-off, in the run and from the root, has not yet run to its end, so the top is not judged on this run. The figures below for the top are
+cleared, leaving one M4 spacing violation beside them and no short. T19 was built through the finish; from the project's root LVS passes on it (`--only lvs`, 7 of 7 items), and timing (`--only slack,clocks,electrical`) fails only the two tool rows, with T18's figures; its whole sign-off, in the run and from the root, has not yet run to its end, so the top is not judged on this run. The figures below for the top are
 therefore T18's (runs/closure_run2.rst, `594b5dc`), which T19 equals
 apart from the repaired nets.
 
