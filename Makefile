@@ -768,8 +768,11 @@ views-sam_top: $(BUILD)/sam_top/6_final.odb views-sam_port
 # command on each level, and the project's own checks. Every step runs and
 # the target fails afterwards if any failed. The partition's sign-off runs
 # beside the top's flow, and the top's scan shift simulation, which takes
-# about half an hour, beside the top's sign-off. Each command's output is
-# kept under $(BUILD)/signoff/.
+# about half an hour, beside the top's sign-off. The top's sign-off starts
+# only once the partition's has ended, because its level check and its
+# power read the partition's report: where the top's stages were kept, it
+# had started before that report existed, and failed both (T19, resumed).
+# Each command's output is kept under $(BUILD)/signoff/.
 .PHONY: signoff
 signoff:
 	$(MAKE) finish-sam_port
@@ -777,6 +780,7 @@ signoff:
 	signoff run signoff/sam_port.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/sam_port \
 	  > $(BUILD)/signoff/sam_port.log 2>&1 & port=$$!; \
 	$(MAKE) finish-sam_top || status=1; \
+	wait $$port || status=1; tail -3 $(BUILD)/signoff/sam_port.log; \
 	signoff run signoff/sam_top.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/sam_top \
 	  > $(BUILD)/signoff/sam_top.log 2>&1 & top=$$!; \
 	$(MAKE) scan-shift > $(BUILD)/signoff/scan_shift.log 2>&1 & shift=$$!; \
@@ -788,6 +792,5 @@ signoff:
 	$(MAKE) check-pins || status=1; \
 	$(MAKE) check-shift-exceptions || status=1; \
 	wait $$shift || status=1; tail -3 $(BUILD)/signoff/scan_shift.log; \
-	wait $$port || status=1; tail -3 $(BUILD)/signoff/sam_port.log; \
 	wait $$top || status=1; tail -3 $(BUILD)/signoff/sam_top.log; \
 	exit $$status
