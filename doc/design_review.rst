@@ -9,7 +9,9 @@ Every bench run named below ran in the release run's sign-off of R9 and
 T15 (runs/release_run.rst), again in the closure pass's sign-off of R9 and
 T16 (runs/closure_pass.rst), in the closure run's sign-off of R10 and T17
 (runs/closure_run.rst, bench passed at both levels), in T18's sign-off
-(runs/closure_run2.rst, bench passed), and runs in CI.
+(runs/closure_run2.rst, bench passed), in the clean run's sign-off of
+R11 and T19 (runs/closure_run3.rst, bench passed at both levels, in the
+run and from the project's root), and runs in CI.
 Rows C1 to C4 come from the review of the changes made after the RTL freeze
 (plan, section 10), where a change with no fault still has a row that lists
 the cases worked.

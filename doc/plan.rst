@@ -664,7 +664,11 @@ built again at ``594b5dc`` on the same partition, routes the loop at
 -56.2 ps before the ECO and +9.0 ps in its estimate after 159 swaps, and
 meets it in sign-off with +10.6 ps into queue 9's macro; its ``core_clk``
 reads 222.3 to 495.9 ps with 80.9 ps of skew and its IR drop 1.92%
-(runs/closure_run2.rst).
+(runs/closure_run2.rst). T19, the clean run from a fresh clone of
+``6682617`` and the layout of release 1.0, repeats T18 through the ECO and
+meets the loop with +9.8 ps in sign-off (``u_port6``'s slot valid into
+queue 0's macro); its ``core_clk`` reads 222.4 to 495.9 ps with 80.9 ps
+of skew and its IR drop 1.92% (runs/closure_run3.rst).
 
 The cell counts are those of the release run's placements, on the RTL
 changed after the freeze (section 10) with the outline kept; the

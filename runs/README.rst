@@ -54,7 +54,7 @@ R10    sam_port  64     signoff    +5.5    0        +6.7   0         0       3,8
 T17    sam_top   64     signoff    -111.8  -698     \-     0         90      \-          closure_run.rst
 T18    sam_top   64     signoff    +10.6   0        \-     0         2       \-          closure_run2.rst
 R11    sam_port  64     signoff    +5.5    0        +6.7   0         0       3,824       closure_run3.rst
-T19    sam_top   64     eco        \-      \-       \-     0         1       \-          closure_run3.rst
+T19    sam_top   64     signoff    +9.8    0        \-     0         1       \-          closure_run3.rst
 =====  ========  =====  =========  ======  =======  =====  ========  ======  ==========  =======================
 
 Route rows up to R3f give the timing of the clock-tree database that was
@@ -100,12 +100,15 @@ corner). Its DRC column gives the ECO route's violations after its 30
 passes.
 
 R11 and T19 are the clean run from a fresh clone of ``6682617``
-(``closure_run3.rst``). R11 is R10 built again byte for byte and passes
-sign-off in the run and from the root. T19 repeats T18 through the ECO's
-route and went on through the route repair stage, whose router report is
-its DRC column; its sign-off had not run to its end when this table was
-written, so its timing columns are empty (the ECO route's extraction
-read T18's figures).
+(``closure_run3.rst``), the layouts of release 1.0. R11 is R10 built
+again byte for byte and passes sign-off in the run and from the root.
+T19 repeats T18 through the ECO's route and went on through the route
+repair stage, whose router report is its DRC column (one M4 spacing
+violation). Its WNS is sign-off's worst register or macro endpoint at
+the slow corner (``u_port6``'s slot valid into queue 0's macro), the
+``req_ready`` outputs aside (-135.3 ps, tool row), and its hold column is
+empty for the same reason as T17's (-92.2 ps at the fast corner, every
+miss a request input); in shift it meets hold (+2.9 ps).
 
 T11 and T12 give the timing on the route's own SPEF with both corners
 loaded and T12 its hold from sign-off at the fast corner. R7e is R7 after

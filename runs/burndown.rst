@@ -18,7 +18,7 @@ R9, T15  fc1724a    0 / 3  0 / 3  0 / 0        0 / 3   0 / 0  0 / 0    1 / 0    
 R9, T16  e289cbc    0 / 2  0 / 6  0 / 0        0 / 3   0 / 0  0 / 0    0 / 0     2
 R10,T17  f88a189    0 / 3  0 / 6  0 / 0        0 / 0   0 / 0  0 / 2    0 / -     1
 R10,T18  594b5dc    0 / 2  0 / 3  0 / 0        0 / 0   0 / 0  0 / 4    0 / 0     1
-R11,T19  6682617    0 / -  0 / -  0 / -        0 / -   0 / -  0 / -    0 / -     -
+R11,T19  6682617    0 / 2  0 / 3  0 / 0        0 / 0   0 / 0  0 / 1    0 / 0     1
 =======  =========  =====  =====  ===========  ======  =====  =======  ========  ===========
 
 The classes hold these sign-off checks: setup (``setup``, ``output_setup``),
@@ -91,8 +91,14 @@ corner, and hold in shift at a partition's synchronizer and at
 ``scan_out[34]``.
 
 The seventh row is the clean run (``closure_run3.rst``) from a fresh
-clone of ``6682617``. Its partition R11, R10 built again byte for byte,
-has nothing open in the run and from the project's root. A dash stands
-where its top T19, built through the route repair but not yet judged
-when this table was written, gave nothing to count; the route repair
-left one M4 spacing violation and no short in the router's report.
+clone of ``6682617``, the layouts of release 1.0, both levels judged
+from the project's root. Its partition R11, R10 built again byte for
+byte, has nothing open. Of the top's six items, all five of setup and
+hold are tool rows: the ``req_ready`` outputs at two corners and
+request-input hold in func at three. The one routing item is the
+routing check's rule for the M4 spacing violation that the route repair
+left at queue 12's macro pins; the short on M6 that T18 held is gone,
+and LVS and DRC pass. The one own script that fails is flat timing:
+setup on the request wires into the partitions at the slow corner, where
+111 partition input pins see more than the kit's 320 ps of slew, and
+hold in shift at a partition's synchronizer and at ``scan_out[34]``.

@@ -11,12 +11,28 @@ partition, fourteen for the top and four sign-off jobs:
    git clone <checkout> run && cd run && ln -s <empty folder> build
    make signoff THREADS=8 THREADS_sam_port=8 THREADS_sam_top=14 SIGNOFF_JOBS=4
 
-Its partition is R11 and its top T19. The partition was judged again
-from the project's root, where the locked limits are compared, with
-``--record`` and with ``--release``. The top was built through its
-finish; its sign-off in the run was stopped unfinished and its root
-judgements have not run (section 5), so this record gives the run's
-course and the top's layout, not its verdict.
+Its partition is R11 and its top T19. The run was stopped during the
+top's sign-off, and ``make signoff`` was started again an hour later in
+the same clone and folder, after a fast-forward to ``fcd5f4a``, whose changes since ``6682617`` are records
+and the pending list only; every build stage was kept by its content
+hash (section 2). Both levels were then judged in the run and from the
+project's root, where the locked limits are compared, with ``--record``
+and with ``--release``:
+
+.. code-block:: text
+
+   sam_port, in the run             SIGNOFF PASS, 27 passed
+   sam_port, --record / --release   SIGNOFF PASS, 27 / 28 passed
+   sam_top, --record                SIGNOFF OPEN, 27 passed; open: routing,
+                                    slack
+   sam_top, --release               SIGNOFF FAIL, 28 passed; failed: routing,
+                                    slack (the open rows)
+   sam_top, in the run              SIGNOFF FAIL, 25 passed; failed: levels,
+                                    record; open: routing, slack
+
+The top's run inside ``make signoff`` failed its level check and its
+record only because it started before the partition's own run had
+written its report (section 5.1); ``420e7f2`` orders the two.
 
 1 Changes since T18
 ===================
@@ -104,7 +120,9 @@ placement, and come before the route.
 2 Course of the run
 ===================
 
-The run started at 02:51 UTC. Wall times are the stages' own (``logs/*.time``).
+The run started at 02:51 UTC and was stopped at 08:29, 38 minutes into
+the top's sign-off; it was started again at 09:32.
+Wall times are the stages' own (``logs/*.time``) or the logs' times.
 
 =================================  =============  ======================================
 stage                              wall time      note
@@ -121,6 +139,10 @@ top, ECO route                     4,864 s        280 nets, 30 passes, 2 violati
 top, route repair                  2,243 s        58 nets, 30 passes, 1 violation left
 top, finish                        169 s
 top, sign-off in the run           \-             started after the finish, stopped unfinished
+second start, partition checks     about 22 min   no stage rebuilt; partition sign-off
+                                                  again, SIGNOFF PASS, 27 passed
+top, sign-off in the run           about 69 min   DRC 4,124 s, the longest check
+own checks of both levels          about 40 min   beside the top's sign-off
 =================================  =============  ======================================
 
 Fourteen threads took the top's route to 7,436 s, against 7,594 s at ten
@@ -130,6 +152,13 @@ little from the further threads. The route's violation count after every
 pass (26,150, 4,310, 3,001, 1,312 and on to 5) and every line of the ECO
 sessions' logs are those of T18, so the detailed route repeats across
 thread counts here, and T19 is T18 up to the ECO's route.
+
+At the second start every stage's inputs hashed as before, and make
+rebuilt none; the partition's route repair stage, which copies its
+database when nothing is left to repair, ran again in 6 s and wrote the
+same content, so its finish stage was kept too. Building both levels
+took about 4 h 50 min of the first start; judging them took about 1 h 15
+min of the second.
 
 3 Partition, R11
 ================
@@ -175,80 +204,157 @@ router reports no short. The finished layout's netlist and DEF are those
 of T18's copy through the repair and the finish stage, apart from the
 six renamed nets.
 
-5 Open items and next pass
-==========================
+5 Sign-off of T19
+=================
 
-T19's sign-off had not run when this record was written: the run's own sign-off of the top
-started after the finish and was stopped unfinished, before its DRC
-ended, and the root judgements of T19 with ``--record`` and
-``--release`` have not run. Two partial runs judged T19 from the root,
-for the short and for timing:
+5.1 In the run
+--------------
+
+At the second start the partition's sign-off ran first (SIGNOFF PASS, 27
+passed, 22 minutes) and the top's started 14 minutes later, once make
+had found the top's stages up to date. The top's run passed 25 checks,
+left slack and routing open on their pending rows, and failed two:
+
+- ``levels``: "no run of its own has judged this GDS" for ``sam_port``;
+- ``record``: ``power_mw`` 134.85 against 194.39 recorded for T18.
+
+Both come from the order of the two runs. The top's level check and its
+power read the partition's own report, which did not exist when the top's
+run began, because the partition's run empties its folder first and
+writes its report at its end. The power is short by 59.54 mW, eight times
+the partition's 7.44 mW, and the same command with ``--only levels``,
+run afterwards in the clone, passed (1 of 1). In a run that builds the
+top, its flow takes hours and the partition's sign-off ends long before;
+here the top's stages were kept. ``make signoff`` now starts the top's
+sign-off once the partition's has ended (``420e7f2``). The run's IR drop
+(1.87% on VDD, 1.89% on VSS) is low for the same reason, since the
+partitions drew no power in it; the root runs below give the figures.
+
+5.2 From the project's root
+---------------------------
 
 .. code-block:: text
 
-   signoff run signoff/sam_top.toml --only lvs    SIGNOFF PARTIAL: lvs PASS, 7 of 7 items
-   signoff run signoff/sam_top.toml --only slack,clocks,electrical
-                                                  SIGNOFF PARTIAL: slack OPEN (40 of 45),
-                                                  clocks, electrical, constrained,
-                                                  exceptions, sdc PASS
+   signoff run signoff/sam_top.toml -D build=<folder> -j 4 --record
+   signoff run signoff/sam_top.toml -D build=<folder> -j 4 --release
 
-The five slack items that fail are the two tool rows, with T18's
-figures to the tenth of a picosecond: the ``req_ready`` outputs at
--135.3 ps (slow) and -4.7 ps (typical), and request-input hold in func
-at -97.2, -90.5 and -92.2 ps (slow, typical, fast), every miss a
-request input counted from the ``p_clk`` pin. Every other setup and
-hold item passes, in func and shift.
+The first pair of these runs stopped when the build disk filled, an hour
+in, and was run again from the start; the records below are the second
+pair's. With ``--record`` the top ends in SIGNOFF OPEN: 27 checks pass,
+the level check and the record among them, and slack and routing fail
+only under their pending rows (the two tool rows with T18's figures, and
+the one M4 spacing violation). Its figures are T18's but for the route
+repair's nets: setup +9.8 ps at the slow corner from ``u_port6``'s slot
+valid into queue 0's macro (T18 +10.6 ps into queue 9's), hold in shift
++2.9 ps at the fast corner on ``scan_out[34]``, IR drop 1.92% on VSS
+(13.5 mV at queue 12's macro) and 1.90% on VDD, power 194.39 mW, DRC
+clean on the 212 of the die's 1,058 windows that the command drew (it
+samples windows; another seed draws others), LVS 7 of 7, mutants 30 of 30 and control
+19 of 20. ``runs/signoff.csv`` changed in two figures only: the worst
+setup slack by 0.001 ps and the wire length, from 994,215 to 994,356 um.
 
-In the run's own sign-off, stopped unfinished, 13 checks had passed
-(size, design, structure, equiv, grid, coverage, bench, rtl, power,
-crossings, macros, placement, gatesim), and LVS failed on one item only:
-the clone at ``6682617`` still held T18's pending row for the short,
-under which nothing failed ("nothing fails under the pending row
-sam_top:lvs:shorts: remove the row"). That row is removed here.
+With ``--release`` the top ends in SIGNOFF FAIL: 28 checks pass, and
+slack and routing fail on the same six items, which the release bars
+allow no pending row to hold (``output_setup`` at the slow and typical
+corners and ``hold`` in func at three, the tool rows, and the M4 spacing
+rule). DRC passed again, on the windows that this run drew.
 
-The run's own checks that had finished by then, on R11 and T19:
+The two root runs took 85 and 82 minutes, one after the other, beside
+the first stages of the next pass (section 6).
 
-- the clock report passes at both levels in func and shift; at the top,
-  ``core_clk`` 222.4 to 495.9 ps with 80.9 ps of skew at the slow corner
-  (54.1 ps fast), ``mem_clk`` 201.7 to 299.4 ps with 65.6 ps, ``cfg_clk``
-  455.2 to 549.3 ps, each within its limit; the partition's ``core_clk``
-  167.3 to 263.4 ps with 68.4 ps of skew;
-- the targets check passes: SLVT 7.2% at both levels (15,093 of 210,302
-  placed cells block-wide, 1,648 of 22,913 in the partition), the
-  partition's start utilization 57.5%;
-- idle power passes: 14.1% of full load (14.22 of 100.67 mW, standard
-  cells, typical corner).
+5.3 Own checks
+--------------
 
-Flat timing, the pin check, the shift exception proof and the scan
-shift simulation had not finished and were stopped with the sign-off;
-their last results are T18's (``closure_run2.rst``, section 4).
-The pending list (``signoff/pending``) now holds the two tool rows
-(``req_ready`` and request-input hold in func, with T18's figures), flat
-timing (T18's figures), and the routing rules row for the spacing
-violation that the repair left. The rows for the short under LVS and
-routing are gone: the repair's report holds no short, and LVS passes on
-T19.
+The project's own checks ran in the run, on R11 and T19:
 
-The next pass:
+=============================  ======  ==============================================
+check                          result  figures
+=============================  ======  ==============================================
+clock report, both levels      pass    top ``core_clk`` 222.4 to 495.9 ps, skew 80.9 ps
+                                       slow (54.1 ps fast); ``mem_clk`` 201.7 to
+                                       299.4 ps, skew 65.6 ps; ``cfg_clk`` 455.2 to
+                                       549.3 ps; partition ``core_clk`` 167.3 to
+                                       263.4 ps, skew 68.4 ps
+targets, both levels           pass    SLVT 7.2% (15,093 of 210,302 block-wide, 1,648
+                                       of 22,913 in the partition); partition start
+                                       utilization 57.5%
+idle power                     pass    14.1% of full load (14.22 of 100.67 mW)
+flat timing                    fail    func slow setup -57.0 ps (TNS -1,732.3 ps),
+                                       ``p5_req_addr[18]``; func fast pass, hold
+                                       +0.4 ps; shift slow hold -2.1 ps inside
+                                       ``u_port5`` at ``u_enable.u_up_sync``'s first
+                                       stage; shift fast hold -30.8 ps at
+                                       ``scan_out[34]``
+pin check                      pass    1,722 pins, none differs from the pin file
+shift exception proof          pass    61 endpoint pins (partition), 375 (top)
+scan shift simulation          pass    every chain of both final netlists
+=============================  ======  ==============================================
 
-- finishes this run: ``make signoff`` again in the same clone and
-  folder keeps every stage by its content hash and runs both levels'
-  sign-off and the own checks (about 75 minutes, the top's DRC the
-  longest), then ``--record`` and ``--release`` from the root on T19,
-  ``make views`` on R11 and T19, and release 1.0 at the commit that
-  records them;
-- opens queue 12's pin edge before the route (section 1.4): the
-  crossbar's horizontal wires to queues 12 to 15 held off that corner,
-  or the extra M6 pairs of the grid left out over the two outer pin
-  channels, with the IR drop checked against its 2.1% share (1.92% on
-  T18);
-- gives the partition's Liberty view the slew its input arcs assume: its
-  setup and hold arcs on the request inputs are scalars (``req_addr``,
-  for example), taken with a BUFx2 driving the pin, so the top's repair
-  sees no cost in the slew of a long wire into a partition, and flat
-  timing reads -57.0 ps of setup at the slow corner there; a
-  max_transition on the view's inputs, or a slew-indexed arc, lets the
-  top's repair lay the repeaters;
-- names ``u_enable.u_up_sync``'s first stage in the partition's shift
-  exceptions, with its proof in ``scripts/check_shift_exceptions``
-  (flat shift hold, -2.1 ps at the slow corner on T18).
+5.4 The slew into the partitions
+--------------------------------
+
+The flat miss at ``p5_req_addr[18]`` was traced on T19 in the top's own
+timing (``sta``, T19's netlist, SPEF and the partition's slow view) and
+in the flat design. A BUFx6f at the top, ``place10420``, drives 46.5 fF
+of wire to the pin of ``u_port5``. Its own output slew is 21.9 ps, but at
+the far end the edge arrives 235.9 ps later with 713 ps of slew, and the
+partition's first hold buffer takes 127.7 ps, where the view's arcs
+assume the edge of a BUFx2 at the pin. The top's timing meets the path by
+170.7 ps, since the view's setup arc is a scalar (16.8 ps); flat timing
+misses it by 57.0 ps. No check saw the slew: the cells' limit of 320 ps
+is held at the driver's output, where the slew is small, and the view
+gives its input pins no limit. Over all 936 partition pins of T19, 111
+see more than 320 ps at the slow corner and 564 more than 100 ps. Of
+the 111, 74 are request inputs of the four partitions in the north row,
+whose wires cross the band from the south edge (by signal: ``req_addr`` 72 over 320 ps,
+``cfg_hash_data`` 17, ``scan_in`` 9, ``scan_mode`` 5), and 31 of the
+128 ``slot_grant`` pins of the crossbar's loop lie above 100 ps, two
+above 150. Flat timing of the next pass holds every pin to its Liberty
+limit (section 6); run on T19, that check fails with these 111 pins, the
+worst ``u_port5/hold4044/A`` at 713.3 ps.
+
+6 Open items and next pass
+==========================
+
+After T19 the pending list holds the two tool rows (``req_ready`` and
+request-input hold in func), flat timing, and the routing rules row for
+the one M4 spacing violation at queue 12's pin edge. LVS passes, and the
+router reports no short.
+
+A third attempt at that corner was tried on a copy of T19's ECO database
+before the next pass: the route repair laying again, besides the 58 pin
+nets, the 174 signal nets whose wires pass within 3 um of the violations
+(``east_cmd``, queue 14's merge inputs, column 2's ``south_cmd``), at
+fourteen threads. Its detailed route stood at 2,563, 335, 181, 85 and 75
+violations after its first five passes, which took from 1 to 14 minutes
+each, the longest on about one thread for most of their time. It was
+stopped there, after 47 minutes, to leave the memory to the sign-off of
+T19 (a top's route and a top's sign-off do not fit side by side), and it
+was converging more slowly than the repair of the pin nets alone (12
+after four passes). It is no attempt that counts, and the script change
+was not kept.
+
+The next pass, R12 and T20, is to run from a fresh clone into an empty
+folder with the same thread counts. Its changes, each from a figure
+above:
+
+- the partition's timing views give every input pin a 150 ps slew limit
+  (``VIEW_MAX_TRANSITION``), so that the top's repair lays repeaters on
+  the long wires into the partitions and sign-off checks their slew
+  (section 5.4); the first cells inside take about 0.14 ps of delay per
+  ps of slew at the slow corner, so the views' arcs stay within about
+  20 ps of what the cells see;
+- the partition's shift exceptions name all five synchronizer first
+  stages, ``u_enable.u_up_sync`` and ``u_on_sync`` and
+  ``u_fifo.u_read_sync`` among them, with the proof of
+  ``scripts/check_shift_exceptions`` (flat shift hold -2.1 ps);
+- the top's ECO pads the scan outputs in shift to its hold margin plus
+  40 ps: flat timing, which counts from every register as the
+  specification does, puts ``scan_out[34]``'s reference 33.8 ps after
+  sign-off's at the fast corner (flat -30.8 ps, sign-off +2.9 ps);
+- the cluster's extra M6 pairs leave out the two outer macro pin
+  channels, 2 um over the macros on either side, where every route since
+  T14 kept its last violations (section 1.4), the third attempt at the
+  routing row; the M7 straps still cross the channels, and the IR drop
+  (1.92% on T18 against 2.1%) is to be read again on T20;
+- flat timing holds every pin to its Liberty slew limit.

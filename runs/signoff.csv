@@ -36,7 +36,7 @@ sam_top,hold_slack_ns,-0.097242
 sam_top,max_delays_ns,0.941
 sam_top,period_ns,0.941
 sam_top,power_mw,194.387
-sam_top,setup_slack_ns,-0.135252
+sam_top,setup_slack_ns,-0.135251
 sam_top,synth_cells,20105
 sam_top,timed_endpoints,17011
-sam_top,wire_length_um,994215
+sam_top,wire_length_um,994356

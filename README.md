@@ -12,40 +12,37 @@ queue macros.
 
 ![Routed top, run T19](runs/sam_top_route.png)
 
-The picture is the finished top of run T19 (clean run at `6682617`): eight partitions in two rows
+The picture is the finished top of run T19 (release 1.0, clean run at `6682617`): eight partitions in two rows
 around the queue cluster at the band's centre, with the crossbar's wires
 on M6 and M7 between them and the denser power mesh over the cluster's
 columns.
 
-**Status: the partition is signed off, the top is not.** The latest run
-is a clean run (runs/closure_run3.rst): `make signoff THREADS=8
-THREADS_sam_port=8 THREADS_sam_top=14 SIGNOFF_JOBS=4` from a fresh clone
-of `6682617` into an empty build folder. Its partition R11 is R10 built
-again, byte for byte, and ends in SIGNOFF PASS in the run and from the
-project's root with `--record` (27 passed) and `--release` (28 passed).
-Its top T19 repeats T18 through the ECO's route, whose two violations at
-queue 12's macro pins (one a short on M6) the new route repair stage
-cleared, leaving one M4 spacing violation beside them and no short. T19 was built through the finish; from the project's root LVS passes on it (`--only lvs`, 7 of 7 items), and timing (`--only slack,clocks,electrical`) fails only the two tool rows, with T18's figures; its whole sign-off, in the run and from the root, has not yet run to its end, so the top is not judged on this run. The figures below for the top are
-therefore T18's (runs/closure_run2.rst, `594b5dc`), which T19 equals
-apart from the repaired nets.
-
-The partition R10, which R11 repeats, ends in SIGNOFF PASS, with
-`--record` (27 passed) and with `--release` (28 passed): setup +5.5 ps at the slow corner, hold
+**Status: the partition is signed off, the top is not.** Release 1.0
+(below) is the clean run of runs/closure_run3.rst: `make signoff
+THREADS=8 THREADS_sam_port=8 THREADS_sam_top=14 SIGNOFF_JOBS=4` from a
+fresh clone of `6682617` into an empty build folder, stopped once during
+the top's sign-off and started again in the same clone and folder at
+`fcd5f4a`, whose changes are records only, so that make rebuilt no
+stage. Its partition R11, R10 built again byte for byte, ends in SIGNOFF
+PASS in the run and from the project's root with `--record` (27 passed)
+and `--release` (28 passed): setup +5.5 ps at the slow corner, hold
 +6.7 ps in func and +5.8 ps in shift at the fast one, clock-pin slew
-53.3 ps, IR drop 0.343%, mutants 26 of 30. The run at `594b5dc` passed
-it again (27 passed).
+53.3 ps, IR drop 0.343%, mutants 26 of 30.
 
-The top T18 ends in SIGNOFF OPEN from the root with `--record` (26
-passed; open: slack, lvs, routing). Every failing item is on the pending
-list. Setup is met at every register and macro endpoint (+10.6 ps into
-queue 9's macro at the slow corner; T17 missed by 111.8 ps on the credit
-inputs, whose nets the ECO's shift session had buffered), hold in shift
-is met (+2.9 ps at the fast corner; T17 -55.3 ps), DRC, clocks, IR drop
-(1.92%) and mutants (100%) pass. What stays open besides the command's
-two tool rows is one short on M6 and one M4 spacing violation at queue
-12's macro pins, the two violations that the ECO's route left after its
-30 passes; LVS finds the short. `--release` fails on these open rows, as
-it must.
+Its top T19 ends in SIGNOFF OPEN (27 passed; open: slack, routing) from the root with `--record`, and
+`--release` fails on the open rows, as it must (SIGNOFF FAIL, 28 passed; failed: slack, routing, the same
+six items). Every
+failing item is on the pending list. Setup is met at every register and
+macro endpoint (+9.8 ps from `u_port6`'s slot valid into queue 0's macro
+at the slow corner), hold in shift is met (+2.9 ps at the fast corner),
+and DRC (on the 212 of 1,058 windows that the command samples), LVS,
+clocks, electrical, IR drop (1.92% on VSS, 1.90% on VDD) and mutants
+(100%, control 95%) pass. What stays open besides the command's two tool rows
+is one M4 spacing violation at queue 12's macro pins, which the route
+repair stage left after its 30 passes (T18's short on M6 there is gone).
+The run's own sign-off of the top failed its level check and its record
+as well, because it started before the partition's own run had written
+its report; `make signoff` now waits for it (`420e7f2`).
 
 Two rows of the pending list are limits of the command, whose mean clock
 arrival at the top leaves the partitions' registers out: the
@@ -54,8 +51,10 @@ inputs' hold in func (-97.2 ps at the slow corner, every miss a request
 input). Flat timing across both levels, which counts both from the port
 registers, stands in for them, and meets hold in func at the fast corner
 (+0.4 ps). Flat timing itself fails on setup at the slow corner on the
-request wires into the partitions (-57.0 ps), which the partition's
-Liberty view hides from the top (see the weaknesses below).
+request wires into the partitions (-57.0 ps), where the top leaves 111
+partition input pins above the kit's 320 ps slew limit, unseen by either
+level's checks, and on hold in shift (-2.1 ps inside a partition, -30.8 ps
+at `scan_out[34]`); see the weaknesses below.
 
 ## Targets and results
 
@@ -64,26 +63,26 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock, slow corner | 941 ps | sam_port R10 +5.5 ps (sign-off); sam_top T18: every setup endpoint met in sign-off at the slow corner except the `req_ready` outputs, counted from the clock pin (tool row, -135.3 ps); T17 -111.8 ps on the credit inputs | R10 sign-off (closure run); T18 sign-off at 594b5dc |
-| arbitration loop | 941 ps | T18 routed -56.2 ps before the ECO, +9.0 ps in the ECO's estimate after 159 threshold swaps, +10.6 ps on the ECO route's extraction, met in sign-off; T17 -31.1 ps after its ECO route | T18, closure run 2 |
+| clock, slow corner | 941 ps | sam_port R11 +5.5 ps (sign-off); sam_top T19: every register and macro endpoint met in sign-off at the slow corner (+9.8 ps), the `req_ready` outputs, counted from the clock pin, aside (tool row, -135.3 ps); T17 -111.8 ps on the credit inputs | R11 and T19 sign-off, clean run at 6682617 |
+| arbitration loop | 941 ps | T19 +9.8 ps in sign-off (`u_port6`'s slot valid into queue 0's macro); its route, as T18's, read -56.2 ps before the ECO and +9.0 ps in the ECO's estimate after 159 threshold swaps; T17 -31.1 ps after its ECO route | T19 sign-off; T18 |
 | throughput | at least 7.95 bursts per cycle | 8.0007 | bench workload in R9's sign-off |
 | port rate | one burst per cycle per port | 1.0000 on every port_rate pattern | bench port_rate in R9's sign-off |
 | first burst | at most 13 core cycles | 10, requests to drained queues included | bench latency in R9's sign-off |
-| placed cells | about 208,000 | 201,030 placed (8 x 21,973 + 25,246, release run); 210,302 after the tree, repair and T18's ECO (check-targets) | R9 and T15 placement; T18 |
-| top's own cells | planned 16,000 | 25,246 placed (T15); 26,998 on T18's finished layout (sign-off's count) | T15 placement; T18 |
+| placed cells | about 208,000 | 201,030 placed (8 x 21,973 + 25,246, release run); 210,302 after the tree, repair and the ECO (check-targets, T19 as T18) | R9 and T15 placement; T19 |
+| top's own cells | planned 16,000 | 25,246 placed (T15); 26,998 on T19's finished layout (sign-off's count) | T15 placement; T19 |
 | outline | 2:1, long edge south, at most 103,859 um2 | 455.76 x 227.88 um (103,858.59 um2), 2.000:1 | every top since T4 |
 | partition outline | at most 6,654 um2 | 99.36 x 66.96 um (6,653.15 um2) | R9 sign-off |
 | partition start utilization | 58% | 57.5% of the core at the floorplan (58.0% at the freeze) | R9 |
 | channels between partitions | at most 12 um | 11.664 um | every top since T4 |
-| SLVT share | at most 28% | 7.2% in the partition (1,648 of 22,913, R10); 7.2% block-wide (15,093 of 210,302, T18) | check-targets, closure runs |
-| core_clk insertion, skew | 590 ps, 100 ps | T18, slow corner: 222.3 to 495.9 ps, skew 80.9 ps (fast 54.1 ps), pass; R10 alone 167.3 to 263.4 ps, skew 68.4 ps | clock-report, T18 |
-| cfg_clk, p_clk, mem_clk trees | 700; 590 and 100; 350 and 80 ps | T18, slow corner: cfg_clk 455.2 to 549.4 ps, pass; p_clk skew 29.1 ps, pass (p_clk0 196.5 to 255.1 ps); mem_clk 201.7 to 299.3 ps, skew 65.6 ps, pass | clock-report, T18 |
-| static IR drop | 2.5% (0.4% partition, 2.1% top) | sam_port R10 0.343% (2.4 mV); sam_top T18 1.92% (13.5 mV), pass, estimate | R10 and T18 sign-off |
-| idle power | at most 15% of full load | 14.1% (14.22 of 100.67 mW, standard cells, typical corner), pass | idle-power on T18 |
-| routing layers | partition M1 to M5, top M1 to M7 | partition R10 routed clean on M2 to M5; top on M2 to M7, with 5 router violations after the route stage and 2 after T18's ECO route (30 passes), one of them a short on M6 at queue 12's macro pins that LVS finds; DRC passes (T18); T19's route repair left 1, an M4 spacing violation there, and no short in the router's report | R10, T18; T19 (clean run, 6682617) |
-| mutants | 26 of 30, 14 of 20 (top); 85% (partition) | partition 26 of 30 (86.7%), control 20 of 20 (R10); top 100%, control 95% (T18) | R10 sign-off, closure run; T18 sign-off |
-| CI (`.ci/run`) | about 20 minutes | 23 minutes on a clean clone of 6682617 at low priority, beside the clean run's partition and a ten-thread route trial, empty HOME, passed (11 minutes on d0eb99b beside the top's route alone) | 6682617 |
-| coverage | 90% lines and branches | partition 100%, top 100% lines and branches | R10 and T18 sign-off |
+| SLVT share | at most 28% | 7.2% in the partition (1,648 of 22,913, R11); 7.2% block-wide (15,093 of 210,302, T19) | check-targets, clean run |
+| core_clk insertion, skew | 590 ps, 100 ps | T19, slow corner: 222.4 to 495.9 ps, skew 80.9 ps (fast 54.1 ps), pass; R11 alone 167.3 to 263.4 ps, skew 68.4 ps | clock-report, T19 |
+| cfg_clk, p_clk, mem_clk trees | 700; 590 and 100; 350 and 80 ps | T19, slow corner: cfg_clk 455.2 to 549.3 ps, pass; p_clk skew 29.1 ps, pass (p_clk0 196.5 to 255.1 ps); mem_clk 201.7 to 299.4 ps, skew 65.6 ps, pass | clock-report, T19 |
+| static IR drop | 2.5% (0.4% partition, 2.1% top) | sam_port R11 0.343% (2.4 mV); sam_top T19 1.92% (13.5 mV, VSS; VDD 1.90%), pass, estimate | R11 and T19 sign-off |
+| idle power | at most 15% of full load | 14.1% (14.22 of 100.67 mW, standard cells, typical corner), pass | idle-power on T19 |
+| routing layers | partition M1 to M5, top M1 to M7 | partition R11 routed clean on M2 to M5; top on M2 to M7, with 5 router violations after the route stage and 2 after the ECO's route (30 passes), one of them a short on M6 at queue 12's macro pins; the route repair left 1, an M4 spacing violation there, and no short; LVS and DRC pass (T19) | R11, T19 (clean run, 6682617) |
+| mutants | 26 of 30, 14 of 20 (top); 85% (partition) | partition 26 of 30 (86.7%), control 20 of 20 (R11); top 30 of 30 (100%), control 19 of 20 (95%) (T19) | R11 and T19 sign-off |
+| CI (`.ci/run`) | about 20 minutes | 11 minutes (652 s) on a clean clone of 420e7f2, whose code this release's records leave unchanged, empty HOME, passed, beside the release run's `--release` judgement; 23 minutes on 6682617 | 420e7f2 |
+| coverage | 90% lines and branches | partition 100%, top 100% lines and branches | R11 and T19 sign-off |
 
 Known weaknesses, each found by a run or a check and not yet mended:
 
@@ -125,17 +124,24 @@ Known weaknesses, each found by a run or a check and not yet mended:
   the earliest that a tester driving at mid-cycle changes them (before
   T18 the constraints gave 0, a tester driving on the edge, and the
   request inputs missed shift hold by 55.3 ps on T17).
-- The top's long request wires into the partitions are under-repeated:
-  flat timing reads -57.0 ps of setup at the slow corner on T18
-  (`p5_req_addr[18]`: a BUFx6f at the top drives 47 fF into the
-  partition's first hold buffer, whose delay at that slew is 364 ps),
-  where sign-off, timing the partition by its Liberty view, meets setup.
-  The view does not carry that slew's cost, so the top's repair does not
-  see it (T16: -74.2 ps, same cause).
+- The top's long request wires into the partitions are under-repeated,
+  and nothing but flat timing sees it. On T19 a BUFx6f at the top drives
+  46.5 fF of wire to `u_port5/req_addr[18]`, where the edge arrives
+  235.9 ps later with 713 ps of slew, and the partition's first hold
+  buffer then takes 127.7 ps; flat timing reads -57.0 ps of setup at the
+  slow corner there, where sign-off, timing the partition by its Liberty
+  view, meets setup (T16: -74.2 ps, same cause). The view's input arcs
+  assume a BUFx2 at the pin and its input pins carry no slew limit, and
+  the cells' 320 ps limit is held at the drivers' outputs, whose slew is
+  small, so neither the top's repair nor either level's sign-off sees
+  the slew: 111 of the 936 partition input pins are over 320 ps at the
+  slow corner (runs/closure_run3.rst, section 5.4).
 - Flat timing in shift misses hold by 2.1 ps at the slow corner inside a
   partition, at `u_enable.u_up_sync`'s first stage, which the partition's
-  own shift exceptions do not name, and by 30.9 ps at the fast corner on
-  `scan_out[34]`, where sign-off's output hold passes (T18).
+  own shift exceptions do not name, and by 30.8 ps at the fast corner on
+  `scan_out[34]`, where sign-off's output hold passes by 2.9 ps: flat
+  timing counts from the mean over every register, the partitions'
+  included, which lies 33.8 ps after the top's own (T19).
 - On T17 the channel credit inputs missed setup by 111.8 ps, because the
   ECO's `shift_fast` session had buffered their nets (four hold buffers
   each, `shift_hold_inputs`) for a shift hold count from an earliest
@@ -188,18 +194,29 @@ estimate and the final total 2.9% over it; both are reported as they are.
 
 ## Release 1.0
 
-Release 1.0 is not yet cut. Its candidate is the clean run at `6682617`
-(runs/closure_run3.rst), a fresh-clone `make signoff` whose partition
-R11 passes with `--release` (SIGNOFF PASS, 28 passed). Its top T19
-was built through the finish; its sign-off, in the run and from the root, has not yet run to its end. 1.0 is cut at the commit that records T19's sign-off from
-that run and its `--release` on both levels; `--release` allows nothing
-open, so the top fails it on the command's two tool rows whatever else is
-closed. The block user gets, at the latest commit, the RTL and bench, the
-constraints of both modes, the flow that rebuilds both layouts with `make
-signoff`, the views that `make views` writes from them (listed below;
-built and read back on R10 and T18), the integration notes
-(`doc/integration.rst`) and the list of open items (`signoff/pending`).
-The design is not signed off.
+Release 1.0 is this commit's record of the clean run at `6682617`
+(runs/closure_run3.rst), and its layouts are R11 and T19. The run is one
+`make signoff` from a fresh clone into an empty build folder, stopped
+once during the top's sign-off and started again in the same clone at
+`fcd5f4a` (records only; no stage was rebuilt). Its verdicts, from the
+project's root:
+
+| level | `--record` | `--release` |
+|---|---|---|
+| `sam_port` (R11) | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed |
+| `sam_top` (T19) | SIGNOFF OPEN, 27 passed; open: slack, routing | SIGNOFF FAIL, 28 passed; failed: slack, routing (the open rows) |
+
+The top's open rows are the command's two tool rows (`req_ready` and
+request-input hold in func, each with flat timing standing in) and the
+routing rules row (one M4 spacing violation at queue 12's macro pins);
+`--release` allows nothing open, so it fails on them. The project's own
+flat timing fails too (`signoff/pending`, row `flat_timing`). **The
+design is not signed off.** The block user gets the RTL and bench, the
+constraints of both modes, the flow that rebuilds both layouts with
+`make signoff`, the views that `make views` writes from them (listed
+below; built and read back on R11 and T19 in the run's folder), the pin
+file, the integration notes (`doc/integration.rst`) and the list of open
+items (`signoff/pending`).
 
 ## RTL freeze
 
