@@ -175,8 +175,12 @@ if {$timing_mode eq "func"} {
 # period for setup. scripts/check_shift_exceptions proves every endpoint
 # below a scan flop that scan_en switches to its scan input in shift.
 if {$timing_mode eq "shift"} {
-  # Synchronizer first stages capture their scan input in shift, never D
-  set_false_path -hold -to [get_pins {u_fifo.u_write_sync.stage1*/D u_enable.u_ack_sync.stage1*/D}]
+  # Synchronizer first stages capture their scan input in shift, never D.
+  # Every one of the five is named: the crossings into p_clk met hold in
+  # the partition alone, but flat timing of the top (T18) missed by 2.1 ps
+  # at u_enable.u_up_sync's first stage, where scan_clk reaches the
+  # partition's p_clk pin 97 ps after its core_clk pin.
+  set_false_path -hold -to [get_pins {u_fifo.u_write_sync.stage1*/D u_fifo.u_read_sync.stage1*/D u_enable.u_ack_sync.stage1*/D u_enable.u_on_sync.stage1*/D u_enable.u_up_sync.stage1*/D}]
 
   # The request register captures its scan input in shift, never a FIFO word
   set_false_path -hold -from [get_cells {u_fifo.g_entry*word*}] -to [get_pins {u_split.request*/D}]
