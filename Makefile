@@ -276,14 +276,18 @@ ABSTRACT_STAGE ?= 6_final
 # Raw resets that reach only reset synchronizers' clear pins
 ASYNCHRONOUS_INPUTS_sam_port := core_rst_n p_rst_n
 
+# Slew limit (ps) that a timing view gives each of its input pins
+# (flow/stages/abstract.tcl): its arcs are taken with a BUFx2 at the pin.
+VIEW_MAX_TRANSITION := 150
+
 $(BUILD)/sam_port/abstract_%.sum: $(BUILD)/sam_port/%.odb FORCE
-	$(call input_hash,$< flow/stages/abstract.tcl $(COMMON_TCL) $(call block_tcl,sam_port) $(SDC_sam_port),ASYNCHRONOUS_INPUTS="$(ASYNCHRONOUS_INPUTS_sam_port)")
+	$(call input_hash,$< flow/stages/abstract.tcl $(COMMON_TCL) $(call block_tcl,sam_port) $(SDC_sam_port),ASYNCHRONOUS_INPUTS="$(ASYNCHRONOUS_INPUTS_sam_port)" VIEW_MAX_TRANSITION=$(VIEW_MAX_TRANSITION))
 
 $(BUILD)/sam_port/views_%/done: $(BUILD)/sam_port/abstract_%.sum
 	@mkdir -p $(@D)
 	for corner in slow fast typical; do \
 	  BLOCK=sam_port BUILD_DIR=$(BUILD)/sam_port SDC_FILE=$(SDC_sam_port) CORNERS=$$corner TIMING_VIEW=1 \
-	    ABSTRACT_STAGE=$* VIEWS_DIR=$(@D) ASYNCHRONOUS_INPUTS="$(ASYNCHRONOUS_INPUTS_sam_port)" \
+	    ABSTRACT_STAGE=$* VIEWS_DIR=$(@D) ASYNCHRONOUS_INPUTS="$(ASYNCHRONOUS_INPUTS_sam_port)" VIEW_MAX_TRANSITION=$(VIEW_MAX_TRANSITION) \
 	    openroad -exit -no_init -no_splash -threads $(THREADS) \
 	    flow/stages/abstract.tcl > $(BUILD)/sam_port/logs/abstract_$*_$$corner.log 2>&1 || exit 1; \
 	done
@@ -744,7 +748,7 @@ views-sam_top: $(BUILD)/sam_top/6_final.odb views-sam_port
 	rm -rf $(VIEWS_DIR)/sam_top && mkdir -p $(VIEWS_DIR)/sam_top/logs
 	for corner in $(VIEW_CORNERS); do \
 	  BLOCK=sam_top BUILD_DIR=$(BUILD)/sam_top SDC_FILE=$(SDC_sam_top) CORNERS=$$corner TIMING_VIEW=1 \
-	    ABSTRACT_STAGE=6_final VIEWS_DIR=$(VIEWS_DIR)/sam_top ASYNCHRONOUS_INPUTS="$(ASYNCHRONOUS_INPUTS_sam_top)" \
+	    ABSTRACT_STAGE=6_final VIEWS_DIR=$(VIEWS_DIR)/sam_top ASYNCHRONOUS_INPUTS="$(ASYNCHRONOUS_INPUTS_sam_top)" VIEW_MAX_TRANSITION=$(VIEW_MAX_TRANSITION) \
 	    openroad -exit -no_init -no_splash -threads $(THREADS) \
 	    flow/stages/abstract.tcl > $(VIEWS_DIR)/sam_top/logs/abstract_$$corner.log 2>&1 || \
 	    { tail -5 $(VIEWS_DIR)/sam_top/logs/abstract_$$corner.log; exit 1; }; \

@@ -64,6 +64,44 @@ if {[llength $asynchronous_inputs] > 0} {
   close $channel
 }
 
+# The view's setup and hold arcs on an input are scalars, taken with the
+# SDC's driving cell at the pin (about 13 ps of slew at the slow corner),
+# so the level above sees nothing of what a slow edge costs the first cell
+# inside. On T19 the top left 111 of the partitions' input pins above the
+# kit's 320 ps limit (713 ps at u_port5/req_addr[18], behind 236 ps of
+# unrepeated wire), and flat timing missed setup by 57.0 ps there, while
+# the top's own timing met it. Every input pin of the view gets
+# VIEW_MAX_TRANSITION (ps) as its limit, so that the level above repairs
+# its wires to it and sign-off checks it. The partition's first cells
+# take about 0.14 ps of delay per ps of input slew at the slow corner, so
+# 150 ps keeps the arcs within about 20 ps of what the cells see.
+set max_transition [expr {[info exists ::env(VIEW_MAX_TRANSITION)] ? $::env(VIEW_MAX_TRANSITION) : ""}]
+if {$max_transition ne ""} {
+  set file $views_dir/${block}_$corner.lib
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set count 0
+  set result ""
+  set position 0
+  set pattern {\n(\s*)pin\("[^"]+"\) \{\n\s*direction : input;\n}
+  while {[regexp -start $position -indices $pattern $text match indent]} {
+    lassign $match start end
+    append result [string range $text $position $end]
+    append result "[string range $text {*}$indent]  max_transition : $max_transition;\n"
+    set position [expr {$end + 1}]
+    incr count
+  }
+  append result [string range $text $position end]
+  if {$count == 0} {
+    error "abstract: no input pin in $file for VIEW_MAX_TRANSITION"
+  }
+  set channel [open $file w]
+  puts -nonewline $channel $result
+  close $channel
+  puts "abstract: max_transition $max_transition ps on $count input pins of $file"
+}
+
 # A layer's obstruction covers only the area that the database occupies,
 # and a clock-tree database leaves the strip below the first row empty. The
 # top routed through that strip (run T9) and shorted to the routed
