@@ -47,6 +47,16 @@ set spine_offset           7.0
 # the macro and partition pins, so repair aims 2 ps above the 10 ps goal.
 set hold_margin_ps         12
 
+# The specification counts a port's budget from the mean clock arrival at
+# the block's registers, the partitions' included, and sign-off's mean at
+# the top counts the top's own registers only. In shift, scan_clk reaches
+# the partitions' registers later than the top's: on T19 flat timing put
+# the reference of scan_out[34]'s output hold 33.8 ps after sign-off's at
+# the fast corner, and missed it by 30.9 ps where sign-off met it by 2.9.
+# The ECO's shift sessions pad the scan outputs to the hold margin plus
+# this offset.
+set scan_output_hold_offset_ps 40
+
 # ----------------------------------------------------------------------------
 # Trunk procedures
 # ----------------------------------------------------------------------------

@@ -214,7 +214,11 @@ if {$repair && $shift_session} {
   puts "eco: shift session on [llength $scan_nets] scan port nets"
   repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 15
   unset_dont_touch [get_nets *]
-  pad_scan_outputs BUFx2_ASAP7_75t_R $hold_margin_ps
+  set output_margin_ps $hold_margin_ps
+  if {[info exists scan_output_hold_offset_ps]} {
+    set output_margin_ps [expr {$hold_margin_ps + $scan_output_hold_offset_ps}]
+  }
+  pad_scan_outputs BUFx2_ASAP7_75t_R $output_margin_ps
   pad_scan_pins BUFx2_ASAP7_75t_R $hold_margin_ps
 } elseif {$repair} {
   repair_design -slew_margin 20
