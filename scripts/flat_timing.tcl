@@ -665,6 +665,20 @@ foreach {group through} $groups {
 puts ""
 
 # ----------------------------------------------------------------------------
+# Slew at every pin
+# ----------------------------------------------------------------------------
+
+# Each level sees the other through a view: the top sees a partition's
+# input pins as Liberty pins, and the partition sees its inputs driven by
+# a BUFx2. Only the flat design shows the slew that a partition's first
+# cells get from the top's wires (T19: 713 ps at u_port5/req_addr[18],
+# against the kit's 320 ps), so every pin is held to its Liberty limit here.
+set slew_violations [sta::max_slew_violation_count]
+report_check_types -max_slew -violators -digits 1 > ${prefix}_slew.rpt
+result [expr {$slew_violations == 0}] slew \
+  "$mode $corner: $slew_violations pins over their Liberty slew limit (${prefix}_slew.rpt)"
+
+# ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 
