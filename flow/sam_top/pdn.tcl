@@ -85,10 +85,23 @@ set core_y1 [expr {[[$block_db getCoreArea] yMax] / double($dbu)}]
 # Pairs start with VSS at the offset, as pdngen places the core straps. Each
 # core pitch gets its splits - 1 further pairs, where their centres lie
 # between low and high, and every strap runs from start to end.
-proc add_cluster_pairs {layer_name direction width spacing pitch origin splits low high start end} {
+# Gaps, pairs of coordinates along the straps, are left out of every strap.
+proc add_cluster_pairs {layer_name direction width spacing pitch origin splits low high start end {gaps {}}} {
   global block_db
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set step  [expr {$pitch / $splits}]
+  set pieces {}
+  set from $start
+  foreach gap [lsort -real -index 0 $gaps] {
+    lassign $gap gap_start gap_end
+    if {$gap_start > $from} {
+      lappend pieces [list $from $gap_start]
+    }
+    set from [expr {max($from, $gap_end)}]
+  }
+  if {$from < $end} {
+    lappend pieces [list $from $end]
+  }
   foreach {net_name shift} [list VSS 0.0 VDD [expr {$width + $spacing}]] {
     set swire [odb::dbSWire_create [$block_db findNet $net_name] ROUTED]
     for {set centre [expr {$origin + $shift}]} {$centre < $high} {set centre [expr {$centre + $step}]} {
@@ -98,10 +111,13 @@ proc add_cluster_pairs {layer_name direction width spacing pitch origin splits l
       }
       set lower [to_dbu [expr {$centre - $width / 2}]]
       set upper [to_dbu [expr {$centre + $width / 2}]]
-      if {$direction eq "vertical"} {
-        odb::dbSBox_create $swire $layer $lower [to_dbu $start] $upper [to_dbu $end] STRIPE
-      } else {
-        odb::dbSBox_create $swire $layer [to_dbu $start] $lower [to_dbu $end] $upper STRIPE
+      foreach piece $pieces {
+        lassign $piece piece_start piece_end
+        if {$direction eq "vertical"} {
+          odb::dbSBox_create $swire $layer $lower [to_dbu $piece_start] $upper [to_dbu $piece_end] STRIPE
+        } else {
+          odb::dbSBox_create $swire $layer [to_dbu $piece_start] $lower [to_dbu $piece_end] $upper STRIPE
+        }
       }
     }
   }
@@ -118,10 +134,51 @@ add_cluster_pairs M7 vertical 0.544 0.096 10.8 $m7_origin 6 \
 # M6 ends on the outer edges of the core M7 pairs around the cluster. One
 # extra pair per pitch, at 2.7 um, routed with no overflow where three
 # extra pairs, which drop 5 mV less, did not.
+#
+# The extra pairs leave out the two outer pin channels, from 2 um over the
+# macros on either side. Every route since T14 left its last violations at
+# the pin edges of those channels (x = 177.8 um at queues 0 to 3 on T17,
+# 267.8 um at queue 12 on T17 to T19): there every M6 track between the
+# core pair and the extra pair carried a crossbar wire across the pin edge
+# to the channel's far column, and the merge stage's wires had no track
+# left to reach their pins. The M7 straps over the cluster, five extra
+# pairs a pitch, still cross the channels.
 set m6_start [expr {$m7_origin + floor(($cluster_x0 - $m7_origin) / 10.8) * 10.8 - 0.272}]
 set m6_end   [expr {$m7_origin + ceil(($cluster_x1 - $m7_origin) / 10.8) * 10.8 + 0.912}]
+set pin_channels {}
+foreach west [$block_db getInsts] {
+  if {[[$west getMaster] getName] ne "fakeregfile_64x64" || [$west getOrient] ne "MY"} {
+    continue
+  }
+  set west_edge [expr {[[$west getBBox] xMax] / double($dbu)}]
+  set east_edge {}
+  foreach east [$block_db getInsts] {
+    if {[[$east getMaster] getName] ne "fakeregfile_64x64" || [$east getOrient] ne "R0"} {
+      continue
+    }
+    set edge [expr {[[$east getBBox] xMin] / double($dbu)}]
+    if {$edge > $west_edge && ($east_edge eq "" || $edge < $east_edge)} {
+      set east_edge $edge
+    }
+  }
+  if {$east_edge eq ""} {
+    error "pdn: no macro faces [$west getName] across its pin channel"
+  }
+  lappend pin_channels [list $west_edge $east_edge]
+}
+set pin_channels [lsort -unique -real -index 0 $pin_channels]
+if {[llength $pin_channels] != 4} {
+  error "pdn: [llength $pin_channels] pin channels found in the cluster, 4 expected"
+}
+set channel_margin 2.0
+set m6_gaps {}
+foreach channel [list [lindex $pin_channels 0] [lindex $pin_channels end]] {
+  lassign $channel x0 x1
+  lappend m6_gaps [list [expr {$x0 - $channel_margin}] [expr {$x1 + $channel_margin}]]
+  puts [format "pdn: no extra M6 pairs over x %.3f to %.3f um" [expr {$x0 - $channel_margin}] [expr {$x1 + $channel_margin}]]
+}
 add_cluster_pairs M6 horizontal 0.288 0.096 5.4 $m6_origin 2 \
-  $cluster_y0 $cluster_y1 $m6_start $m6_end
+  $cluster_y0 $cluster_y1 $m6_start $m6_end $m6_gaps
 
 pdngen
 
