@@ -358,3 +358,23 @@ above:
   routing row; the M7 straps still cross the channels, and the IR drop
   (1.92% on T18 against 2.1%) is to be read again on T20;
 - flat timing holds every pin to its Liberty slew limit.
+
+A run of this flow started from a fresh clone of ``39dbdc5`` into an
+empty folder, with ``make signoff THREADS=8 THREADS_sam_port=8
+THREADS_sam_top=14 SIGNOFF_JOBS=4``, beside the root runs of section
+5.2. It was started twice: the first start stopped with every other run
+when the build disk filled, and its folder was emptied and the run begun
+again. Its partition R12 routed clean (route 2,127 s) and reads +8.8 ps
+of setup at the slow corner, +6.7 ps of hold in func and +5.2 ps in shift
+at the fast corner on its extracted route; its views carry the 150 ps
+limit on all 117 input pins. R12's own sign-off in the run passed every
+check but the record, whose ``excepted_endpoints`` grew from 227 to 233:
+the three synchronizers newly named hold six first-stage flops, and
+``--record`` from the root writes the figure. The top T20's placement
+found 591 slew violations to repair, against 221 on T19, and its global
+route had no overflow; before its repair the crossbar read -81.2 ps into
+queue 9's macro (T19: -21.6 ps into queue 5's), and after it +25.0 ps, at
+the route's 25 ps margin (T19: +17.0 ps). Its detailed route stood at
+25,433 violations after the first pass (T19: 26,150) when it was paused
+for memory beside the release run's sign-off and then stopped, so T20
+has no layout and none of its changes is judged yet.

@@ -17,8 +17,12 @@ around the queue cluster at the band's centre, with the crossbar's wires
 on M6 and M7 between them and the denser power mesh over the cluster's
 columns.
 
-**Status: the partition is signed off, the top is not.** Release 1.0
-(below) is the clean run of runs/closure_run3.rst: `make signoff
+**Status: the partition is signed off, the top is not.** The figures
+below are those of release 1.0 (commit `c5150aa`, tag `v1.0`). The flow
+at this commit is that of the next pass, R12 and T20, which is not yet
+judged (see "Next pass" below); the release's layouts are rebuilt from
+the release commit. Release 1.0 is the clean run of
+runs/closure_run3.rst: `make signoff
 THREADS=8 THREADS_sam_port=8 THREADS_sam_top=14 SIGNOFF_JOBS=4` from a
 fresh clone of `6682617` into an empty build folder, stopped once during
 the top's sign-off and started again in the same clone and folder at
@@ -55,6 +59,25 @@ request wires into the partitions (-57.0 ps), where the top leaves 111
 partition input pins above the kit's 320 ps slew limit, unseen by either
 level's checks, and on hold in shift (-2.1 ps inside a partition, -30.8 ps
 at `scan_out[34]`); see the weaknesses below.
+
+**Next pass.** This commit changes the flow at five places, each from
+a figure of T19 (runs/closure_run3.rst, section 6): the partition's
+timing views give every input pin a 150 ps slew limit
+(`VIEW_MAX_TRANSITION`), so that the top's repair lays repeaters into
+the partitions and sign-off checks those pins; the partition's shift
+exceptions name all five synchronizer first stages; the top's ECO pads
+the scan outputs in shift to its hold margin plus 40 ps; the cluster's
+extra M6 pairs leave out the two outer macro pin channels, the third
+attempt at the routing row; and flat timing holds every pin to its
+Liberty slew limit (it fails on T19 with 111 pins). A run from a fresh
+clone of `39dbdc5`, this flow before the release record was merged,
+built R12, whose own sign-off passed every check but the record:
+`excepted_endpoints` grew from 227 to 233 with the new exceptions, a
+figure that `--record` writes from the root. Its top T20 reached global
+route with no overflow and +25.0 ps of setup after repair (T19: +17.0
+ps); the top's placement found 591 slew violations to repair where T19's
+found 221, the partition pins' new limit at work. The run was stopped in
+its detailed route, so T20 has no layout yet.
 
 ## Targets and results
 
@@ -194,8 +217,9 @@ estimate and the final total 2.9% over it; both are reported as they are.
 
 ## Release 1.0
 
-Release 1.0 is this commit's record of the clean run at `6682617`
-(runs/closure_run3.rst), and its layouts are R11 and T19. The run is one
+Release 1.0 is commit `c5150aa` (tag `v1.0`), the record of the clean
+run at `6682617` (runs/closure_run3.rst), and its layouts are R11 and
+T19. The run is one
 `make signoff` from a fresh clone into an empty build folder, stopped
 once during the top's sign-off and started again in the same clone at
 `fcd5f4a` (records only; no stage was rebuilt). Its verdicts, from the
