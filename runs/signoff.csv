@@ -9,7 +9,7 @@ sam_port,bench_port_rate,1
 sam_port,cell_area_um2,3824
 sam_port,core_area_um2,6298.56
 sam_port,die_area_um2,6653.15
-sam_port,excepted_endpoints,227
+sam_port,excepted_endpoints,233
 sam_port,exceptions,12
 sam_port,hold_slack_ns,0.005762
 sam_port,max_delays_ns,0.941
