@@ -209,12 +209,16 @@ $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.sum
 	    flow/stages/5_eco.tcl > $(@D)/logs/5_eco_$$name.log 2>&1 || { tail -5 $(@D)/logs/5_eco_$$name.log; exit 1; }; \
 	  cat $(@D)/logs/5_eco_$$name.time; grep '^eco:' $(@D)/logs/5_eco_$$name.log; first=0; \
 	done; \
-	BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(SDC_$*) CORNERS=slow PARTITION_VIEWS=$(PARTITION_VIEWS) \
-	  ROUTE_PASSES=$(call route_passes,$*) ROUTE_KEEP_VIOLATIONS=$(call route_keep,$*) \
-	  /usr/bin/time -f "5_eco_route %e s, %M kB" -o $(@D)/logs/5_eco_route.time \
-	  openroad -exit -no_init -no_splash -threads $(call block_threads,$*) \
-	  flow/stages/5_eco_route.tcl > $(@D)/logs/5_eco_route.log 2>&1 || { tail -5 $(@D)/logs/5_eco_route.log; exit 1; }; \
-	cat $(@D)/logs/5_eco_route.time; grep '^eco:' $(@D)/logs/5_eco_route.log; \
+	for attempt in 1 2 3 4 5; do \
+	  BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(SDC_$*) CORNERS=slow PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	    ROUTE_PASSES=$(call route_passes,$*) ROUTE_KEEP_VIOLATIONS=$(call route_keep,$*) ECO_ROUTE_ATTEMPT=$$attempt \
+	    /usr/bin/time -f "5_eco_route %e s, %M kB" -o $(@D)/logs/5_eco_route.time \
+	    openroad -exit -no_init -no_splash -threads $(call block_threads,$*) \
+	    flow/stages/5_eco_route.tcl > $(@D)/logs/5_eco_route.log 2>&1; status=$$?; \
+	  cat $(@D)/logs/5_eco_route.time; grep '^eco:' $(@D)/logs/5_eco_route.log; \
+	  test $$status -eq 3 || break; mv $(@D)/logs/5_eco_route.log $(@D)/logs/5_eco_route_session$$attempt.log; \
+	done; \
+	test $$status -eq 0 || { tail -5 $(@D)/logs/5_eco_route.log; exit 1; }; \
 	test -f $(@D)/reports/5_eco_drc.rpt || : > $(@D)/reports/5_eco_drc.rpt; \
 	$(if $(filter 1,$(call eco_setup,$*)),$(call eco_swap,$*)) touch $@
 

@@ -112,6 +112,87 @@ proc pad_scan_pins {buffer_cell margin_ps} {
   puts "eco: $added buffers in front of [llength $pins] scan data pins"
 }
 
+# The partitions' timing views hold their input pins to a slew limit
+# (VIEW_MAX_TRANSITION), since their arcs assume a sharp edge at the pin.
+# On T20 a BUFx24 at the die edge drove 108 um of M3 up the east channel
+# to u_port7/req_addr[5], 176.6 ps at the pin against 150 on the extracted
+# route, where the global-route estimate had met the limit with the route
+# stage's 20% margin; repair_design here left such nets alone, since its
+# wire model finds a BUFx24 strong enough. A buffer beside the pin, just
+# outside the partition, takes the long wire's slew within its own
+# 320 ps limit and gives the pin a sharp edge. The limit is read from the
+# partition's view of this corner; a view without one leaves its pins.
+proc partition_pin_limit {partition corner} {
+  global partition_views
+  set file $partition_views/${partition}_$corner.lib
+  set stream [open $file]
+  set limit ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*max_transition\s*:\s*([0-9.eE+-]+)\s*;} $line -> value]} {
+      if {$limit eq "" || $value < $limit} {
+        set limit $value
+      }
+    }
+  }
+  close $stream
+  return $limit
+}
+
+proc buffer_partition_pins {buffer_cell corner margin_pct} {
+  global partitions
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  set seen 0
+  foreach partition $partitions {
+    set limit [partition_pin_limit $partition $corner]
+    if {$limit eq ""} {
+      puts "eco: $partition's $corner view gives its pins no slew limit, no pin buffers"
+      continue
+    }
+    set bound [expr {$limit * (100.0 - $margin_pct) / 100.0}]
+    foreach cell [get_cells -quiet -filter "ref_name == $partition" *] {
+      set inst [$block findInst [get_full_name $cell]]
+      set box [$inst getBBox]
+      foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        incr seen
+        set slew 0.0
+        foreach property {slew_max_rise slew_max_fall} {
+          set value [get_property $pin $property]
+          if {![string is double -strict $value]} {
+            error "5_eco: no $property at [get_full_name $pin]"
+          }
+          set slew [expr {max($slew, $value)}]
+        }
+        if {$slew <= $bound} {
+          continue
+        }
+        set pin_box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        # one micron outside the partition's nearest edge
+        set gaps [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+                    [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+        set edge [lindex [lsort -real -stride 2 -index 0 $gaps] 1]
+        switch $edge {
+          west  { set x [expr {[$box xMin] - $dbu}] }
+          east  { set x [expr {[$box xMax] + $dbu}] }
+          south { set y [expr {[$box yMin] - $dbu}] }
+          north { set y [expr {[$box yMax] + $dbu}] }
+        }
+        set base [string map {[ _ ] _ . _ / _ $ _} [get_full_name $pin]]_slew
+        insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name $base -net_name ${base}_net
+        puts [format "eco: %s at %.1f ps against %.1f, buffered at its %s edge" \
+                [get_full_name $pin] $slew $limit $edge]
+        incr added
+      }
+    }
+  }
+  puts "eco: $added buffers in front of $seen partition input pins"
+}
+
 proc net_signature {net} {
   set terms {}
   foreach iterm [$net getITerms] {
@@ -222,6 +303,7 @@ if {$repair && $shift_session} {
   pad_scan_pins BUFx2_ASAP7_75t_R $hold_margin_ps
 } elseif {$repair} {
   repair_design -slew_margin 20
+  buffer_partition_pins BUFx4f_ASAP7_75t_R $corner 10
   repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $eco_setup_margin_ps -max_buffer_percent 15
   if {$corners eq "slow" && [info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
     if {![info exists eco_setup_moves]} {

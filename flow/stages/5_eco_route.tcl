@@ -94,8 +94,15 @@ step_done "global route" $start
 # ----------------------------------------------------------------------------
 
 # The router keeps the other nets' wires. It can stop with DRT-1231 (a pin
-# without access point) on a net that was not changed. That net's wires are
-# then destroyed too and the route is run again.
+# without access point) on a net that was not changed: its first pass rips
+# up a routed net beside a violation, whose pins got no access points,
+# since the router computes them for the nets it routes. On T20 the route
+# was then started again in the same session, with the first attempt's
+# wires and the router's own state kept, and stood at 1,168 violations
+# after 13 passes, where T19's route, which never stopped, had 11 after
+# 12. So the session destroys every wire that the attempt laid and those
+# of the stopping pin's net, writes the database and ends with status 3,
+# and make starts the route again in a new session (ECO_ROUTE_ATTEMPT).
 set start [clock milliseconds]
 set pass_args {}
 if {[info exists ::env(ROUTE_PASSES)] && $::env(ROUTE_PASSES) ne ""} {
@@ -105,25 +112,47 @@ set route_command [list detailed_route \
   -output_drc $build_dir/reports/5_eco_drc.rpt \
   -verbose    1 \
   {*}$pass_args]
-set attempt 0
-while {$unrouted > 0} {
-  incr attempt
+set attempt 1
+if {[info exists ::env(ECO_ROUTE_ATTEMPT)] && $::env(ECO_ROUTE_ATTEMPT) ne ""} {
+  set attempt $::env(ECO_ROUTE_ATTEMPT)
+}
+set attempts_allowed 5
+if {$unrouted > 0} {
   set route_log $build_dir/logs/5_eco_route_$attempt.log
-  if {![catch {tee -file $route_log $route_command} message]} {
-    break
-  }
-  set channel [open $route_log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-  close $channel
-  if {$pins eq {} || $attempt == 3} {
-    error "detailed route after the ECO stopped: $message"
-  }
-  foreach {line pin} $pins {
-    set iterm [$block_db findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-      puts "eco: $pin has no access point, wires of [[$iterm getNet] getName] destroyed"
-      odb::dbWire_destroy [[$iterm getNet] getWire]
+  set bare {}
+  foreach net [$block_db getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+      lappend bare $net
     }
+  }
+  if {[catch {tee -file $route_log $route_command} message]} {
+    set channel [open $route_log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {$pins eq {} || $attempt >= $attempts_allowed} {
+      error "detailed route after the ECO stopped: $message"
+    }
+    set laid 0
+    foreach net $bare {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr laid
+      }
+    }
+    puts "eco: attempt $attempt stopped, the wires it laid on $laid nets destroyed"
+    foreach {line pin} $pins {
+      set iterm [$block_db findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "detailed route after the ECO stopped at $pin, which the database does not hold"
+      }
+      if {[[$iterm getNet] getWire] ne "NULL"} {
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+      }
+      puts "eco: $pin has no access point, wires of [[$iterm getNet] getName] destroyed"
+    }
+    write_db $build_dir/5_eco.odb
+    puts "eco: database written for attempt [expr {$attempt + 1}]"
+    exit 3
   }
 }
 step_done "detailed route" $start
