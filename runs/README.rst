@@ -55,8 +55,8 @@ T17    sam_top   64     signoff    -111.8  -698     \-     0         90      \- 
 T18    sam_top   64     signoff    +10.6   0        \-     0         2       \-          closure_run2.rst
 R11    sam_port  64     signoff    +5.5    0        +6.7   0         0       3,824       closure_run3.rst
 T19    sam_top   64     signoff    +9.8    0        \-     0         1       \-          closure_run3.rst
-R12    sam_port  64     eco        +8.8    0        +6.7   0         0       \-          closure_run3.rst
-T20    sam_top   64     route      +25.0   \-       \-     0         open    \-          closure_run3.rst
+R12    sam_port  64     signoff    +5.5    0        +6.7   0         0       3,824       closure_run4.rst
+T20    sam_top   64     route      -37.6   -2,395   \-     0         12      \-          closure_run4.rst
 =====  ========  =====  =========  ======  =======  =====  ========  ======  ==========  =======================
 
 Route rows up to R3f give the timing of the clock-tree database that was
@@ -116,10 +116,13 @@ T11 and T12 give the timing on the route's own SPEF with both corners
 loaded and T12 its hold from sign-off at the fast corner. R7e is R7 after
 the ECO stage, with the slow corner alone.
 
-R12 and T20 are the next pass's flow (``closure_run3.rst``, section 6):
-R12's timing is its ECO sessions' read of the extracted route, and T20's
-WNS the repair's result at global route, whose detailed route was
-stopped in its second pass.
+R12 and T20 are the next pass's flow (``closure_run4.rst``). R12 is
+R11's layout with the new shift exceptions and views and passes sign-off
+from the root with ``--record`` and ``--release``. T20's row gives its
+detailed route on the route's own SPEF at the slow corner and the
+router's violations after its 30 passes; its ECO, run a second time at
+``368f3ea``, had not ended when this table was written, so T20 has no
+sign-off.
 
 The pictures are the placed partition P11 (``sam_port_place.png``, the port
 FIFO in yellow by the east edge and the skid slots in orange along the band

@@ -19,6 +19,7 @@ R9, T16  e289cbc    0 / 2  0 / 6  0 / 0        0 / 3   0 / 0  0 / 0    0 / 0    
 R10,T17  f88a189    0 / 3  0 / 6  0 / 0        0 / 0   0 / 0  0 / 2    0 / -     1
 R10,T18  594b5dc    0 / 2  0 / 3  0 / 0        0 / 0   0 / 0  0 / 4    0 / 0     1
 R11,T19  6682617    0 / 2  0 / 3  0 / 0        0 / 0   0 / 0  0 / 1    0 / 0     1
+R12,T20  39dbdc5    0 / -  0 / -  0 / -        0 / -   0 / -  0 / -    0 / -     -
 =======  =========  =====  =====  ===========  ======  =====  =======  ========  ===========
 
 The classes hold these sign-off checks: setup (``setup``, ``output_setup``),
@@ -102,3 +103,10 @@ and LVS and DRC pass. The one own script that fails is flat timing:
 setup on the request wires into the partitions at the slow corner, where
 111 partition input pins see more than the kit's 320 ps of slew, and
 hold in shift at a partition's synchronizer and at ``scan_out[34]``.
+
+The eighth row is the next pass (``closure_run4.rst``), from a fresh
+clone of ``39dbdc5``, fast-forwarded in its folder to ``368f3ea`` for a
+second ECO. Its partition R12, R11's layout with the new shift
+exceptions and views, has nothing open, judged from the project's root.
+A dash stands for the top T20, whose ECO had not ended when this table
+was written, and for the own scripts, which run on both finished levels.

@@ -19,8 +19,8 @@ columns.
 
 **Status: the partition is signed off, the top is not.** The figures
 below are those of release 1.0 (commit `c5150aa`, tag `v1.0`). The flow
-at this commit is that of the next pass, R12 and T20, which is not yet
-judged (see "Next pass" below); the release's layouts are rebuilt from
+at this commit is that of the next pass, R12 and T20, whose partition
+is judged and whose top is not yet (see "Next pass" below); the release's layouts are rebuilt from
 the release commit. Release 1.0 is the clean run of
 runs/closure_run3.rst: `make signoff
 THREADS=8 THREADS_sam_port=8 THREADS_sam_top=14 SIGNOFF_JOBS=4` from a
@@ -60,24 +60,33 @@ partition input pins above the kit's 320 ps slew limit, unseen by either
 level's checks, and on hold in shift (-2.1 ps inside a partition, -30.8 ps
 at `scan_out[34]`); see the weaknesses below.
 
-**Next pass.** This commit changes the flow at five places, each from
-a figure of T19 (runs/closure_run3.rst, section 6): the partition's
-timing views give every input pin a 150 ps slew limit
-(`VIEW_MAX_TRANSITION`), so that the top's repair lays repeaters into
-the partitions and sign-off checks those pins; the partition's shift
-exceptions name all five synchronizer first stages; the top's ECO pads
-the scan outputs in shift to its hold margin plus 40 ps; the cluster's
-extra M6 pairs leave out the two outer macro pin channels, the third
-attempt at the routing row; and flat timing holds every pin to its
-Liberty slew limit (it fails on T19 with 111 pins). A run from a fresh
-clone of `39dbdc5`, this flow before the release record was merged,
-built R12, whose own sign-off passed every check but the record:
-`excepted_endpoints` grew from 227 to 233 with the new exceptions, a
-figure that `--record` writes from the root. Its top T20 reached global
-route with no overflow and +25.0 ps of setup after repair (T19: +17.0
-ps); the top's placement found 591 slew violations to repair where T19's
-found 221, the partition pins' new limit at work. The run was stopped in
-its detailed route, so T20 has no layout yet.
+**Next pass.** The flow at this commit is that of the next pass, R12
+and T20 (runs/closure_run4.rst), which changes release 1.0's at seven
+places, each from a figure of T19 or T20: the partition's timing views
+give every input pin a 150 ps slew limit (`VIEW_MAX_TRANSITION`), so
+that the top's repair lays repeaters into the partitions and sign-off
+checks those pins; the partition's shift exceptions name all five
+synchronizer first stages; the top's ECO pads the scan outputs in shift
+to its hold margin plus 40 ps; the cluster's extra M6 pairs leave out
+the two outer macro pin channels, the third attempt at the routing row;
+flat timing holds every pin to its Liberty slew limit (it fails on T19
+with 111 pins); the ECO puts a buffer beside each partition input pin
+still over 90% of its limit on the extracted route (`368f3ea`); and the
+ECO route starts again in a new session after a DRT-1231 stop
+(`368f3ea`). One `make signoff` from a fresh clone of `39dbdc5`,
+fast-forwarded in its folder to `3559f50` and then `368f3ea` with no
+partition stage rebuilt, gave R12, R11's layout with the new exceptions
+and views: SIGNOFF PASS from the project's root with `--record` (27
+passed; `excepted_endpoints` 227 to 233) and `--release` (28 passed).
+Its top T20 routed with 12 violations left after 30 passes, none of
+them at queue 12's pin edge any longer (seven at queue 5's, five over
+and beside `u_port2`), and -37.6 ps of setup on the route's own
+extraction (T19: 5 violations, -56.2 ps); no partition input pin is over
+320 ps there, where T19 had 111, and 9 are over the views' 150 ps. Its
+first ECO route stopped with DRT-1231 and its same-session retry did not
+converge (1,168 violations after 13 passes), so the ECO was run again at
+`368f3ea`; that ECO had not ended when this commit was written, and T20
+has no sign-off yet.
 
 ## Targets and results
 
@@ -158,7 +167,12 @@ Known weaknesses, each found by a run or a check and not yet mended:
   the cells' 320 ps limit is held at the drivers' outputs, whose slew is
   small, so neither the top's repair nor either level's sign-off sees
   the slew: 111 of the 936 partition input pins are over 320 ps at the
-  slow corner (runs/closure_run3.rst, section 5.4).
+  slow corner (runs/closure_run3.rst, section 5.4). On T20, built with the
+  views' 150 ps limit, the route leaves none of the 920 partition input
+  pins over 320 ps and 9 over 150 ps (176.6 ps at `u_port7/req_addr[5]`,
+  behind 108 um of M3 from a BUFx24), which the ECO now buffers at the
+  pin (runs/closure_run4.rst, section 3.2); flat timing has not yet been
+  run on T20.
 - Flat timing in shift misses hold by 2.1 ps at the slow corner inside a
   partition, at `u_enable.u_up_sync`'s first stage, which the partition's
   own shift exceptions do not name, and by 30.8 ps at the fast corner on
@@ -195,7 +209,8 @@ Known weaknesses, each found by a run or a check and not yet mended:
   minutes and its 30 passes too, and left 2 violations at queue 12's
   macro pins, one of them a short on M6 that LVS finds. Its global route
   counts only its own nets' demand and lays them over the crossbar's M6
-  and M7 tracks. Neither met a DRT-1231 stop. The route repair stage
+  and M7 tracks. Neither met a DRT-1231 stop (T20's did; the retry now
+  runs in a new session). The route repair stage
   (`5_eco_fix.tcl`) laid the 58 nets within 2 um of those two violations
   again, in 37 minutes, and left one spacing violation on M4 two pins higher and no short (T19). Every one of the 18 M6
   tracks across queue 12's pin edge at that height carries a crossbar
