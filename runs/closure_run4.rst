@@ -170,7 +170,26 @@ the route's database:
   database, carried the first attempt into the second in 4.1. The second
   attempt, in its own session, read 2,120, 310, 200, 101, 86, 79 and 79
   violations after its first seven passes (T19: 755, 130, 144, 60, 49, 49
-  and 21).
+  and 21), 27 after its twelfth, 9 after its eighteenth and 2 from its
+  twenty-eighth to its thirtieth (T19: 2 from its fifteenth), in 7,067 s
+  for the session (peak 32.2 GB; T19 4,864 s).
+
+The two violations left lie on M6 over queue 0's macro, by its east pin
+edge: a short between ``net11019`` and ``net15167`` at (172.6 to 176.6,
+99.6) um, and a spacing violation between ``net7936`` and a VDD strap at
+(172.3 to 174.2, 96.8) um. On the route's extraction the slow corner
+reads +10.6 ps of setup after 5 threshold swaps on the routed wires, the
+``req_ready`` outputs aside (-147.5 ps, the tool row; T19 -135.3 ps), and
+3 partition pins are over the views' 150 ps: ``u_port1/req_addr[32]``
+at 164.4 ps, ``u_port3/req_addr[37]`` at 153.2 ps and
+``u_port5/req_addr[34]`` at 151.3 ps. The ECO's own slew repair
+(``repair_design``) had split each of their nets with a BUFx2 repeater
+(``wire15165``, ``wire15166``, ``wire15168``), which now drives 104, 107
+and 105 um of wire to the pin, mostly on M3 and M5, where a BUFx24 had
+driven the whole net before. The pin step that follows in the same
+session judged the new nets by wire-load models, since they had no
+wires yet, and passed them. Nothing after the route mends slew, so these
+would stand at sign-off.
 
 The partition's ECO ran again, since both scripts are its inputs too,
 and wrote the same database, so that nothing after it was rebuilt.
@@ -178,10 +197,23 @@ and wrote the same database, so that nothing after it was rebuilt.
 5 State of the run
 ==================
 
-When this record was written the second ECO's route was in its second
-attempt, at 79 violations after its seventh pass. The route repair, the
-finish stage, the top's sign-off and the project's own scripts had not
-run on T20, so no verdict of T20 and no figure after its route stands
-here; the pending list keeps T19's figures for the top. The run goes on
-in its clone and folder with the same command, and make keeps every
-stage whose inputs are unchanged.
+When this record was written the second ECO had ended (section 4.2) and
+the route repair (``5_fix``) had begun on its two violations. The finish
+stage, the top's sign-off and the project's own scripts had not run on
+T20, so no verdict of T20 stands here, and the pending list keeps T19's
+figures for the top. The run goes on in its clone and folder with the
+same command; make keeps every stage whose inputs are unchanged, so it
+starts again at the route repair.
+
+The figures so far give the next pass's open points:
+
+- routing: the third attempt at the routing row moved the last
+  violations away from queue 12's pin edge, but not to none: T20's route
+  left 12 (T19: 5) and its ECO route 2 on M6 over queue 0's macro edge
+  (T19: 2 at queue 12's pins); the route repair's result decides the row;
+- slew: 3 partition pins over the views' 150 ps after the ECO's route,
+  by up to 14.4 ps at the slow corner, behind repeaters that the ECO's
+  own repair placed, which the flow does not mend after that route; the
+  pin step would have to judge nets that it cannot yet see routed, or
+  the repair be kept from driving a partition pin with a BUFx2;
+- the ECO route took 118 minutes of T20's run, where T19's took 81.

@@ -85,8 +85,12 @@ extraction (T19: 5 violations, -56.2 ps); no partition input pin is over
 320 ps there, where T19 had 111, and 9 are over the views' 150 ps. Its
 first ECO route stopped with DRT-1231 and its same-session retry did not
 converge (1,168 violations after 13 passes), so the ECO was run again at
-`368f3ea`; that ECO had not ended when this commit was written, and T20
-has no sign-off yet.
+`368f3ea`. That ECO's route, in a new session after the same stop, left
+2 violations on M6 over queue 0's macro edge, +10.6 ps of setup after
+threshold swaps (`req_ready` aside), and 3 partition pins over 150 ps
+(164.4 ps at worst), behind BUFx2 repeaters of the ECO's own slew
+repair. The route repair had not ended when this commit was written,
+and T20 has no sign-off yet.
 
 ## Targets and results
 
