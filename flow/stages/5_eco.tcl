@@ -122,6 +122,11 @@ proc pad_scan_pins {buffer_cell margin_ps} {
 # outside the partition, takes the long wire's slew within its own
 # 320 ps limit and gives the pin a sharp edge. The limit is read from the
 # partition's view of this corner; a view without one leaves its pins.
+# The step runs before repair_design and with its 20% margin: on T20's
+# second ECO it ran after it, and three nets that repair_design had split
+# with a BUFx2 repeater (wire15165, wire15166, wire15168) had no wires
+# yet, so the step judged them without wire and passed them; routed, the
+# repeaters drove 104 to 107 um to the pin, 164.4 ps at worst.
 proc partition_pin_limit {partition corner} {
   global partition_views
   set file $partition_views/${partition}_$corner.lib
@@ -302,8 +307,8 @@ if {$repair && $shift_session} {
   pad_scan_outputs BUFx2_ASAP7_75t_R $output_margin_ps
   pad_scan_pins BUFx2_ASAP7_75t_R $hold_margin_ps
 } elseif {$repair} {
+  buffer_partition_pins BUFx4f_ASAP7_75t_R $corner 20
   repair_design -slew_margin 20
-  buffer_partition_pins BUFx4f_ASAP7_75t_R $corner 10
   repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $eco_setup_margin_ps -max_buffer_percent 15
   if {$corners eq "slow" && [info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
     if {![info exists eco_setup_moves]} {
