@@ -13,6 +13,16 @@
 # the channel again as a whole, and routes once more. With no violation
 # left by the ECO route it copies the database.
 #
+# A net on a path with little setup slack keeps its wires. On T20 the
+# repair laid the 29 nets around two violations over queue 0's macro
+# again, and a crossbar net among them (net11019, from u_port6's slot
+# valid to queue 1's arbiter) came back 52.8 ps slower: the path into
+# queue 1's write data went from +11.2 ps on the ECO route's extraction
+# to -41.5 ps on the finish stage's. The slack of each net is read on that
+# extraction (5_eco.spef) at the slow corner. A net named in a violation
+# is laid again even so when every signal net of the violation is that
+# critical, since the router cannot clear it otherwise.
+#
 # It reads the database from disk and writes it ahead of extraction, which
 # drops the router's patches (as 5_eco_route.tcl).
 
@@ -32,6 +42,10 @@ proc step_done {name start} {
 # nets and the standard cells beside the halo.
 set window_um 2.0
 
+# A net whose worst setup slack is under this keeps its wires: T20's
+# re-laid net lost 52.8 ps.
+set keep_slack_ps 60.0
+
 # ----------------------------------------------------------------------------
 # Violations left by the ECO route
 # ----------------------------------------------------------------------------
@@ -45,15 +59,21 @@ set text [read $channel]
 close $channel
 
 set boxes {}
-set report_nets {}
+set violation_nets {}
 set count 0
 foreach line [split $text "\n"] {
   if {[regexp {^violation type:} $line]} {
     incr count
+    lappend violation_nets {}
   } elseif {[regexp {^\s*srcs:} $line]} {
-    foreach name [regexp -all -inline {net:\S+} $line] {
-      lappend report_nets [string range $name 4 end]
+    if {$count == 0} {
+      error "5_eco_fix: srcs before the first violation in $report: $line"
     }
+    set names [lindex $violation_nets end]
+    foreach name [regexp -all -inline {net:\S+} $line] {
+      lappend names [string range $name 4 end]
+    }
+    lset violation_nets end $names
   } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
                $line -> x0 y0 x1 y1 layer]} {
     lappend boxes [list $x0 $y0 $x1 $y1 $layer]
@@ -106,13 +126,69 @@ proc overlaps {rect windows} {
   return 0
 }
 
-set victims {}
-foreach name $report_nets {
-  set net [$block_db findNet $name]
-  if {$net eq "NULL"} {
-    error "5_eco_fix: $name of $report is not in the database"
+# Setup slack of each net on the ECO route's extraction
+set spef $build_dir/5_eco.spef
+if {![file exists $spef]} {
+  error "5_eco_fix: $spef is missing; the ECO route writes it"
+}
+read_spef -corner [lindex $corners 0] $spef
+proc net_slack_ps {net} {
+  set sta_net [sta::find_net [$net getName]]
+  if {$sta_net eq "NULL" || $sta_net eq ""} {
+    error "5_eco_fix: [$net getName] is not in the timing network"
   }
-  dict set victims $name $net
+  set worst ""
+  foreach pin [get_pins -quiet -of_objects $sta_net] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc is_signal {net} {
+  return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
+proc is_critical {net} {
+  set slack [net_slack_ps $net]
+  return [expr {$slack ne "" && $slack < $::keep_slack_ps}]
+}
+
+set victims {}
+set kept {}
+set index 0
+foreach names $violation_nets {
+  incr index
+  set signal {}
+  foreach name [lsort -unique $names] {
+    set net [$block_db findNet $name]
+    if {$net eq "NULL"} {
+      error "5_eco_fix: $name of $report is not in the database"
+    }
+    if {[is_signal $net]} {
+      lappend signal $net
+    }
+  }
+  set loose {}
+  foreach net $signal {
+    if {[is_critical $net]} {
+      dict set kept [$net getName] $net
+    } else {
+      lappend loose $net
+    }
+  }
+  if {[llength $loose] == 0} {
+    # every signal net of the violation is critical: all are laid again
+    set loose $signal
+    foreach net $signal {
+      dict unset kept [$net getName]
+      puts [format "fix: violation %d: every net critical, %s laid again at %.1f ps" \
+              $index [$net getName] [net_slack_ps $net]]
+    }
+  }
+  foreach net $loose {
+    dict set victims [$net getName] $net
+  }
 }
 foreach inst [$block_db getInsts] {
   set box [$inst getBBox]
@@ -121,14 +197,28 @@ foreach inst [$block_db getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
+    if {$net eq "NULL" || ![is_signal $net] || [dict exists $victims [$net getName]]} {
       continue
     }
     set pin [$iterm getBBox]
     if {[overlaps [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] $windows]} {
-      dict set victims [$net getName] $net
+      if {[is_critical $net]} {
+        dict set kept [$net getName] $net
+      } else {
+        dict set victims [$net getName] $net
+      }
     }
   }
+}
+foreach name [lsort [dict keys $kept]] {
+  puts [format "fix: %s keeps its wires at %.1f ps" $name [net_slack_ps [dict get $kept $name]]]
+}
+puts "fix: [dict size $kept] nets under $keep_slack_ps ps keep their wires"
+if {[info exists ::env(FIX_SELECT_ONLY)] && $::env(FIX_SELECT_ONLY)} {
+  foreach name [lsort [dict keys $victims]] {
+    puts [format "fix: %s to be laid again at %s ps" $name [net_slack_ps [dict get $victims $name]]]
+  }
+  exit 0
 }
 
 set destroyed 0
@@ -178,6 +268,36 @@ if {![design_is_routed]} {
   error "unrouted nets remain after the route repair"
 }
 write_db $build_dir/5_fix.odb
+
+# Timing on the repaired wires, for the log: written after the database,
+# since extraction drops the router's patches
+set start [clock milliseconds]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_fix.spef
+read_spef $build_dir/5_fix.spef
+step_done "extraction" $start
+# the outputs whose setup sign-off and flat timing judge, as in 5_eco_swap.tcl
+skip_repair_outputs
+set scene [sta::find_scene [lindex $corners 0]]
+puts [format "fix: routed, %s setup %.1f ps, hold %.1f ps, %d slew violations" [lindex $corners 0] \
+  [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+  [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+  [sta::max_slew_violation_count]]
+foreach name [lsort [dict keys $kept]] {
+  set slack [net_slack_ps [dict get $kept $name]]
+  if {$slack ne "" && $slack < 0} {
+    puts [format "fix: kept net %s at %.1f ps" $name $slack]
+  }
+}
+foreach name [lsort [dict keys $victims]] {
+  set net [$block_db findNet $name]
+  if {$net ne "NULL"} {
+    set slack [net_slack_ps $net]
+    if {$slack ne "" && $slack < 0} {
+      puts [format "fix: laid again, %s at %.1f ps" $name $slack]
+    }
+  }
+}
 if {$violations > 0} {
   if {![info exists ::env(ROUTE_KEEP_VIOLATIONS)] || !$::env(ROUTE_KEEP_VIOLATIONS)} {
     error "the route repair left $violations violations"
