@@ -258,7 +258,7 @@ if {$timing_mode eq "func"} {
 }
 
 # ----------------------------------------------------------------------------
-# Paths into core_clk in shift
+# Paths between the functional domains in shift
 # ----------------------------------------------------------------------------
 
 # In shift every root carries scan_clk, and core_clk's tree is the latest,
@@ -268,8 +268,12 @@ if {$timing_mode eq "func"} {
 # endpoint below a scan flop that scan_en switches to its scan input in
 # shift.
 if {$timing_mode eq "shift"} {
-  # Synchronizer first stages capture their scan input in shift, never D
-  set_false_path -hold -to [get_pins {g_queue*.u_queue.u_read_gray_sync.stage1*/D u_depth_bridge.u_acknowledge_sync.stage1*/D}]
+  # Synchronizer first stages capture their scan input in shift, never D.
+  # The write pointer's synchronizers into mem_clk are among them: on T20
+  # mem_clk's tree in shift reached their first stages 52 ps after core_clk's
+  # group branch reached the pointer registers, and hold missed by 2.5 ps
+  # at the fast corner.
+  set_false_path -hold -to [get_pins {g_queue*.u_queue.u_read_gray_sync.stage1*/D g_queue*.u_queue.u_write_gray_sync.stage1*/D u_depth_bridge.u_acknowledge_sync.stage1*/D}]
 
   # The core_clk side of the register bridges captures its scan input in
   # shift, never a register file output

@@ -85,24 +85,28 @@ set core_y1 [expr {[[$block_db getCoreArea] yMax] / double($dbu)}]
 # Pairs start with VSS at the offset, as pdngen places the core straps. Each
 # core pitch gets its splits - 1 further pairs, where their centres lie
 # between low and high, and every strap runs from start to end.
-# Gaps, pairs of coordinates along the straps, are left out of every strap.
+# Gaps, {start end nets} along the straps, are left out of the straps of
+# the nets named.
 proc add_cluster_pairs {layer_name direction width spacing pitch origin splits low high start end {gaps {}}} {
   global block_db
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set step  [expr {$pitch / $splits}]
-  set pieces {}
-  set from $start
-  foreach gap [lsort -real -index 0 $gaps] {
-    lassign $gap gap_start gap_end
-    if {$gap_start > $from} {
-      lappend pieces [list $from $gap_start]
-    }
-    set from [expr {max($from, $gap_end)}]
-  }
-  if {$from < $end} {
-    lappend pieces [list $from $end]
-  }
   foreach {net_name shift} [list VSS 0.0 VDD [expr {$width + $spacing}]] {
+    set pieces {}
+    set from $start
+    foreach gap [lsort -real -index 0 $gaps] {
+      lassign $gap gap_start gap_end gap_nets
+      if {$net_name ni $gap_nets} {
+        continue
+      }
+      if {$gap_start > $from} {
+        lappend pieces [list $from $gap_start]
+      }
+      set from [expr {max($from, $gap_end)}]
+    }
+    if {$from < $end} {
+      lappend pieces [list $from $end]
+    }
     set swire [odb::dbSWire_create [$block_db findNet $net_name] ROUTED]
     for {set centre [expr {$origin + $shift}]} {$centre < $high} {set centre [expr {$centre + $step}]} {
       set index [expr {round(($centre - $origin - $shift) / $step)}]
@@ -135,14 +139,25 @@ add_cluster_pairs M7 vertical 0.544 0.096 10.8 $m7_origin 6 \
 # extra pair per pitch, at 2.7 um, routed with no overflow where three
 # extra pairs, which drop 5 mV less, did not.
 #
-# The extra pairs leave out the two outer pin channels, from 2 um over the
-# macros on either side. Every route since T14 left its last violations at
-# the pin edges of those channels (x = 177.8 um at queues 0 to 3 on T17,
-# 267.8 um at queue 12 on T17 to T19): there every M6 track between the
-# core pair and the extra pair carried a crossbar wire across the pin edge
-# to the channel's far column, and the merge stage's wires had no track
-# left to reach their pins. The M7 straps over the cluster, five extra
-# pairs a pitch, still cross the channels.
+# The extra pairs leave one strap out of the two outer pin channels, from
+# 2 um over the macros on either side. Every route since T14 left its last
+# violations at the pin edges of those channels (x = 177.8 um at queues 0
+# to 3 on T17, 267.8 um at queue 12 on T17 to T19): there every M6 track
+# between the core pair and the extra pair carried a crossbar wire across
+# the pin edge to the channel's far column, and the merge stage's wires
+# had no track left to reach their pins. The M7 straps over the cluster,
+# five extra pairs a pitch, still cross the channels.
+#
+# T20 left both straps out, and its route left no violation at those pin
+# edges, but static IR drop rose from T19's 1.90% (VDD) and 1.92% (VSS)
+# to 2.23% and 2.25%, over the top's 2.1% share, worst at queue 2's macro
+# for VDD and queue 12's for VSS: each lies beside a gap, and its nearest
+# bump of that net lies across it. The west channel therefore keeps the
+# VDD strap across and leaves the VSS strap out, the east channel the
+# reverse. On T20's placement the project's grid estimate
+# (scripts/ir_grid_estimate.tcl) read 2.29% and 2.33% with both straps
+# out, 1.93% and 1.99% with both in, and 2.06% and 1.99% with one strap
+# out per channel.
 set m6_start [expr {$m7_origin + floor(($cluster_x0 - $m7_origin) / 10.8) * 10.8 - 0.272}]
 set m6_end   [expr {$m7_origin + ceil(($cluster_x1 - $m7_origin) / 10.8) * 10.8 + 0.912}]
 set pin_channels {}
@@ -174,8 +189,10 @@ set channel_margin 2.0
 set m6_gaps {}
 foreach channel [list [lindex $pin_channels 0] [lindex $pin_channels end]] {
   lassign $channel x0 x1
-  lappend m6_gaps [list [expr {$x0 - $channel_margin}] [expr {$x1 + $channel_margin}]]
-  puts [format "pdn: no extra M6 pairs over x %.3f to %.3f um" [expr {$x0 - $channel_margin}] [expr {$x1 + $channel_margin}]]
+  set gap_net [expr {[llength $m6_gaps] == 0 ? "VSS" : "VDD"}]
+  lappend m6_gaps [list [expr {$x0 - $channel_margin}] [expr {$x1 + $channel_margin}] $gap_net]
+  puts [format "pdn: no extra M6 %s straps over x %.3f to %.3f um" $gap_net \
+          [expr {$x0 - $channel_margin}] [expr {$x1 + $channel_margin}]]
 }
 add_cluster_pairs M6 horizontal 0.288 0.096 5.4 $m6_origin 2 \
   $cluster_y0 $cluster_y1 $m6_start $m6_end $m6_gaps
