@@ -56,7 +56,8 @@ T18    sam_top   64     signoff    +10.6   0        \-     0         2       \- 
 R11    sam_port  64     signoff    +5.5    0        +6.7   0         0       3,824       closure_run3.rst
 T19    sam_top   64     signoff    +9.8    0        \-     0         1       \-          closure_run3.rst
 R12    sam_port  64     signoff    +5.5    0        +6.7   0         0       3,824       closure_run4.rst
-T20    sam_top   64     route      -37.6   -2,395   \-     0         12      \-          closure_run4.rst
+T20r   sam_top   64     route      -37.6   -2,395   \-     0         12      \-          closure_run4.rst
+T20    sam_top   64     signoff    -41.5   -513     \-     0         0       \-          closure_run4.rst
 =====  ========  =====  =========  ======  =======  =====  ========  ======  ==========  =======================
 
 Route rows up to R3f give the timing of the clock-tree database that was
@@ -118,11 +119,15 @@ the ECO stage, with the slow corner alone.
 
 R12 and T20 are the next pass's flow (``closure_run4.rst``). R12 is
 R11's layout with the new shift exceptions and views and passes sign-off
-from the root with ``--record`` and ``--release``. T20's row gives its
+from the root with ``--record`` and ``--release``. T20r gives T20's
 detailed route on the route's own SPEF at the slow corner and the
-router's violations after its 30 passes; its ECO, run a second time at
-``368f3ea``, had not ended when this table was written, so T20 has no
-sign-off.
+router's violations after its 30 passes. T20 is the finished top after
+its second ECO (``368f3ea``) and the route repair, judged by its sign-off
+in the run (SIGNOFF FAIL: routing, ir, slack, electrical, record): WNS
+and TNS are sign-off's setup in func at the slow corner, the ``req_ready``
+tool row aside, and DRC counts router violations left after the route
+repair. T21, which carried two of T20's fixes, was stopped in its ECO
+route and gave no figure.
 
 The pictures are the placed partition P11 (``sam_port_place.png``, the port
 FIFO in yellow by the east edge and the skid slots in orange along the band

@@ -19,7 +19,7 @@ R9, T16  e289cbc    0 / 2  0 / 6  0 / 0        0 / 3   0 / 0  0 / 0    0 / 0    
 R10,T17  f88a189    0 / 3  0 / 6  0 / 0        0 / 0   0 / 0  0 / 2    0 / -     1
 R10,T18  594b5dc    0 / 2  0 / 3  0 / 0        0 / 0   0 / 0  0 / 4    0 / 0     1
 R11,T19  6682617    0 / 2  0 / 3  0 / 0        0 / 0   0 / 0  0 / 1    0 / 0     1
-R12,T20  39dbdc5    0 / -  0 / -  0 / -        0 / -   0 / -  0 / -    0 / -     -
+R12,T20  368f3ea    0 / 3  0 / 4  0 / 2        0 / 0   0 / 2  0 / 1    0 / 0     1
 =======  =========  =====  =====  ===========  ======  =====  =======  ========  ===========
 
 The classes hold these sign-off checks: setup (``setup``, ``output_setup``),
@@ -106,7 +106,20 @@ hold in shift at a partition's synchronizer and at ``scan_out[34]``.
 
 The eighth row is the next pass (``closure_run4.rst``), from a fresh
 clone of ``39dbdc5``, fast-forwarded in its folder to ``368f3ea`` for a
-second ECO. Its partition R12, R11's layout with the new shift
-exceptions and views, has nothing open, judged from the project's root.
-A dash stands for the top T20, whose ECO had not ended when this table
-was written, and for the own scripts, which run on both finished levels.
+second ECO and judged at ``d546d9f``, whose changes were records. Its
+partition R12, R11's layout with the new shift exceptions and views, has
+nothing open, judged from the project's root. The top T20 is counted
+from its sign-off in the run. Of its three setup items two are the
+``req_ready`` tool row, and one is a miss of 41.5 ps into a queue
+macro's write data after the route repair laid a crossbar net again; of
+its four hold items three are the request-input tool row and one is a
+shift miss of 2.5 ps at the write pointers' synchronizers. The two slew
+items are three partition pins over the views' 150 ps behind the ECO's
+own repeaters, in func and shift; the two IR items are VDD and VSS over
+the 2.1% share (2.23% and 2.25%), the cost of the grid change that met
+the routing row; and the one routing item is that row, which fails as
+stale because the router left no violation. The record check failed as
+well, on the cell area, which the table does not count. The one own
+script that fails is flat timing (setup on the same path, hold 1.8 ps at
+a queue macro's write data and at the synchronizers in shift); it finds
+no pin over its slew limit, where T19 had 111.

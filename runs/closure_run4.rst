@@ -194,26 +194,191 @@ would stand at sign-off.
 The partition's ECO ran again, since both scripts are its inputs too,
 and wrote the same database, so that nothing after it was rebuilt.
 
-5 State of the run
-==================
+4.3 Route repair
+----------------
 
-When this record was written the second ECO had ended (section 4.2) and
-the route repair (``5_fix``) had begun on its two violations. The finish
-stage, the top's sign-off and the project's own scripts had not run on
-T20, so no verdict of T20 stands here, and the pending list keeps T19's
-figures for the top. The run goes on in its clone and folder with the
-same command; make keeps every stage whose inputs are unchanged, so it
-starts again at the route repair.
+The route repair (``5_fix``, ``flow/stages/5_eco_fix.tcl``) destroyed
+the wires of 29 nets in two windows of +-2 um around the two violations
+and routed them again: 232, 63, 57, 9 and 9 violations after its first
+five passes and none after its sixth (1,222 s for the stage at fourteen
+threads, 26.5 GB). The finish stage took
+118 s. On the finish stage's extraction the slow corner reads -41.5 ps
+of setup into queue 1's write data (``wdata_in[37]``), where the ECO's
+swaps had left +11.2 ps at the same pin: the net ``net11019``, from
+``u_port6``'s slot valid through ``place11019`` (BUFx10) to queue 1's
+arbiter, was one of the 29, and its new route added 52.8 ps to the
+path. Nothing after the route repair mends setup.
 
-The figures so far give the next pass's open points:
+5 T20: sign-off and the project's own checks
+============================================
 
-- routing: the third attempt at the routing row moved the last
-  violations away from queue 12's pin edge, but not to none: T20's route
-  left 12 (T19: 5) and its ECO route 2 on M6 over queue 0's macro edge
-  (T19: 2 at queue 12's pins); the route repair's result decides the row;
-- slew: 3 partition pins over the views' 150 ps after the ECO's route,
-  by up to 14.4 ps at the slow corner, behind repeaters that the ECO's
-  own repair placed, which the flow does not mend after that route; the
-  pin step would have to judge nets that it cannot yet see routed, or
-  the repair be kept from driving a partition pin with a BUFx2;
-- the ECO route took 118 minutes of T20's run, where T19's took 81.
+The run ended at ``d546d9f`` (a fast-forward of the clone from
+``368f3ea``, records only). Its partition R12 passed its own sign-off in
+the run again (SIGNOFF PASS, 27 passed). The top's sign-off in the run:
+
+.. code-block:: text
+
+   SIGNOFF FAIL sam_top (not signed off): 24 passed;
+       failed: routing, ir, slack, electrical, record
+
+=========================  ===============================================
+check                      T20 (sign-off in the run, 1.6d)
+=========================  ===============================================
+routing                    no router violation; the pending row for the
+                           M4 spacing at queue 12's pins fails as stale
+                           ("nothing fails under the pending row")
+drc, lvs                   pass (drc 3 of 3, lvs 7 of 7)
+ir                         VDD 2.2257% (15.6 mV at queue 2's macro),
+                           VSS 2.2534% (15.8 mV at queue 12's macro),
+                           against 2.1% (T19: 1.90% and 1.92%)
+slack, setup func SS       -41.5 ps into queue 1's write data (33 of
+                           7,600 endpoints), section 4.3
+slack, hold shift FF       -2.5 ps at the write pointers' synchronizer
+                           first stages (8 of 7,450 endpoints)
+slack, tool rows           ``req_ready`` -147.6 ps (SS), -19.0 ps (TT);
+                           request-input hold -84.6 ps (SS), -80.9 ps
+                           (TT), -86.0 ps (FF)
+electrical                 3 partition pins over the views' 150 ps, in
+                           func and shift: ``u_port1/req_addr[32]``
+                           164.4 ps, ``u_port3/req_addr[37]`` 153.2 ps
+                           and ``u_port5/req_addr[34]`` (151.3 ps on
+                           the ECO route's extraction)
+record                     ``cell_area_um2`` 3,681.3 against T19's 3,529.6
+clocks, power, mutants     pass
+=========================  ===============================================
+
+The slack and electrical misses are the two that section 4.2 and 4.3
+foresaw. The hold miss in shift lies on a crossing that the shift
+exceptions had not named: in shift every clock is ``scan_clk``, and
+``mem_clk``'s tree reached ``g_queue[5].u_queue.u_write_gray_sync``'s
+first stages at 517.3 ps at the fast corner, 52.4 ps after ``core_clk``'s
+group branch reached the pointer registers that launch into them (T19
+met it). The IR miss comes from the third attempt at the routing row:
+with both straps of the extra M6 pairs left out of the two outer pin
+channels, the worst macros are queue 2 (VDD) and queue 12 (VSS), each
+beside a gap, whose nearest bump of that net lies across it.
+
+The project's own checks in the run:
+
+=====================  ==================================================
+script                 T20
+=====================  ==================================================
+clock report           pass at both levels in func and shift; top
+                       ``core_clk`` 234.0 to 500.3 ps, skew 83.7 ps;
+                       ``mem_clk`` skew 65.9 ps (limit 80)
+check-targets          pass; SLVT 7.1% (15,080 of 210,956 cells)
+idle power             pass, 14.0% (14.10 of 100.93 mW)
+flat timing            fails: func slow setup -39.4 ps (the path of
+                       section 4.3); func fast hold -1.8 ps at
+                       ``g_queue[15]``'s write data from
+                       ``u_port3/slot_cmd[781]``, where sign-off reads
+                       +12.9 ps at the same pin; shift fast hold -3.3 ps
+                       at the write pointers' synchronizers; no pin over
+                       its Liberty slew limit in any mode (T19: 111)
+check-pins             pass
+shift exceptions       pass at both levels
+scan shift             pass
+=====================  ==================================================
+
+Flat timing no longer fails on the request wires into the partitions
+(T19: -57.0 ps): the views' 150 ps limit had the top's repair lay
+repeaters there. Its hold miss at queue 15's write data comes from the
+partition's side of the path: flat timing launches ``slot_cmd[781]``
+from its register 117.4 ps after the partition's clock pin and reaches
+the partition's pin 164.1 ps after it, and sign-off, which times the
+partition by its Liberty view, reads 14.7 ps more slack at the same
+macro pin. Where in the view's arc the difference lies is not yet
+traced.
+
+6 The next runs
+===============
+
+6.1 T21, stopped
+----------------
+
+Two changes from T20's figures, in a clone at ``adc4270`` with T20's
+stages up to the route copied (their inputs unchanged by content), and
+the ECO started again:
+
+- The ECO's pin step runs before ``repair_design`` and with its 20%
+  slew margin (``394ed77``), so that no repeater of the repair drives a
+  partition pin unjudged. A session trial on T20's route buffered 35
+  pins (29 in the fast session, 6 in the slow one), the three of
+  section 4.2 among them, and left no repeater of the ECO at a partition
+  pin. The run's sessions read as the trial.
+- The route repair keeps the wires of every net under 60 ps of setup
+  slack on the ECO route's extraction, unless every signal net of a
+  violation is that critical (``adc4270``). On T20's ECO route it would
+  have kept 26 of the 29 nets, ``net11019`` and 25 merge-stage nets
+  into queue 0's write data among them, and laid 8 again: 2 nets named
+  in the violations and 6 of queue 0's read data nets. It also extracts
+  and times the repaired wires for its log.
+
+Its ECO route stopped with DRT-1231 after its first attempt, as T20's,
+and its second attempt had run 12 minutes when the run was stopped to
+give the machine to T22, which carries both changes; its figures stand
+nowhere else.
+
+6.2 T22, started
+----------------
+
+T20's sign-off gives two more changes, both in ``f0d883d``:
+
+- The outer pin channels leave out one strap of each extra M6 pair
+  instead of both: the VSS strap in the west channel, beside queue 2,
+  and the VDD strap in the east one, beside queue 12, so that each
+  macro keeps its worse net's strap across the gap.
+  ``scripts/ir_grid_estimate.tcl`` (new) draws a grid script again on a
+  placed top and solves the static drop with OpenROAD's solver, fed over
+  the bump pins, with 7.0 mW in each queue macro. On T20's placement:
+
+  ============================  ========  ========
+  extra M6 straps in the gaps   VDD       VSS
+  ============================  ========  ========
+  both left out (T20)           2.29%     2.33%
+  both kept (T19)               1.93%     1.99%
+  kept beside no pin row only   2.24%     2.28%
+  kept between pin rows only    2.24%     2.25%
+  both out, gap only over the   2.23%     2.29%
+  channel (no 2 um margin)
+  every other pair kept         2.03%     2.13%
+  one strap out per channel     2.06%     1.99%
+  ============================  ========  ========
+
+  The estimate reads 0.03 to 0.08 points above sign-off on T19's and
+  T20's grids (sign-off: 1.90% and 1.92%; 2.23% and 2.25%). The change
+  gives the router back half of the tracks that T20 gave it at those
+  pin edges, so the routing row's question opens again.
+- The shift exceptions name the write pointers' synchronizer first
+  stages (``g_queue*.u_queue.u_write_gray_sync.stage1*/D``);
+  ``scripts/check_shift_exceptions`` proves on T20's netlist that all
+  112 capture their scan input with ``scan_en`` at 1.
+
+The grid and the constraints are inputs of every stage of the top, so
+T22 builds the top again from synthesis, in a fresh clone of
+``f0d883d`` whose build folder holds only R12's partition stages and the
+activity run, copied from T20's folder; make keeps them by their content
+hashes. It runs ``make finish-sam_top`` with fourteen threads for the
+top, and ``make signoff`` in the same clone and folder then judges both
+levels.
+
+7 State
+=======
+
+T20 is judged (section 5) and is not the project's best top: T19 keeps
+that place, with fewer open items. T22 had begun its placement when
+this record was written, and has no figures yet. The open points:
+
+- slack: T20's setup miss and its cause (section 4.3), mended in the
+  route repair; T22 judges it;
+- electrical: T20's three partition pins, mended in the ECO's pin step;
+- hold in shift: T20's synchronizer first stages, now in the shift
+  exceptions;
+- IR: the third routing attempt's grid cost 0.33 points; T22's grid is
+  estimated under the share;
+- routing: T20 ends with no router violation, the routing row's third
+  attempt met; T22's grid gives back half of the tracks;
+- flat timing: T20's setup miss is section 4.3's path; its hold misses
+  are the write pointers' synchronizers in shift and 1.8 ps at queue
+  15's write data, where the partition's view and flat timing differ by
+  14.7 ps.

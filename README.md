@@ -18,10 +18,12 @@ on M6 and M7 between them and the denser power mesh over the cluster's
 columns.
 
 **Status: the partition is signed off, the top is not.** The figures
-below are those of release 1.0 (commit `c5150aa`, tag `v1.0`). The flow
-at this commit is that of the next pass, R12 and T20, whose partition
-is judged and whose top is not yet (see "Next pass" below); the release's layouts are rebuilt from
-the release commit. Release 1.0 is the clean run of
+below are those of release 1.0 (commit `c5150aa`, tag `v1.0`), with
+T20's where the table names it. The flow at this commit is that of the
+next pass, whose partition R12 is signed off, whose top T20 failed
+sign-off, and whose top T22, with T20's fixes, is not yet built (see
+"Next pass" below); the release's layouts are rebuilt from the release
+commit. Release 1.0 is the clean run of
 runs/closure_run3.rst: `make signoff
 THREADS=8 THREADS_sam_port=8 THREADS_sam_top=14 SIGNOFF_JOBS=4` from a
 fresh clone of `6682617` into an empty build folder, stopped once during
@@ -60,37 +62,40 @@ partition input pins above the kit's 320 ps slew limit, unseen by either
 level's checks, and on hold in shift (-2.1 ps inside a partition, -30.8 ps
 at `scan_out[34]`); see the weaknesses below.
 
-**Next pass.** The flow at this commit is that of the next pass, R12
-and T20 (runs/closure_run4.rst), which changes release 1.0's at seven
-places, each from a figure of T19 or T20: the partition's timing views
-give every input pin a 150 ps slew limit (`VIEW_MAX_TRANSITION`), so
-that the top's repair lays repeaters into the partitions and sign-off
-checks those pins; the partition's shift exceptions name all five
-synchronizer first stages; the top's ECO pads the scan outputs in shift
-to its hold margin plus 40 ps; the cluster's extra M6 pairs leave out
-the two outer macro pin channels, the third attempt at the routing row;
-flat timing holds every pin to its Liberty slew limit (it fails on T19
-with 111 pins); the ECO puts a buffer beside each partition input pin
-still over 90% of its limit on the extracted route (`368f3ea`); and the
-ECO route starts again in a new session after a DRT-1231 stop
-(`368f3ea`). One `make signoff` from a fresh clone of `39dbdc5`,
-fast-forwarded in its folder to `3559f50` and then `368f3ea` with no
-partition stage rebuilt, gave R12, R11's layout with the new exceptions
-and views: SIGNOFF PASS from the project's root with `--record` (27
-passed; `excepted_endpoints` 227 to 233) and `--release` (28 passed).
-Its top T20 routed with 12 violations left after 30 passes, none of
-them at queue 12's pin edge any longer (seven at queue 5's, five over
-and beside `u_port2`), and -37.6 ps of setup on the route's own
-extraction (T19: 5 violations, -56.2 ps); no partition input pin is over
-320 ps there, where T19 had 111, and 9 are over the views' 150 ps. Its
-first ECO route stopped with DRT-1231 and its same-session retry did not
-converge (1,168 violations after 13 passes), so the ECO was run again at
-`368f3ea`. That ECO's route, in a new session after the same stop, left
-2 violations on M6 over queue 0's macro edge, +10.6 ps of setup after
-threshold swaps (`req_ready` aside), and 3 partition pins over 150 ps
-(164.4 ps at worst), behind BUFx2 repeaters of the ECO's own slew
-repair. The route repair had not ended when this commit was written,
-and T20 has no sign-off yet.
+**Next pass.** The flow at this commit is that of the pass after
+release 1.0 (runs/closure_run4.rst). Against release 1.0 it changes, each
+from a figure of T19 or T20: the partition's timing views give every
+input pin a 150 ps slew limit (`VIEW_MAX_TRANSITION`); the partition's
+shift exceptions name all five synchronizer first stages and the top's
+the write pointers' synchronizers too (`f0d883d`); the top's ECO pads the
+scan outputs in shift to its hold margin plus 40 ps, buffers each
+partition input pin still near its slew limit before its own slew
+repair (`394ed77`), and starts its route again in a new session after a
+DRT-1231 stop (`368f3ea`); the route repair keeps the wires of every net
+under 60 ps of setup slack (`adc4270`); each outer pin channel of the
+queue cluster leaves out one strap of the extra M6 pairs (`f0d883d`);
+and flat timing holds every pin to its Liberty slew limit.
+
+That pass's partition R12, R11's layout with the new exceptions and
+views, ends in SIGNOFF PASS from the project's root with `--record` (27
+passed) and `--release` (28 passed). Its top T20, built at `368f3ea`
+with both M6 straps left out of the outer channels, ends in SIGNOFF FAIL
+in its run (24 passed; failed: routing, ir, slack, electrical, record):
+the router left no violation, so the routing row of the pending list
+failed as stale and is gone, but static IR drop rose to 2.23% (VDD) and
+2.25% (VSS) against the 2.1% share; the route repair laid a crossbar net
+again 52.8 ps slower, and setup missed by 41.5 ps into queue 1's write
+data; three partition pins stood at up to 164.4 ps against the views'
+150 ps behind repeaters of the ECO's own slew repair; and hold in shift
+missed by 2.5 ps at the write pointers' synchronizers. Flat timing finds
+no pin over its slew limit (T19: 111) and no longer misses on the
+request wires, and fails on the same setup path, on those synchronizers
+in shift, and by 1.8 ps of hold at a queue macro's write data where
+sign-off reads +12.9 ps. Each of these has its change in the flow above
+and its row in the pending list. T21 carried the first two fixes and was
+stopped in its ECO route; T22, at `f0d883d`, carries all of them and had
+begun its placement when this commit was written, so the flow at this
+commit has no judged top yet.
 
 ## Targets and results
 
@@ -99,8 +104,8 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock, slow corner | 941 ps | sam_port R11 +5.5 ps (sign-off); sam_top T19: every register and macro endpoint met in sign-off at the slow corner (+9.8 ps), the `req_ready` outputs, counted from the clock pin, aside (tool row, -135.3 ps); T17 -111.8 ps on the credit inputs | R11 and T19 sign-off, clean run at 6682617 |
-| arbitration loop | 941 ps | T19 +9.8 ps in sign-off (`u_port6`'s slot valid into queue 0's macro); its route, as T18's, read -56.2 ps before the ECO and +9.0 ps in the ECO's estimate after 159 threshold swaps; T17 -31.1 ps after its ECO route | T19 sign-off; T18 |
+| clock, slow corner | 941 ps | sam_port R11 and R12 +5.5 ps (sign-off); sam_top T19: every register and macro endpoint met in sign-off at the slow corner (+9.8 ps), the `req_ready` outputs, counted from the clock pin, aside (tool row, -135.3 ps); T20 -41.5 ps into queue 1's write data after its route repair (`req_ready` -147.6 ps) | R11 and T19 sign-off, clean run at 6682617; R12 and T20 sign-off (368f3ea) |
+| arbitration loop | 941 ps | T19 +9.8 ps in sign-off (`u_port6`'s slot valid into queue 0's macro); T20 -41.5 ps (`u_port6`'s slot valid into queue 1's macro), +11.2 ps before its route repair laid one crossbar net again; its route, as T18's, read -56.2 ps before the ECO and +9.0 ps in the ECO's estimate after 159 threshold swaps; T17 -31.1 ps after its ECO route | T19 sign-off; T18; T20 sign-off |
 | throughput | at least 7.95 bursts per cycle | 8.0007 | bench workload in R9's sign-off |
 | port rate | one burst per cycle per port | 1.0000 on every port_rate pattern | bench port_rate in R9's sign-off |
 | first burst | at most 13 core cycles | 10, requests to drained queues included | bench latency in R9's sign-off |
@@ -111,11 +116,11 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 | partition start utilization | 58% | 57.5% of the core at the floorplan (58.0% at the freeze) | R9 |
 | channels between partitions | at most 12 um | 11.664 um | every top since T4 |
 | SLVT share | at most 28% | 7.2% in the partition (1,648 of 22,913, R11); 7.2% block-wide (15,093 of 210,302, T19) | check-targets, clean run |
-| core_clk insertion, skew | 590 ps, 100 ps | T19, slow corner: 222.4 to 495.9 ps, skew 80.9 ps (fast 54.1 ps), pass; R11 alone 167.3 to 263.4 ps, skew 68.4 ps | clock-report, T19 |
+| core_clk insertion, skew | 590 ps, 100 ps | T19, slow corner: 222.4 to 495.9 ps, skew 80.9 ps (fast 54.1 ps), pass; T20 234.0 to 500.3 ps, skew 83.7 ps, pass; R11 and R12 alone 167.3 to 263.4 ps, skew 68.4 ps | clock-report, T19 and T20 |
 | cfg_clk, p_clk, mem_clk trees | 700; 590 and 100; 350 and 80 ps | T19, slow corner: cfg_clk 455.2 to 549.3 ps, pass; p_clk skew 29.1 ps, pass (p_clk0 196.5 to 255.1 ps); mem_clk 201.7 to 299.4 ps, skew 65.6 ps, pass | clock-report, T19 |
-| static IR drop | 2.5% (0.4% partition, 2.1% top) | sam_port R11 0.343% (2.4 mV); sam_top T19 1.92% (13.5 mV, VSS; VDD 1.90%), pass, estimate | R11 and T19 sign-off |
-| idle power | at most 15% of full load | 14.1% (14.22 of 100.67 mW, standard cells, typical corner), pass | idle-power on T19 |
-| routing layers | partition M1 to M5, top M1 to M7 | partition R11 routed clean on M2 to M5; top on M2 to M7, with 5 router violations after the route stage and 2 after the ECO's route (30 passes), one of them a short on M6 at queue 12's macro pins; the route repair left 1, an M4 spacing violation there, and no short; LVS and DRC pass (T19) | R11, T19 (clean run, 6682617) |
+| static IR drop | 2.5% (0.4% partition, 2.1% top) | sam_port R11 and R12 0.343% (2.4 mV); sam_top T19 1.92% (13.5 mV, VSS; VDD 1.90%), pass, estimate; T20 2.25% (15.8 mV, VSS; VDD 2.23%), fail, with both extra M6 straps out of the outer pin channels | R11 and T19 sign-off; T20 sign-off |
+| idle power | at most 15% of full load | 14.1% (14.22 of 100.67 mW, standard cells, typical corner), pass; T20 14.0% (14.10 of 100.93 mW) | idle-power on T19 and T20 |
+| routing layers | partition M1 to M5, top M1 to M7 | partition R11 routed clean on M2 to M5; top on M2 to M7, with 5 router violations after the route stage and 2 after the ECO's route (30 passes), one of them a short on M6 at queue 12's macro pins; the route repair left 1, an M4 spacing violation there, and no short; LVS and DRC pass (T19); T20: 12 after the route stage, 2 after the ECO's route, none after the route repair, LVS and DRC pass | R11, T19 (clean run, 6682617); T20 (368f3ea) |
 | mutants | 26 of 30, 14 of 20 (top); 85% (partition) | partition 26 of 30 (86.7%), control 20 of 20 (R11); top 30 of 30 (100%), control 19 of 20 (95%) (T19) | R11 and T19 sign-off |
 | CI (`.ci/run`) | about 20 minutes | 11 minutes (652 s) on a clean clone of 420e7f2, whose code this release's records leave unchanged, empty HOME, passed, beside the release run's `--release` judgement; 23 minutes on 6682617 | 420e7f2 |
 | coverage | 90% lines and branches | partition 100%, top 100% lines and branches | R11 and T19 sign-off |
@@ -175,8 +180,28 @@ Known weaknesses, each found by a run or a check and not yet mended:
   views' 150 ps limit, the route leaves none of the 920 partition input
   pins over 320 ps and 9 over 150 ps (176.6 ps at `u_port7/req_addr[5]`,
   behind 108 um of M3 from a BUFx24), which the ECO now buffers at the
-  pin (runs/closure_run4.rst, section 3.2); flat timing has not yet been
-  run on T20.
+  pin (runs/closure_run4.rst, section 3.2). On the finished T20 flat
+  timing finds no pin over its slew limit and no miss on these wires;
+  three pins stood over the views' 150 ps behind repeaters that the
+  ECO's own slew repair had placed, which the ECO's pin step now
+  precedes.
+- Flat timing and sign-off differ by 14.7 ps of hold at queue 15's write
+  data on T20 (-1.8 ps flat, +12.9 ps in sign-off), on a path launched
+  inside `u_port3`: the partition's Liberty view gives the top a later
+  arrival than the partition's own registers and wires. Where in the
+  view's arc the difference lies is not yet traced, and the top's hold
+  repair, which times the partition by that view, does not see it.
+- The route repair stage lays the nets around the ECO route's last
+  violations again, and on T20 one crossbar net came back 52.8 ps slower
+  (setup -41.5 ps); it now keeps the wires of every net under 60 ps of
+  setup slack, which no run has yet judged, and nothing after it mends
+  setup.
+- The cluster's power grid and the crossbar's routing at the outer pin
+  channels pull against each other: T19 kept the extra M6 pairs across
+  the channels and ended with one router violation there; T20 left both
+  straps out, routed clean and missed the top's IR share (2.23% and
+  2.25%); the flow now leaves one strap out, estimated at 2.06% and 1.99%
+  on T20's placement, with half of T20's tracks given back.
 - Flat timing in shift misses hold by 2.1 ps at the slow corner inside a
   partition, at `u_enable.u_up_sync`'s first stage, which the partition's
   own shift exceptions do not name, and by 30.8 ps at the fast corner on
@@ -322,7 +347,10 @@ without extracting, which would drop the router's patches. A route repair
 stage follows the ECO at both levels (`flow/stages/5_eco_fix.tcl`,
 `5_fix.odb`): where the ECO's route left violations, it destroys the
 wires of every net named in them or with a pin within 2 um of one and
-routes them again; with none left it copies the database. The top's request inputs are left out of hold
+routes them again, but keeps the wires of nets under 60 ps of setup
+slack on the ECO route's extraction unless every net of a violation is
+that critical, and extracts and times the result for its log; with none
+left it copies the database. The top's request inputs are left out of hold
 repair from the tree stage on (`hold_skip_inputs` in
 `flow/sam_top/setup.tcl`), so the route lays and repeats their wires
 without hold buffers, and the ECO's route of the changed nets uses the
@@ -347,7 +375,10 @@ and `THREADS_sam_top` pin one level's, and a
 stage is rebuilt only when the content of its inputs changes. `ORT_DEPTH` is
 the partition's parameter default (64) and may be overridden with
 `BUILD=build/ortNN` for a trial. `make reset-xsim` runs the four-state reset
-simulation in Icarus.
+simulation in Icarus. `scripts/ir_grid_estimate.tcl` draws a top grid
+script again on a placed top and estimates its static IR drop with
+OpenROAD's solver (usage in its header), to judge a grid change before
+the top is built again; sign-off's analysis decides.
 
 ## Hand-off views
 
