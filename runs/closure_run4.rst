@@ -287,8 +287,17 @@ partition's side of the path: flat timing launches ``slot_cmd[781]``
 from its register 117.4 ps after the partition's clock pin and reaches
 the partition's pin 164.1 ps after it, and sign-off, which times the
 partition by its Liberty view, reads 14.7 ps more slack at the same
-macro pin. Where in the view's arc the difference lies is not yet
-traced.
+macro pin. The view has one clock-to-output arc per pin: for
+``slot_cmd[781]`` it reads 217.2 ps at 11.5 fF at the fast corner, where
+the partition's own session, with the view's constraints and no
+derates, gives 205.8 ps on the latest path and 196.7 ps on the earliest
+at 11.1 fF. The top times hold through that arc (derated by 0.95 to
+197.3 ps at T20's 2.7 fF), and flat timing through the partition's
+registers and wires (181.4 ps from the same pin). Setting the
+partition's derates to 1.0 before ``write_timing_model`` leaves the
+view unchanged. A view with an earliest arc, or a hold margin at the top
+for paths that a partition launches, would close the difference; neither
+is in the flow yet.
 
 6 The next runs
 ===============
@@ -380,5 +389,5 @@ this record was written, and has no figures yet. The open points:
   attempt met; T22's grid gives back half of the tracks;
 - flat timing: T20's setup miss is section 4.3's path; its hold misses
   are the write pointers' synchronizers in shift and 1.8 ps at queue
-  15's write data, where the partition's view and flat timing differ by
-  14.7 ps.
+  15's write data, where the partition's view, whose one arc carries a
+  later path than the partition's earliest, reads 14.7 ps more slack.

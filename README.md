@@ -187,10 +187,12 @@ Known weaknesses, each found by a run or a check and not yet mended:
   precedes.
 - Flat timing and sign-off differ by 14.7 ps of hold at queue 15's write
   data on T20 (-1.8 ps flat, +12.9 ps in sign-off), on a path launched
-  inside `u_port3`: the partition's Liberty view gives the top a later
-  arrival than the partition's own registers and wires. Where in the
-  view's arc the difference lies is not yet traced, and the top's hold
-  repair, which times the partition by that view, does not see it.
+  inside `u_port3`: the partition's Liberty view has one
+  clock-to-output arc per pin, 217.2 ps for `slot_cmd[781]` at 11.5 fF at
+  the fast corner, where the partition's own timing without derates
+  gives 205.8 ps on its latest path and 196.7 ps on its earliest, and
+  the top times hold through that arc. The top's hold repair, which
+  times the partition by that view, does not see the difference.
 - The route repair stage lays the nets around the ECO route's last
   violations again, and on T20 one crossbar net came back 52.8 ps slower
   (setup -41.5 ps); it now keeps the wires of every net under 60 ps of
