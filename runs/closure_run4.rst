@@ -291,7 +291,9 @@ macro pin. The view has one clock-to-output arc per pin: for
 ``slot_cmd[781]`` it reads 217.2 ps at 11.5 fF at the fast corner, where
 the partition's own session, with the view's constraints and no
 derates, gives 205.8 ps on the latest path and 196.7 ps on the earliest
-at 11.1 fF. The top times hold through that arc (derated by 0.95 to
+at 11.1 fF; over all 805 outputs clocked by ``core_clk`` the arcs lie
+18.9 ps (median) above the earliest path at the fast corner and 35.1 ps
+at the slow one (``scripts/view_arcs.tcl``, new). The top times hold through that arc (derated by 0.95 to
 197.3 ps at T20's 2.7 fF), and flat timing through the partition's
 registers and wires (181.4 ps from the same pin). Setting the
 partition's derates to 1.0 before ``write_timing_model`` leaves the
