@@ -191,8 +191,12 @@ Known weaknesses, each found by a run or a check and not yet mended:
   clock-to-output arc per pin, 217.2 ps for `slot_cmd[781]` at 11.5 fF at
   the fast corner, where the partition's own timing without derates
   gives 205.8 ps on its latest path and 196.7 ps on its earliest, and
-  the top times hold through that arc. The top's hold repair, which
-  times the partition by that view, does not see the difference.
+  the top times hold through that arc; over all 805 such outputs the
+  arcs lie 18.9 ps (median) above the earliest path at the fast corner
+  (`scripts/view_arcs.tcl`). The top's hold repair, which times the
+  partition by that view, does not see the difference; an early derate
+  on the partition instances at the top, sized from those figures, is
+  the change that the next pass would try.
 - The route repair stage lays the nets around the ECO route's last
   violations again, and on T20 one crossbar net came back 52.8 ps slower
   (setup -41.5 ps); it now keeps the wires of every net under 60 ps of
@@ -381,6 +385,9 @@ simulation in Icarus. `scripts/ir_grid_estimate.tcl` draws a top grid
 script again on a placed top and estimates its static IR drop with
 OpenROAD's solver (usage in its header), to judge a grid change before
 the top is built again; sign-off's analysis decides.
+`scripts/view_arcs.tcl` compares the partition view's clock-to-output
+arcs with the partition's own earliest and latest paths (usage in its
+header).
 
 ## Hand-off views
 
