@@ -373,22 +373,59 @@ hashes. It runs ``make finish-sam_top`` with fourteen threads for the
 top, and ``make signoff`` in the same clone and folder then judges both
 levels.
 
+T22 so far, against T20 (fourteen threads, on a machine that T20's
+sign-off shared for the first half hour):
+
+==============================  ==================  ==================
+step                            T22                 T20
+==============================  ==================  ==================
+placement, slow setup           -3.0 ps (306 s)     -3.7 ps (684 s)
+tree, slow setup                -1.5 ps (121 s)     -1.0 ps (347 s)
+global route                    no overflow;        no overflow;
+                                -40.9 ps before     -81.2 ps before
+                                repair, +25.1 ps    repair, +25.0 ps
+                                after               after
+detailed route, violations      27,428, 3,891,      25,433, 3,648,
+after passes 1, 2, 3, 14, 30    2,841, 242, 12      2,399, 80, 12
+detailed route, time and peak   7,018 s, 25.5 GB    7,129 s, 30.9 GB
+==============================  ==================  ==================
+
+The route's 12 violations lie on M7 and V6 at x 209.4 to 213.2 um,
+y 57.5 to 78.3 um, by ``u_port2``'s north edge, where five of T20's lay;
+none lies at a pin edge of the queue cluster, so half of T20's tracks
+have so far been enough there. The ECO's sessions read as T20's: the fast
+session put buffers before 27 partition pins and added 138 cells, the
+slow one 10 pin buffers and 33 cells with 9 resized and 136 threshold
+swaps, ending at +10.4 ps of setup on its estimate. The fast shift
+session's estimate ends at -10.1 ps of hold at queue 1's write enable
+(``wen_in``) from ``g_group[0].u_group.grant_enable``, a functional path
+that the shift sessions leave alone (T20: -6.0 ps at the same kind of
+path, which its sign-off met; T19: -1.6 ps); sign-off will tell whether
+it stands.
+
 7 State
 =======
 
 T20 is judged (section 5) and is not the project's best top: T19 keeps
-that place, with fewer open items. T22 had begun its placement when
-this record was written, and has no figures yet. The open points:
+that place, with fewer open items. T22 had finished its route and its
+ECO's sessions and was in the ECO's route when this record was written;
+the run goes on in its clone and folder with ``make signoff THREADS=8
+THREADS_sam_port=8 THREADS_sam_top=14 SIGNOFF_JOBS=4``, which keeps
+every stage whose inputs are unchanged and judges both levels. The open
+points:
 
 - slack: T20's setup miss and its cause (section 4.3), mended in the
   route repair; T22 judges it;
 - electrical: T20's three partition pins, mended in the ECO's pin step;
 - hold in shift: T20's synchronizer first stages, now in the shift
-  exceptions;
+  exceptions; the functional paths from a queue group's grant enable
+  into the queue macros' write enables, which the shift sessions leave
+  alone, read -10.1 ps on T22's estimate;
 - IR: the third routing attempt's grid cost 0.33 points; T22's grid is
   estimated under the share;
 - routing: T20 ends with no router violation, the routing row's third
-  attempt met; T22's grid gives back half of the tracks;
+  attempt met; T22's grid gives back half of the tracks, and its route
+  left no violation at the cluster's pin edges;
 - flat timing: T20's setup miss is section 4.3's path; its hold misses
   are the write pointers' synchronizers in shift and 1.8 ps at queue
   15's write data, where the partition's view, whose one arc carries a
