@@ -88,12 +88,21 @@ set block_db [ord::get_db_block]
 # into queue 0's arbiter chain, -130 ps in shift). Buffers go in front of
 # each such pin alone. The pins are collected before the first insertion,
 # which renames the nets around them.
-proc pad_scan_pins {buffer_cell margin_ps} {
+#
+# The queue macros' write enables are padded the same way in shift. Their
+# functional paths from a queue group's grant enable are left alone by the
+# shift sessions, and in shift, where scan_clk reaches the macros' write
+# clocks through the groups' gates, they missed hold: -0.9 ps at queue 5's
+# wen_in in T20's sign-off at the fast corner (the session's estimate
+# -6.0 ps), -10.1 ps on T22's estimate. In func every write enable had at
+# least 336 ps of setup slack at the slow corner in T20's sign-off, so a
+# buffer in front of the pin costs the crossbar's loop nothing.
+proc pad_hold_pins {lib_pins label buffer_cell margin_ps} {
   set pins {}
   foreach path [find_timing_paths -path_delay min -slack_max $margin_ps \
                   -group_path_count 5000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
-    if {![catch {get_property $pin lib_pin_name} lib_pin] && $lib_pin eq "SI"} {
+    if {![catch {get_property $pin lib_pin_name} lib_pin] && $lib_pin in $lib_pins} {
       lappend pins [get_full_name $pin]
     }
   }
@@ -109,7 +118,7 @@ proc pad_scan_pins {buffer_cell margin_ps} {
       incr added
     }
   }
-  puts "eco: $added buffers in front of [llength $pins] scan data pins"
+  puts "eco: $added buffers in front of [llength $pins] $label pins"
 }
 
 # The partitions' timing views hold their input pins to a slew limit
@@ -305,7 +314,8 @@ if {$repair && $shift_session} {
     set output_margin_ps [expr {$hold_margin_ps + $scan_output_hold_offset_ps}]
   }
   pad_scan_outputs BUFx2_ASAP7_75t_R $output_margin_ps
-  pad_scan_pins BUFx2_ASAP7_75t_R $hold_margin_ps
+  pad_hold_pins {SI} "scan data" BUFx2_ASAP7_75t_R $hold_margin_ps
+  pad_hold_pins {wen_in} "queue macro write enable" BUFx2_ASAP7_75t_R $hold_margin_ps
 } elseif {$repair} {
   buffer_partition_pins BUFx4f_ASAP7_75t_R $corner 20
   repair_design -slew_margin 20
