@@ -234,7 +234,8 @@ ir                         VDD 2.2257% (15.6 mV at queue 2's macro),
 slack, setup func SS       -41.5 ps into queue 1's write data (33 of
                            7,600 endpoints), section 4.3
 slack, hold shift FF       -2.5 ps at the write pointers' synchronizer
-                           first stages (8 of 7,450 endpoints)
+                           first stages, and -0.9 ps at queue 5's write
+                           enable (8 of 7,450 endpoints)
 slack, tool rows           ``req_ready`` -147.6 ps (SS), -19.0 ps (TT);
                            request-input hold -84.6 ps (SS), -80.9 ps
                            (TT), -86.0 ps (FF)
@@ -248,7 +249,10 @@ clocks, power, mutants     pass
 =========================  ===============================================
 
 The slack and electrical misses are the two that section 4.2 and 4.3
-foresaw. The hold miss in shift lies on a crossing that the shift
+foresaw. Of the hold misses in shift, one is queue 5's write enable
+(``wen_in``) from ``g_group[1].u_group.grant_enable``, a functional path
+that the shift sessions leave alone, whose estimate in the fast shift
+session had read -6.0 ps. The others lie on a crossing that the shift
 exceptions had not named: in shift every clock is ``scan_clk``, and
 ``mem_clk``'s tree reached ``g_queue[5].u_queue.u_write_gray_sync``'s
 first stages at 517.3 ps at the fast corner, 52.4 ps after ``core_clk``'s
@@ -397,11 +401,16 @@ have so far been enough there. The ECO's sessions read as T20's: the fast
 session put buffers before 27 partition pins and added 138 cells, the
 slow one 10 pin buffers and 33 cells with 9 resized and 136 threshold
 swaps, ending at +10.4 ps of setup on its estimate. The fast shift
-session's estimate ends at -10.1 ps of hold at queue 1's write enable
-(``wen_in``) from ``g_group[0].u_group.grant_enable``, a functional path
-that the shift sessions leave alone (T20: -6.0 ps at the same kind of
-path, which its sign-off met; T19: -1.6 ps); sign-off will tell whether
-it stands.
+session's estimate ended at -10.1 ps of hold at queue 1's write enable
+(``wen_in``) from ``g_group[0].u_group.grant_enable`` (T20: -6.0 ps at
+the same kind of path, -0.9 ps in its sign-off; T19: -1.6 ps). The ECO
+was stopped 12 minutes into its route, and since ``3e57c00`` the shift
+sessions pad a queue macro's write enable that misses hold in front of
+the pin, as they pad scan data pins: in func every write enable had at
+least 336 ps of setup slack on T20. Started again from the route's
+database, the fast shift session put 8 buffers in front of 4 write
+enables and ended at +9.9 ps of hold on its estimate; every other
+session read as before, and the ECO's route began again.
 
 7 State
 =======
@@ -418,9 +427,8 @@ points:
   route repair; T22 judges it;
 - electrical: T20's three partition pins, mended in the ECO's pin step;
 - hold in shift: T20's synchronizer first stages, now in the shift
-  exceptions; the functional paths from a queue group's grant enable
-  into the queue macros' write enables, which the shift sessions leave
-  alone, read -10.1 ps on T22's estimate;
+  exceptions, and its queue macro write enable, now padded in the shift
+  sessions (T22's estimate +9.9 ps after the pads);
 - IR: the third routing attempt's grid cost 0.33 points; T22's grid is
   estimated under the share;
 - routing: T20 ends with no router violation, the routing row's third

@@ -68,7 +68,8 @@ from a figure of T19 or T20: the partition's timing views give every
 input pin a 150 ps slew limit (`VIEW_MAX_TRANSITION`); the partition's
 shift exceptions name all five synchronizer first stages and the top's
 the write pointers' synchronizers too (`f0d883d`); the top's ECO pads the
-scan outputs in shift to its hold margin plus 40 ps, buffers each
+scan outputs in shift to its hold margin plus 40 ps and the queue macros'
+write enables that miss hold in shift (`3e57c00`), buffers each
 partition input pin still near its slew limit before its own slew
 repair (`394ed77`), and starts its route again in a new session after a
 DRT-1231 stop (`368f3ea`); the route repair keeps the wires of every net
@@ -87,7 +88,8 @@ failed as stale and is gone, but static IR drop rose to 2.23% (VDD) and
 again 52.8 ps slower, and setup missed by 41.5 ps into queue 1's write
 data; three partition pins stood at up to 164.4 ps against the views'
 150 ps behind repeaters of the ECO's own slew repair; and hold in shift
-missed by 2.5 ps at the write pointers' synchronizers. Flat timing finds
+missed by 2.5 ps at the write pointers' synchronizers and by 0.9 ps at
+a queue macro's write enable. Flat timing finds
 no pin over its slew limit (T19: 111) and no longer misses on the
 request wires, and fails on the same setup path, on those synchronizers
 in shift, and by 1.8 ps of hold at a queue macro's write data where
