@@ -113,7 +113,8 @@ from its sign-off in the run. Of its three setup items two are the
 ``req_ready`` tool row, and one is a miss of 41.5 ps into a queue
 macro's write data after the route repair laid a crossbar net again; of
 its four hold items three are the request-input tool row and one is a
-shift miss of 2.5 ps at the write pointers' synchronizers. The two slew
+shift miss at the fast corner, 2.5 ps at the write pointers'
+synchronizers and 0.9 ps at a queue macro's write enable. The two slew
 items are three partition pins over the views' 150 ps behind the ECO's
 own repeaters, in func and shift; the two IR items are VDD and VSS over
 the 2.1% share (2.23% and 2.25%), the cost of the grid change that met
