@@ -394,6 +394,9 @@ after passes 1, 2, 3, 14, 30    2,841, 242, 12      2,399, 80, 12
 detailed route, time and peak   7,018 s, 25.5 GB    7,129 s, 30.9 GB
 ==============================  ==================  ==================
 
+On T22's own placement the grid estimate reads 2.06% on VDD and 1.97% on
+VSS (``scripts/ir_grid_estimate.tcl``; 2.06% and 1.99% on T20's).
+
 The route's 12 violations lie on M7 and V6 at x 209.4 to 213.2 um,
 y 57.5 to 78.3 um, by ``u_port2``'s north edge, where five of T20's lay;
 none lies at a pin edge of the queue cluster, so half of T20's tracks
