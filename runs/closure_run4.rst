@@ -415,6 +415,22 @@ database, the fast shift session put 8 buffers in front of 4 write
 enables and ended at +9.9 ps of hold on its estimate; every other
 session read as before, and the ECO's route began again.
 
+The ECO's route met no DRT-1231 stop this time: 3,211 violations after
+its first pass, 31 after its fourteenth and 10 after its thirtieth
+(5,286 s). On its extraction the slow corner reads +10.2 ps of setup
+after 19 threshold swaps, the ``req_ready`` tool row aside, and three
+pins are over their slew limit: ``u_port3/req_addr[30]`` at 197.7 ps
+against the view's 150 ps, and the inputs of ``_13818_`` and
+``place10624`` at 329.5 ps against the kit's 320 ps. The pin's net
+(``net11762``, from the BUFx24 ``place11762`` 111 um south of it) had
+16.3 fF of wire on the route's extraction and passed both sessions' pin
+steps; the ECO's detailed route laid it again while it repaired its
+neighbours (it was not among the 11 nets whose wires the ECO destroyed),
+and it came back with 24.7 fF. No step after the ECO's route mends
+slew, so these three would stand at sign-off. A pin step on the routed
+and extracted database, whose buffers the route repair then routes, is
+the change that this points to; it is not in the flow yet.
+
 7 State
 =======
 
@@ -429,6 +445,8 @@ points:
 - slack: T20's setup miss and its cause (section 4.3), mended in the
   route repair; T22 judges it;
 - electrical: T20's three partition pins, mended in the ECO's pin step;
+  T22's ECO route left one partition pin at 197.7 ps and two kit pins at
+  329.5 ps on a net that it laid again unasked;
 - hold in shift: T20's synchronizer first stages, now in the shift
   exceptions, and its queue macro write enable, now padded in the shift
   sessions (T22's estimate +9.9 ps after the pads);
