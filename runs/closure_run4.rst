@@ -436,7 +436,11 @@ the change that this points to; it is not in the flow yet.
 
 T20 is judged (section 5) and is not the project's best top: T19 keeps
 that place, with fewer open items. T22 had finished its route and its
-ECO's sessions and was in the ECO's route when this record was written;
+ECO (``5_eco.odb``) and was in its route repair when this record was
+written: the repair kept the wires of 24 nets under 60 ps of setup
+slack, laid 39 nets in the ten windows again, and read 566, 224, 126, 76
+and 68 violations after its first five passes (T20: 232, 63, 57, 9 and
+9, then none);
 the run goes on in its clone and folder with ``make signoff THREADS=8
 THREADS_sam_port=8 THREADS_sam_top=14 SIGNOFF_JOBS=4``, which keeps
 every stage whose inputs are unchanged and judges both levels. The open

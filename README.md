@@ -95,10 +95,12 @@ request wires, and fails on the same setup path, on those synchronizers
 in shift, and by 1.8 ps of hold at a queue macro's write data where
 sign-off reads +12.9 ps. Each of these has its change in the flow above
 and its row in the pending list. T21 carried the first two fixes and was
-stopped in its ECO route; T22, at `f0d883d`, carries all of them and was
-in its ECO's route when this commit was written (its detailed route left
-12 violations by `u_port2`'s north edge and none at the cluster's pin
-edges), so the flow at this commit has no judged top yet.
+stopped in its ECO route; T22, at `f0d883d` and `3e57c00`, carries all
+of them and was in its route repair when this commit was written (its
+detailed route left 12 violations by `u_port2`'s north edge and none at
+the cluster's pin edges, its ECO's route 10, with +10.2 ps of setup
+after threshold swaps and three slew misses on a net that the ECO's
+route laid again), so the flow at this commit has no judged top yet.
 
 ## Targets and results
 
