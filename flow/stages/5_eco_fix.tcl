@@ -23,6 +23,18 @@
 # is laid again even so when every signal net of the violation is that
 # critical, since the router cannot clear it otherwise.
 #
+# Before that, a slew step repairs on the ECO route's extraction what its
+# detailed route broke after the ECO's own repairs had judged the nets. On
+# T22 the ECO route laid net11762 again while clearing its neighbours
+# (16.3 fF of wire before, 24.7 fF after), and u_port3/req_addr[30] read
+# 197.7 ps against the partition view's 150 ps; net14797 reached 329.5 ps
+# at two inputs against the kit's 320 ps. Partition input pins over the
+# view's limit less pin_margin_pct get a buffer one micron outside the
+# partition's nearest edge, as the ECO's pin step (5_eco.tcl) places them,
+# and repair_design, with slew_margin_pct, mends what else is over its
+# limit. Every net whose pins or cells changed loses its wires and is
+# routed with the windows below.
+#
 # It reads the database from disk and writes it ahead of extraction, which
 # drops the router's patches (as 5_eco_route.tcl).
 
@@ -45,6 +57,12 @@ set window_um 2.0
 # A net whose worst setup slack is under this keeps its wires: T20's
 # re-laid net lost 52.8 ps.
 set keep_slack_ps 60.0
+
+# Margins of the slew step, on the route's own extraction: sign-off's
+# extraction read T20's u_port5/req_addr[34] at 151.3 ps where the ECO
+# route's had it within 150.
+set pin_margin_pct 10.0
+set slew_margin_pct 5.0
 
 # ----------------------------------------------------------------------------
 # Violations left by the ECO route
@@ -88,12 +106,6 @@ if {[llength $boxes] != $count} {
 }
 puts "fix: $count violations left by the ECO route"
 
-if {$count == 0} {
-  file copy -force $build_dir/5_eco.odb $build_dir/5_fix.odb
-  puts "fix: nothing to repair, 5_eco.odb copied"
-  exit 0
-}
-
 # ----------------------------------------------------------------------------
 # Nets in the windows
 # ----------------------------------------------------------------------------
@@ -132,6 +144,189 @@ if {![file exists $spef]} {
   error "5_eco_fix: $spef is missing; the ECO route writes it"
 }
 read_spef -corner [lindex $corners 0] $spef
+
+# ----------------------------------------------------------------------------
+# Slew step
+# ----------------------------------------------------------------------------
+
+set_dont_use $dont_use_cells
+apply_placement_padding
+set corner [lindex $corners 0]
+
+proc net_signature {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terms [$bterm getName]
+  }
+  return [lsort $terms]
+}
+
+# The smallest max_transition of the partition's Liberty view at a corner
+proc partition_pin_limit {partition corner} {
+  global partition_views
+  set file $partition_views/${partition}_$corner.lib
+  if {![file exists $file]} {
+    error "5_eco_fix: $file is missing"
+  }
+  set stream [open $file]
+  set limit ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*max_transition\s*:\s*([0-9.eE+-]+)\s*;} $line -> value]} {
+      if {$limit eq "" || $value < $limit} {
+        set limit $value
+      }
+    }
+  }
+  close $stream
+  return $limit
+}
+
+proc pin_slew {pin} {
+  set slew 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $pin $property]
+    if {![string is double -strict $value]} {
+      error "5_eco_fix: no $property at [get_full_name $pin]"
+    }
+    set slew [expr {max($slew, $value)}]
+  }
+  return $slew
+}
+
+proc buffer_partition_pins {buffer_cell corner margin_pct} {
+  global partitions
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  set seen 0
+  foreach partition $partitions {
+    set limit [partition_pin_limit $partition $corner]
+    if {$limit eq ""} {
+      puts "fix: $partition's $corner view gives its pins no slew limit, no pin buffers"
+      continue
+    }
+    set bound [expr {$limit * (100.0 - $margin_pct) / 100.0}]
+    foreach cell [get_cells -quiet -filter "ref_name == $partition" *] {
+      set inst [$block findInst [get_full_name $cell]]
+      set box [$inst getBBox]
+      foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        incr seen
+        set slew [pin_slew $pin]
+        if {$slew <= $bound} {
+          continue
+        }
+        set pin_box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set gaps [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+                    [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+        set edge [lindex [lsort -real -stride 2 -index 0 $gaps] 1]
+        switch $edge {
+          west  { set x [expr {[$box xMin] - $dbu}] }
+          east  { set x [expr {[$box xMax] + $dbu}] }
+          south { set y [expr {[$box yMin] - $dbu}] }
+          north { set y [expr {[$box yMax] + $dbu}] }
+        }
+        set base [string map {[ _ ] _ . _ / _ $ _} [get_full_name $pin]]_fix
+        puts [format "fix: %s at %.1f ps against %.1f, buffered at its %s edge" \
+                [get_full_name $pin] $slew $limit $edge]
+        if {[info exists ::env(FIX_SELECT_ONLY)] && $::env(FIX_SELECT_ONLY)} {
+          continue
+        }
+        insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name $base -net_name ${base}_net
+        incr added
+      }
+    }
+  }
+  puts "fix: $added buffers in front of $seen partition input pins"
+}
+
+set start [clock milliseconds]
+array set cell_before {}
+foreach inst [$block_db getInsts] {
+  set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+array set net_before {}
+foreach net [$block_db getNets] {
+  if {![$net isSpecial]} {
+    set net_before([$net getName]) [net_signature $net]
+  }
+}
+set slew_before [sta::max_slew_violation_count]
+puts "fix: $slew_before slew violations at the $corner corner on the ECO route's extraction"
+report_check_types -max_slew -violators -digits 1
+buffer_partition_pins BUFx4f_ASAP7_75t_R $corner $pin_margin_pct
+if {![info exists ::env(FIX_SELECT_ONLY)] || !$::env(FIX_SELECT_ONLY)} {
+  repair_design -slew_margin $slew_margin_pct
+}
+
+set added 0
+set resized 0
+set locked {}
+foreach inst [$block_db getInsts] {
+  set name [$inst getName]
+  if {![info exists cell_before($name)]} {
+    incr added
+    continue
+  }
+  if {[lindex $cell_before($name) 0] ne [[$inst getMaster] getName]} {
+    incr resized
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "fix: slew step, $added cells added, $resized resized"
+if {$added + $resized > 0} {
+  detailed_placement
+  check_placement -verbose -report_file_name $build_dir/reports/5_fix_check.rpt
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# A net loses its wires when its pins changed or one of its cells was
+# resized or moved (as 5_eco.tcl).
+set slew_nets {}
+foreach net [$block_db getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists net_before($name)] || $net_before($name) ne [net_signature $net]} {
+    dict set slew_nets $name $net
+  }
+}
+foreach inst [$block_db getInsts] {
+  set name [$inst getName]
+  if {[info exists cell_before($name)] && $cell_before($name) eq
+      [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set slew_nets [$net getName] $net
+    }
+  }
+}
+set slew_destroyed 0
+foreach net [dict values $slew_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr slew_destroyed
+  }
+}
+puts "fix: slew step, [dict size $slew_nets] nets to route again ($slew_destroyed had wires)"
+step_done "slew step" $start
 proc net_slack_ps {net} {
   set sta_net [sta::find_net [$net getName]]
   if {$sta_net eq "NULL" || $sta_net eq ""} {
@@ -233,8 +428,13 @@ foreach name [lsort [dict keys $victims]] {
   }
 }
 puts "fix: wires of $destroyed nets destroyed in [llength $windows] windows of +-$window_um um"
-if {$destroyed == 0} {
+if {$count > 0 && $destroyed == 0} {
   error "5_eco_fix: no wire lay in the windows of $report"
+}
+if {$count == 0 && [dict size $slew_nets] == 0} {
+  file copy -force $build_dir/5_eco.odb $build_dir/5_fix.odb
+  puts "fix: nothing to repair, 5_eco.odb copied"
+  exit 0
 }
 
 # ----------------------------------------------------------------------------
