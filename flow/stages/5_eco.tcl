@@ -36,6 +36,34 @@ skip_repair_outputs
 set_propagated_clock [all_clocks]
 source flow/common/parasitics.tcl
 
+# A partition's timing view gives each output one clock-to-output arc, and
+# that arc carries a later path than the partition's earliest: at the fast
+# corner, over R12's 805 core_clk outputs, 5.5 to 20.9 ps above it
+# (median 18.9 ps) on arcs of about 217 ps, without derates
+# (scripts/view_arcs.tcl). The top's hold sessions judge a path that a
+# partition launches through that arc, derated by the constraints' 0.95,
+# where the partition's own cells run from its earliest path under the
+# same derate. T20's and T22's tops met hold there on the views and missed
+# it in flat timing at the queue macros' write data: -1.8 ps at queue 15
+# on T20, where sign-off read +12.9 ps, and -5.5 ps at queue 3 on T22's
+# ECO route, from u_port5's and u_port3's slot commands, whose macro
+# write clocks run on the later branch. The fast sessions therefore derate
+# the partitions' arcs early by 0.95 x (217 - 20.9) / 217 = 0.859,
+# rounded down to partition_hold_derate, so that the hold repair's margin
+# holds against the earliest path. The constraints, and so sign-off, keep
+# 0.95; flat timing judges the result.
+set partition_hold_derate 0.85
+if {$corner eq "fast"} {
+  foreach partition $partitions {
+    set cells [get_cells -quiet -filter "ref_name == $partition" *]
+    if {[llength $cells] == 0} {
+      error "5_eco: no instance of $partition to derate"
+    }
+    set_timing_derate -early $partition_hold_derate -cell_delay $cells
+    puts "eco: [llength $cells] instances of $partition derated early by $partition_hold_derate"
+  }
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 apply_placement_padding
@@ -136,6 +164,60 @@ proc pad_hold_pins {lib_pins label buffer_cell margin_ps} {
 # with a BUFx2 repeater (wire15165, wire15166, wire15168) had no wires
 # yet, so the step judged them without wire and passed them; routed, the
 # repeaters drove 104 to 107 um to the pin, 164.4 ps at worst.
+# With the fast sessions' derate of the partitions' arcs, the paths from
+# the partitions' slot commands into the queue macros' write data miss
+# their hold margin (T22's ECO route: flat timing -5.5 ps at queue 3).
+# repair_timing puts its buffers at the capture end, in front of the
+# macro's write data pin, which the crossbar's loop (slot valid, arbiter,
+# grant, write data mux) reaches too; a buffer on the slot command's own
+# net, between the partition's output pin and the column's AND-OR gate,
+# delays only the data. The slot commands had at least 404 ps of setup
+# slack at the slow corner on T22's ECO route, against about 10 ps for a
+# buffer. Each output named in hold_pad_outputs that misses the margin
+# gets buffers in front of all its loads, one at a time, until it meets
+# the margin or has twelve.
+set hold_pad_outputs {slot_cmd*}
+proc pad_partition_outputs {patterns buffer_cell margin_ps} {
+  global partitions
+  set block [ord::get_db_block]
+  set added 0
+  set padded 0
+  set seen 0
+  foreach partition $partitions {
+    foreach cell [get_cells -quiet -filter "ref_name == $partition" *] {
+      foreach pattern $patterns {
+        foreach pin [get_pins -quiet [get_full_name $cell]/$pattern -filter "direction == output"] {
+          incr seen
+          set slack [get_property $pin slack_min]
+          if {![string is double -strict $slack] || $slack >= $margin_ps} {
+            continue
+          }
+          set pin_name [get_full_name $pin]
+          set base [string map {[ _ ] _ . _ / _ $ _} $pin_name]_hpad
+          set before $slack
+          for {set step 0} {$step < 12} {incr step} {
+            set pin [get_pins $pin_name]
+            set slack [get_property $pin slack_min]
+            if {![string is double -strict $slack] || $slack >= $margin_ps} break
+            set net [get_nets -of_objects $pin]
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            if {[llength $loads] == 0} {
+              error "5_eco: $pin_name misses hold and drives no input pin"
+            }
+            insert_buffer -buffer_cell $buffer_cell -load_pins $loads \
+              -buffer_name ${base}_$step -net_name ${base}_${step}_net
+            incr added
+          }
+          incr padded
+          puts [format "eco: %s hold %.1f ps, %.1f ps after its pads" $pin_name $before \
+                  [get_property [get_pins $pin_name] slack_min]]
+        }
+      }
+    }
+  }
+  puts "eco: $added buffers after $padded of $seen partition outputs ($patterns)"
+}
+
 proc partition_pin_limit {partition corner} {
   global partition_views
   set file $partition_views/${partition}_$corner.lib
@@ -319,6 +401,9 @@ if {$repair && $shift_session} {
 } elseif {$repair} {
   buffer_partition_pins BUFx4f_ASAP7_75t_R $corner 20
   repair_design -slew_margin 20
+  if {$corner eq "fast"} {
+    pad_partition_outputs $hold_pad_outputs BUFx2_ASAP7_75t_R $hold_margin_ps
+  }
   repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $eco_setup_margin_ps -max_buffer_percent 15
   if {$corners eq "slow" && [info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
     if {![info exists eco_setup_moves]} {
