@@ -68,42 +68,47 @@ set slew_margin_pct 5.0
 # Violations left by the ECO route
 # ----------------------------------------------------------------------------
 
-set report $build_dir/reports/5_eco_drc.rpt
-if {![file exists $report]} {
-  error "5_eco_fix: $report is missing; the ECO route writes it on every run"
-}
-set channel [open $report]
-set text [read $channel]
-close $channel
-
-set boxes {}
-set violation_nets {}
-set count 0
-foreach line [split $text "\n"] {
-  if {[regexp {^violation type:} $line]} {
-    incr count
-    lappend violation_nets {}
-  } elseif {[regexp {^\s*srcs:} $line]} {
-    if {$count == 0} {
-      error "5_eco_fix: srcs before the first violation in $report: $line"
-    }
-    set names [lindex $violation_nets end]
-    foreach name [regexp -all -inline {net:\S+} $line] {
-      lappend names [string range $name 4 end]
-    }
-    lset violation_nets end $names
-  } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
-               $line -> x0 y0 x1 y1 layer]} {
-    lappend boxes [list $x0 $y0 $x1 $y1 $layer]
-  } elseif {[regexp {^\s*(comment|type|\[)} $line] || [string trim $line] eq ""} {
-    continue
-  } elseif {![regexp {^\s*(srcs|bbox)} $line]} {
-    error "5_eco_fix: unparsed line in $report: $line"
+# A router report read as its count, the boxes and the nets of each
+# violation
+proc read_violations {report} {
+  if {![file exists $report]} {
+    error "5_eco_fix: $report is missing; the router writes it on every run"
   }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set boxes {}
+  set violation_nets {}
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^violation type:} $line]} {
+      incr count
+      lappend violation_nets {}
+    } elseif {[regexp {^\s*srcs:} $line]} {
+      if {$count == 0} {
+        error "5_eco_fix: srcs before the first violation in $report: $line"
+      }
+      set names [lindex $violation_nets end]
+      foreach name [regexp -all -inline {net:\S+} $line] {
+        lappend names [string range $name 4 end]
+      }
+      lset violation_nets end $names
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                 $line -> x0 y0 x1 y1 layer]} {
+      lappend boxes [list $x0 $y0 $x1 $y1 $layer]
+    } elseif {[regexp {^\s*(comment|type|\[)} $line] || [string trim $line] eq ""} {
+      continue
+    } elseif {![regexp {^\s*(srcs|bbox)} $line]} {
+      error "5_eco_fix: unparsed line in $report: $line"
+    }
+  }
+  if {[llength $boxes] != $count} {
+    error "5_eco_fix: $count violations in $report but [llength $boxes] boxes read"
+  }
+  return [list $count $boxes $violation_nets]
 }
-if {[llength $boxes] != $count} {
-  error "5_eco_fix: $count violations in $report but [llength $boxes] boxes read"
-}
+
+lassign [read_violations $build_dir/reports/5_eco_drc.rpt] count boxes violation_nets
 puts "fix: $count violations left by the ECO route"
 
 # ----------------------------------------------------------------------------
@@ -119,13 +124,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block_db [ord::get_db_block]
 set dbu [$block_db getDbUnitsPerMicron]
-set windows {}
-foreach box $boxes {
-  lassign $box x0 y0 x1 y1 layer
-  lappend windows [list \
-    [expr {round(($x0 - $window_um) * $dbu)}] [expr {round(($y0 - $window_um) * $dbu)}] \
-    [expr {round(($x1 + $window_um) * $dbu)}] [expr {round(($y1 + $window_um) * $dbu)}]]
+proc make_windows {boxes window_um} {
+  global dbu
+  set windows {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1 layer
+    lappend windows [list \
+      [expr {round(($x0 - $window_um) * $dbu)}] [expr {round(($y0 - $window_um) * $dbu)}] \
+      [expr {round(($x1 + $window_um) * $dbu)}] [expr {round(($y1 + $window_um) * $dbu)}]]
+  }
+  return $windows
 }
+set windows [make_windows $boxes $window_um]
 
 proc overlaps {rect windows} {
   lassign $rect ax0 ay0 ax1 ay1
@@ -349,62 +359,70 @@ proc is_critical {net} {
   return [expr {$slack ne "" && $slack < $::keep_slack_ps}]
 }
 
-set victims {}
-set kept {}
-set index 0
-foreach names $violation_nets {
-  incr index
-  set signal {}
-  foreach name [lsort -unique $names] {
-    set net [$block_db findNet $name]
-    if {$net eq "NULL"} {
-      error "5_eco_fix: $name of $report is not in the database"
+# Nets to lay again: the signal nets of each violation and every net with a
+# pin in a window, less those under keep_slack_ps (unless every signal net
+# of a violation is that critical)
+proc select_victims {violation_nets windows} {
+  global block_db victims kept
+  set victims {}
+  set kept {}
+  set index 0
+  foreach names $violation_nets {
+    incr index
+    set signal {}
+    foreach name [lsort -unique $names] {
+      set net [$block_db findNet $name]
+      if {$net eq "NULL"} {
+        error "5_eco_fix: $name of the router's report is not in the database"
+      }
+      if {[is_signal $net]} {
+        lappend signal $net
+      }
     }
-    if {[is_signal $net]} {
-      lappend signal $net
-    }
-  }
-  set loose {}
-  foreach net $signal {
-    if {[is_critical $net]} {
-      dict set kept [$net getName] $net
-    } else {
-      lappend loose $net
-    }
-  }
-  if {[llength $loose] == 0} {
-    # every signal net of the violation is critical: all are laid again
-    set loose $signal
+    set loose {}
     foreach net $signal {
-      dict unset kept [$net getName]
-      puts [format "fix: violation %d: every net critical, %s laid again at %.1f ps" \
-              $index [$net getName] [net_slack_ps $net]]
-    }
-  }
-  foreach net $loose {
-    dict set victims [$net getName] $net
-  }
-}
-foreach inst [$block_db getInsts] {
-  set box [$inst getBBox]
-  if {![overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $windows]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![is_signal $net] || [dict exists $victims [$net getName]]} {
-      continue
-    }
-    set pin [$iterm getBBox]
-    if {[overlaps [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] $windows]} {
       if {[is_critical $net]} {
         dict set kept [$net getName] $net
       } else {
-        dict set victims [$net getName] $net
+        lappend loose $net
+      }
+    }
+    if {[llength $loose] == 0} {
+      # every signal net of the violation is critical: all are laid again
+      set loose $signal
+      foreach net $signal {
+        dict unset kept [$net getName]
+        puts [format "fix: violation %d: every net critical, %s laid again at %.1f ps" \
+                $index [$net getName] [net_slack_ps $net]]
+      }
+    }
+    foreach net $loose {
+      dict set victims [$net getName] $net
+    }
+  }
+  foreach inst [$block_db getInsts] {
+    set box [$inst getBBox]
+    if {![overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $windows]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![is_signal $net] || [dict exists $victims [$net getName]]} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      if {[overlaps [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] $windows]} {
+        if {[is_critical $net]} {
+          dict set kept [$net getName] $net
+        } else {
+          dict set victims [$net getName] $net
+        }
       }
     }
   }
 }
+select_victims $violation_nets $windows
+
 foreach name [lsort [dict keys $kept]] {
   puts [format "fix: %s keeps its wires at %.1f ps" $name [net_slack_ps [dict get $kept $name]]]
 }
@@ -416,20 +434,25 @@ if {[info exists ::env(FIX_SELECT_ONLY)] && $::env(FIX_SELECT_ONLY)} {
   exit 0
 }
 
-set destroyed 0
-foreach name [lsort [dict keys $victims]] {
-  set net [dict get $victims $name]
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
+proc destroy_victims {} {
+  global victims
+  set destroyed 0
+  foreach name [lsort [dict keys $victims]] {
+    set net [dict get $victims $name]
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
+  return $destroyed
 }
+set destroyed [destroy_victims]
 puts "fix: wires of $destroyed nets destroyed in [llength $windows] windows of +-$window_um um"
 if {$count > 0 && $destroyed == 0} {
-  error "5_eco_fix: no wire lay in the windows of $report"
+  error "5_eco_fix: no wire lay in the windows of the ECO route's report"
 }
 if {$count == 0 && [dict size $slew_nets] == 0} {
   file copy -force $build_dir/5_eco.odb $build_dir/5_fix.odb
@@ -441,33 +464,86 @@ if {$count == 0 && [dict size $slew_nets] == 0} {
 # Route
 # ----------------------------------------------------------------------------
 
+# A second round lays the nets around what the first left again, in
+# windows twice as wide, with fix_round_passes passes. T22's repair left 2
+# violations after its 30 passes (4, 4, 4, 4, 4, 4, 3, 3, 2 in the last
+# nine), an M6 spacing between net10625 and a VDD strap and a V5 cut
+# spacing on net10737, each beside wires that the router had kept in
+# place for many passes.
+set fix_rounds 2
+set fix_round_passes 10
+
 set critical_args {}
 if {[info exists route_critical_nets]} {
   set critical_args [list -critical_nets_percentage $route_critical_nets -resistance_aware]
 }
-set start [clock milliseconds]
-global_route \
-  -congestion_report_file $build_dir/reports/5_fix_congestion.rpt \
-  -allow_congestion \
-  -verbose \
-  {*}$critical_args
-step_done "global route" $start
+proc route_round {round pass_args} {
+  global build_dir critical_args
+  set start [clock milliseconds]
+  global_route \
+    -congestion_report_file $build_dir/reports/5_fix_congestion_round$round.rpt \
+    -allow_congestion \
+    -verbose \
+    {*}$critical_args
+  step_done "global route $round" $start
+  set start [clock milliseconds]
+  set log $build_dir/logs/5_fix_route[expr {$round == 1 ? "" : "_round$round"}].log
+  tee -file $log [list detailed_route \
+    -output_drc $build_dir/reports/5_fix_drc_round$round.rpt -verbose 1 {*}$pass_args]
+  step_done "detailed route $round" $start
+  set violations [drt::detailed_route_num_drvs]
+  puts "fix: round $round, detailed route left $violations violations"
+  return $violations
+}
 
-set start [clock milliseconds]
 set pass_args {}
 if {[info exists ::env(ROUTE_PASSES)] && $::env(ROUTE_PASSES) ne ""} {
   set pass_args [list -droute_end_iter [expr {$::env(ROUTE_PASSES) - 1}]]
 }
-tee -file $build_dir/logs/5_fix_route.log [list detailed_route \
-  -output_drc $build_dir/reports/5_fix_drc.rpt -verbose 1 {*}$pass_args]
-step_done "detailed route" $start
-
-set violations [drt::detailed_route_num_drvs]
-puts "fix: detailed route left $violations violations"
-if {![design_is_routed]} {
-  error "unrouted nets remain after the route repair"
+# Each round's database is written before the next round starts. A later
+# round that stops with an error leaves the last round's database and
+# report in place, says so in the log and ends the stage without the
+# timing below.
+set all_victims $victims
+set all_kept $kept
+set violations [route_round 1 $pass_args]
+set round 1
+proc keep_round {round violations} {
+  global build_dir
+  if {![design_is_routed]} {
+    error "unrouted nets remain after round $round of the route repair"
+  }
+  file copy -force $build_dir/reports/5_fix_drc_round$round.rpt $build_dir/reports/5_fix_drc.rpt
+  write_db $build_dir/5_fix.odb
+  puts "fix: detailed route left $violations violations after $round rounds"
 }
-write_db $build_dir/5_fix.odb
+keep_round $round $violations
+while {$violations > 0 && $round < $fix_rounds} {
+  set failed [catch {
+    lassign [read_violations $build_dir/reports/5_fix_drc_round$round.rpt] count boxes violation_nets
+    set next [expr {$round + 1}]
+    set round_window_um [expr {$window_um * 2}]
+    set windows [make_windows $boxes $round_window_um]
+    select_victims $violation_nets $windows
+    set destroyed [destroy_victims]
+    puts "fix: round $next, wires of $destroyed nets destroyed in [llength $windows] windows of +-$round_window_um um, [dict size $kept] kept"
+    if {$destroyed == 0} {
+      error "no wire lay in the windows of round $round's report"
+    }
+    set next_violations [route_round $next [list -droute_end_iter [expr {$fix_round_passes - 1}]]]
+  } message]
+  if {$failed} {
+    puts "fix: round [expr {$round + 1}] stopped: $message; round $round's database and report stand, without the timing below"
+    exit 0
+  }
+  set round $next
+  set violations $next_violations
+  set all_victims [dict merge $all_victims $victims]
+  set all_kept [dict merge $all_kept $kept]
+  keep_round $round $violations
+}
+set victims $all_victims
+set kept $all_kept
 
 # Timing on the repaired wires, for the log: written after the database,
 # since extraction drops the router's patches
