@@ -58,6 +58,7 @@ T19    sam_top   64     signoff    +9.8    0        \-     0         1       \- 
 R12    sam_port  64     signoff    +5.5    0        +6.7   0         0       3,824       closure_run4.rst
 T20r   sam_top   64     route      -37.6   -2,395   \-     0         12      \-          closure_run4.rst
 T20    sam_top   64     signoff    -41.5   -513     \-     0         0       \-          closure_run4.rst
+T22    sam_top   64     signoff    +9.8    0        +11.8  0         2       \-          closure_run5.rst
 =====  ========  =====  =========  ======  =======  =====  ========  ======  ==========  =======================
 
 Route rows up to R3f give the timing of the clock-tree database that was
@@ -128,6 +129,14 @@ and TNS are sign-off's setup in func at the slow corner, the ``req_ready``
 tool row aside, and DRC counts router violations left after the route
 repair. T21, which carried two of T20's fixes, was stopped in its ECO
 route and gave no figure.
+
+T22 (``closure_run5.rst``) is the top with T20's fixes, built from
+synthesis on R12 at ``f0d883d`` and ``3e57c00`` and finished at
+``eefb1c1`` with the route repair's slew step; it is judged by its
+sign-off in the run (setup at the slow corner and hold at the fast one
+in func, the tool rows aside; DRC counts the router's violations after
+the route repair). T23 starts from T22's route with the ECO's derate of
+the partitions' arcs and the route repair's second round.
 
 The pictures are the placed partition P11 (``sam_port_place.png``, the port
 FIFO in yellow by the east edge and the skid slots in orange along the band

@@ -20,6 +20,7 @@ R10,T17  f88a189    0 / 3  0 / 6  0 / 0        0 / 0   0 / 0  0 / 2    0 / -    
 R10,T18  594b5dc    0 / 2  0 / 3  0 / 0        0 / 0   0 / 0  0 / 4    0 / 0     1
 R11,T19  6682617    0 / 2  0 / 3  0 / 0        0 / 0   0 / 0  0 / 1    0 / 0     1
 R12,T20  368f3ea    0 / 3  0 / 4  0 / 2        0 / 0   0 / 2  0 / 1    0 / 0     1
+R12,T22  eefb1c1    0 / 2  0 / 3  0 / 0        0 / 0   0 / 1  0 / 2    0 / 0     1
 =======  =========  =====  =====  ===========  ======  =====  =======  ========  ===========
 
 The classes hold these sign-off checks: setup (``setup``, ``output_setup``),
@@ -124,3 +125,15 @@ well, on the cell area, which the table does not count. The one own
 script that fails is flat timing (setup on the same path, hold 1.8 ps at
 a queue macro's write data and at the synchronizers in shift); it finds
 no pin over its slew limit, where T19 had 111.
+
+The ninth row is T22 (``closure_run5.rst``), built from synthesis on R12
+with T20's fixes and finished at ``eefb1c1`` with the route repair's slew
+step, counted from its sign-off in the run. Its two setup items are the
+``req_ready`` tool row and its three hold items the request-input tool
+row: every other setup and hold item is met, T20's miss into queue 1's
+write data and its shift misses among them. No pin is over its slew
+limit. The IR item is VDD at 2.23% (VSS passes), and the two routing
+items are the two rules that the route repair's two last violations
+break. The one own script that fails is flat timing: hold at queue 3's
+write data through the partition's view, and setup on the request inputs,
+which the flow's repairs count as sign-off does.

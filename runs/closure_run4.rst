@@ -463,3 +463,6 @@ points:
   are the write pointers' synchronizers in shift and 1.8 ps at queue
   15's write data, where the partition's view, whose one arc carries a
   later path than the partition's earliest, reads 14.7 ps more slack.
+
+T22's route repair, its sign-off and the run after it, T23, are recorded
+in ``closure_run5.rst``.

@@ -1,0 +1,230 @@
+==============================================================
+T22 judged, and T23: the views' hold and the last violations
+==============================================================
+
+T22 is the top with T20's fixes (``runs/closure_run4.rst``, section 6.2),
+built in its own clone from synthesis on R12's partition stages. This
+record takes it from its route repair to its sign-off and the project's
+own checks, reads what stays open, and starts T23 from T22's route with
+the changes that those figures point to. Every figure below names its run;
+sign-off is ``signoff`` 1.6d, run by ``make signoff`` in the run's clone.
+
+1 T22: the route repair with a slew step
+========================================
+
+T22's ECO route left three pins over their slew limit on its own
+extraction (``u_port3/req_addr[30]`` at 197.7 ps against the partition
+view's 150 ps, and two inputs on ``net14797`` at 329.5 ps against the
+kit's 320 ps), because its detailed route laid ``net11762`` again while
+clearing its neighbours (section 6.2 of the previous record). Since
+``eefb1c1`` the route repair starts with a slew step on the ECO route's
+extraction: a partition input pin over the view's limit less 10% gets a
+buffer one micron outside the partition's nearest edge, as the ECO's pin
+step places them, and ``repair_design`` with a 5% slew margin mends what
+else is over its limit; every net whose pins or cells changed loses its
+wires and is routed with the repair's windows. A dry session on T22's ECO
+database (``FIX_SELECT_ONLY=1``) named the same three pins, and a trial of
+the step alone put one BUFx4f before ``u_port3/req_addr[30]`` and one
+repeater on ``net14797``, and found no pin over its limit afterwards on
+placement estimates.
+
+The repair ran at ``eefb1c1`` with fourteen threads, its inputs otherwise
+T22's:
+
+==================================  ====================================
+step                                T22's route repair
+==================================  ====================================
+slew step                           2 cells added, 4 nets to route again
+windows                             24 nets under 60 ps kept their
+                                    wires, 39 laid again in 10 windows
+violations after each pass          662, 208, 88, 60, 60, 13, 13, 10,
+                                    10, 10, 10, 9, 9, 7, 7, 7, 7, 6, 6,
+                                    5, 5, 4, 4, 4, 4, 4, 4, 3, 3, 2
+time and peak memory                5,168 s, 28.0 GB
+on its own extraction, slow corner  setup +9.8 ps, no pin over its
+                                    slew limit
+==================================  ====================================
+
+The two violations it left are a metal spacing on M6 between
+``net10625`` and a VDD strap at (175.5, 99.5) um, and a cut spacing on
+V5 on ``net10737`` at (284.4, 110.9) um; neither lies at the cluster's
+pin edges.
+
+2 T22: sign-off and the project's own checks
+============================================
+
+The partition R12 passed its sign-off in the run again (SIGNOFF PASS,
+27 passed). The top's sign-off, read from its log in the run:
+
+=========================  ===============================================
+check                      T22 (sign-off in the run, 1.6d)
+=========================  ===============================================
+slack, setup func SS       met: +9.8 ps from ``u_port0`` into queue 9's
+                           macro, the ``req_ready`` tool row aside; the
+                           pending row for T20's -41.5 ps fails as stale
+slack, hold func FF        met: +11.8 ps outside the request inputs
+slack, hold shift FF       met: +11.8 ps; the pending row for T20's
+                           -2.5 ps fails as stale
+slack, tool rows           ``req_ready`` -134.0 ps (SS), -3.6 ps (TT);
+                           request-input hold -79.7 ps (SS, 314
+                           endpoints), -78.6 ps (TT, 359), -83.3 ps (FF,
+                           412)
+electrical                 no pin over its limit; the pending row for
+                           T20's three pins fails as stale
+ir                         VDD 2.2313% (15.6 mV at
+                           ``clkbuf_4_1_0_g_group[0].u_group.gated_clk``,
+                           179.5, 114.75 um) against 2.1%, open under its
+                           pending row; VSS passes
+routing                    the two router violations of section 1
+clocks, lvs, grid, power,  pass
+macros, parasitics,
+corners, exceptions, sdc,
+constrained, mutants
+=========================  ===============================================
+
+T22 thus meets every slack and slew item that T20 missed, and three
+pending rows (``setup/func/SS``, ``hold/shift/FF``, ``electrical:slew``)
+come out of the list. Its VDD drop is T20's (2.2257%): the second strap
+of the west channel, kept since ``f0d883d``, took VSS under its share
+(T20: 2.2534%) and left VDD where it was. VDD's worst nodes are no longer
+at a macro beside a gap: they are two BUFx12f clock buffers of queue group
+0's gated clock at x 179.5 um, in the west pin channel, and the cells at
+queue 9's write clock buffer at (240.7, 145.5) um. On a map of the worst
+node in each 20 um square, T22 reads up to 16 mV in the cluster's band
+where T19 read 11 to 13 mV (sign-off's voltage files of both runs).
+
+Flat timing across both levels (``make flat-timing`` in the run):
+
+=========  ===================  ==================  =======
+mode       setup (slow)         hold (fast)         result
+=========  ===================  ==================  =======
+func       -5.5 ps              -4.8 ps             fail
+shift      +340.5 ps            -4.8 ps             fail
+=========  ===================  ==================  =======
+
+The clock report, check-targets, idle power, check-pins, the shift
+exception proof and the scan shift simulation pass in the run.
+
+2.1 Flat hold at the queue macros' write data
+---------------------------------------------
+
+Flat timing on T22's ECO route (its netlist written from ``5_eco.odb``
+and read with ``5_eco.spef``, func and shift at the fast corner) missed
+hold by 5.5 ps at ten write data pins of queue 3's macro, each from a
+slot command of ``u_port5`` or ``u_port3`` (``slot_cmd[148]``, 178, 172,
+160, 164, 170, 175, 174, 147, 173); every other path had at least
+6.7 ps. The path runs from the partition's register through its output
+buffer, the column's AND-OR gate and two OR gates of the pair and merge
+stages to the macro, 110.9 ps after the register's clock pin, and the
+macro's write clock takes the later branch of queue group 0 (seven
+BUFx2 before its gate, 335.9 ps against the launch's 268.5 ps) with a
+50 ps hold time. Sign-off reads these pins met, because it times the
+partition through its view: the view's one clock-to-output arc per
+output lies 5.5 to 20.9 ps (median 18.9 ps) above the partition's
+earliest path at the fast corner, over R12's 805 core_clk outputs, and
+10.5 ps (median) above its latest (``scripts/view_arcs.tcl``). The
+finished T22 reads -4.8 ps at the same pins.
+
+The same slot commands had at least 404.3 ps of setup slack at the slow
+corner on T22's ECO route (6,272 outputs), so delay on their own nets
+costs the crossbar nothing, where a buffer in front of the macro's pin
+would lie on the loop's grant path too.
+
+2.2 Flat setup on the request inputs
+------------------------------------
+
+Flat timing's setup miss at the slow corner lies on the request inputs:
+-5.5 ps from ``p3_req_valid`` into ``u_port3``'s FIFO entry gates
+(``u_fifo.g_entry[3].u_gate.u_icg``, setup check at the gate's enable),
+-3.9 ps from ``p1_req_addr[10]`` into its FIFO words, and -2.9 ps on the
+loop from ``u_port3/slot_valid[13]`` into queue 13's macro. Flat timing
+counts a request input's 420 ps from the mean clock arrival at the port
+registers inside the partition (274.6 ps at ``u_port3``'s FIFO words);
+sign-off counts it from the ``p_clk`` pin, since its mean arrival at the
+top leaves the partitions' registers out (the tool rows' reason), and so
+gives these inputs about 110 ps more than the specification does. The
+flow's repairs time them as sign-off does, so nothing repairs them to
+the specification's budget: ``p3_req_valid`` runs through a BUFx2 port
+buffer into 17.2 fF (118.5 ps of slew) and two more repeaters, 228.6 ps
+from the port to the partition's input buffer. The request wires need
+the flow's own repairs to count from the port registers, as flat timing
+does: an input delay larger by the partitions' mean register insertion
+on ``p<i>_req_*`` in the flow's sessions, as ``hold_skip_inputs`` already
+adjusts the same inputs' hold. The constraints are inputs of every stage
+of the top, so the change waits for the next top built from synthesis.
+
+3 T23: the views' hold and a second round of the route repair
+=============================================================
+
+T23 starts from T22's route with two changes:
+
+- ``41ac3a6``: the ECO's fast sessions derate the partitions' arcs early
+  by 0.85, 0.95 x (217 - 20.9) / 217 = 0.859 rounded down, so that the
+  hold repair's 12 ps margin holds against the partition's earliest path;
+  the constraints, and so sign-off, keep 0.95. Before ``repair_timing``,
+  each slot command output that then misses the margin gets BUFx2 pads on
+  its own net, one at a time, until it meets it. A trial of the fast
+  session on T22's route (its extraction of ``5_route.odb``) put 571 pads
+  after 462 of the 6,272 slot command outputs, and ``repair_timing``
+  added its own buffers as before; without the pads it had added 505
+  more buffers, at the macros' pins.
+- ``f703d5e``: the route repair takes a second round when its first
+  leaves violations: the nets in windows twice as wide (+-4 um) around
+  what is left are laid again, with 10 passes, keeping every net under
+  60 ps of setup slack; each round's database is written before the next
+  starts, and a round that stops leaves the last one in place. A session
+  on T22's repaired database, with the router replaced by a stub, ran
+  every step of both rounds: the first destroyed 3 nets around T22's two
+  violations (24 kept), the second 153 (103 kept).
+
+T23 runs in a fresh clone of ``41ac3a6`` (fast-forwarded to ``f703d5e``
+during its ECO route, before the route repair, whose input that change
+is), its build folder holding R12, the activity run and T22's top
+stages up to the route, copied with their dates; make keeps them by
+their content hashes and builds the ECO, the route repair, the finish
+stage and sign-off (``make signoff THREADS=8 THREADS_sam_port=8
+THREADS_sam_top=14 SIGNOFF_JOBS=4``).
+
+Its first ECO route was ended by the kernel for want of memory, twice,
+while T22's sign-off shared the machine (after 494 s at 21.1 GB, and
+after 193 s at 15.6 GB); make started the ECO again, and T22's
+processes were given the higher OOM score from then on. Its ECO
+sessions, as they ran:
+
+==========================  ============================================
+session                     T23
+==========================  ============================================
+fast                        27 partition pin buffers, 571 pads after
+                            462 slot commands, 707 cells in all, 1,305
+                            nets to route; hold +12.0 ps on its
+                            estimate, derated
+slow                        8 pin buffers, 31 cells added, 8 resized,
+                            133 threshold swaps; setup +10.3 ps on its
+                            estimate
+shift fast                  2 scan data pads, 8 pads at 4 write enables;
+                            hold +1.0 ps on its estimate, derated
+                            (T22: +9.9 ps without the derate)
+shift slow                  nothing to repair
+==========================  ============================================
+
+The shift fast session's +1.0 ps lies under its margin on the derated
+view; the session repairs only the scan ports' nets and pads, so the
+path that reads it was left as it was. The fast session's pads serve
+shift too, where the write data paths run on the same clock branches.
+
+4 State
+=======
+
+T22 is judged and is not the project's best top: T19 keeps that place,
+with fewer open items (two tool rows and one routing violation, against
+T22's two tool rows, two routing violations and VDD's IR drop). T23 was
+in its ECO route when this record was written (violations 4,573, 322,
+278 after its first passes); it goes on in its clone and folder and is
+judged by ``make signoff`` there. Open, besides the two tool rows:
+
+- routing: T22's two violations; T23's route repair has its second round;
+- IR: VDD 2.2313% on T22 against 2.1%, worst at two clock buffers of queue group 0's gated
+  clock in the west pin channel; T23 has T22's grid;
+- flat timing: hold at queue 3's write data (T23's derate and pads), and
+  setup on the request inputs (section 2.2, for the next top built from
+  synthesis).

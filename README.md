@@ -20,10 +20,10 @@ columns.
 **Status: the partition is signed off, the top is not.** The figures
 below are those of release 1.0 (commit `c5150aa`, tag `v1.0`), with
 T20's where the table names it. The flow at this commit is that of the
-next pass, whose partition R12 is signed off, whose top T20 failed
-sign-off, and whose top T22, with T20's fixes, is not yet built (see
-"Next pass" below); the release's layouts are rebuilt from the release
-commit. Release 1.0 is the clean run of
+next pass, whose partition R12 is signed off, whose tops T20 and T22
+failed sign-off, and whose top T23, from T22's route, is not yet judged
+(see "Next pass" below); the release's layouts are rebuilt from the
+release commit. Release 1.0 is the clean run of
 runs/closure_run3.rst: `make signoff
 THREADS=8 THREADS_sam_port=8 THREADS_sam_top=14 SIGNOFF_JOBS=4` from a
 fresh clone of `6682617` into an empty build folder, stopped once during
@@ -71,9 +71,13 @@ the write pointers' synchronizers too (`f0d883d`); the top's ECO pads the
 scan outputs in shift to its hold margin plus 40 ps and the queue macros'
 write enables that miss hold in shift (`3e57c00`), buffers each
 partition input pin still near its slew limit before its own slew
-repair (`394ed77`), and starts its route again in a new session after a
-DRT-1231 stop (`368f3ea`); the route repair keeps the wires of every net
-under 60 ps of setup slack (`adc4270`); each outer pin channel of the
+repair (`394ed77`), starts its route again in a new session after a
+DRT-1231 stop (`368f3ea`), and in its fast sessions derates the
+partitions' clock-to-output arcs early and pads the slot commands that
+then miss hold (`41ac3a6`); the route repair keeps the wires of every net
+under 60 ps of setup slack (`adc4270`), starts with a slew step on the
+ECO route's extraction (`eefb1c1`) and takes a second round around what
+its first leaves (`f703d5e`); each outer pin channel of the
 queue cluster leaves out one strap of the extra M6 pairs (`f0d883d`);
 and flat timing holds every pin to its Liberty slew limit.
 
@@ -95,12 +99,28 @@ request wires, and fails on the same setup path, on those synchronizers
 in shift, and by 1.8 ps of hold at a queue macro's write data where
 sign-off reads +12.9 ps. Each of these has its change in the flow above
 and its row in the pending list. T21 carried the first two fixes and was
-stopped in its ECO route; T22, at `f0d883d` and `3e57c00`, carries all
-of them and was in its route repair when this commit was written (its
-detailed route left 12 violations by `u_port2`'s north edge and none at
-the cluster's pin edges, its ECO's route 10, with +10.2 ps of setup
-after threshold swaps and three slew misses on a net that the ECO's
-route laid again), so the flow at this commit has no judged top yet.
+stopped in its ECO route.
+
+T22 carries all of them, built from synthesis at `f0d883d` and
+`3e57c00` and finished at `eefb1c1`, whose route repair starts with a
+slew step on the ECO route's extraction (runs/closure_run5.rst). It
+ends in SIGNOFF FAIL in its run: setup is met at the slow corner
+(+9.8 ps, the `req_ready` tool row aside), hold in func and shift at the
+fast corner (+11.8 ps, the request-input tool row aside), and no pin is
+over its slew limit, so three rows left the pending list; what fails is
+VDD's static IR drop (2.23% against 2.1%; VSS passes) and two router
+violations that the route repair left after its 30 passes. Flat timing
+fails by 4.8 ps of hold at queue 3's write data, where sign-off reads
+the partition's view, whose clock-to-output arcs lie up to 20.9 ps
+above the partition's earliest path, and by 5.5 ps of setup on the
+request inputs, which the flow's repairs count from the `p_clk` pin as
+sign-off does, about 110 ps more than the specification gives them.
+T23, started from T22's route, derates the partitions' arcs early in the
+ECO's fast sessions and pads the slot commands that then miss
+(`41ac3a6`), and gives the route repair a second round (`f703d5e`); it
+was in its ECO route when this commit was written. The request inputs'
+budget in the flow's sessions and VDD's drop over the cluster need the
+next top built from synthesis.
 
 ## Targets and results
 
@@ -109,8 +129,8 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock, slow corner | 941 ps | sam_port R11 and R12 +5.5 ps (sign-off); sam_top T19: every register and macro endpoint met in sign-off at the slow corner (+9.8 ps), the `req_ready` outputs, counted from the clock pin, aside (tool row, -135.3 ps); T20 -41.5 ps into queue 1's write data after its route repair (`req_ready` -147.6 ps) | R11 and T19 sign-off, clean run at 6682617; R12 and T20 sign-off (368f3ea) |
-| arbitration loop | 941 ps | T19 +9.8 ps in sign-off (`u_port6`'s slot valid into queue 0's macro); T20 -41.5 ps (`u_port6`'s slot valid into queue 1's macro), +11.2 ps before its route repair laid one crossbar net again; its route, as T18's, read -56.2 ps before the ECO and +9.0 ps in the ECO's estimate after 159 threshold swaps; T17 -31.1 ps after its ECO route | T19 sign-off; T18; T20 sign-off |
+| clock, slow corner | 941 ps | sam_port R11 and R12 +5.5 ps (sign-off); sam_top T19: every register and macro endpoint met in sign-off at the slow corner (+9.8 ps), the `req_ready` outputs, counted from the clock pin, aside (tool row, -135.3 ps); T20 -41.5 ps into queue 1's write data after its route repair (`req_ready` -147.6 ps); T22 +9.8 ps (`req_ready` -134.0 ps) | R11 and T19 sign-off, clean run at 6682617; R12 and T20 sign-off (368f3ea); T22 sign-off (eefb1c1) |
+| arbitration loop | 941 ps | T19 +9.8 ps in sign-off (`u_port6`'s slot valid into queue 0's macro); T20 -41.5 ps (`u_port6`'s slot valid into queue 1's macro), +11.2 ps before its route repair laid one crossbar net again; T22 +9.8 ps in sign-off (`u_port0` into queue 9's macro); its route, as T18's, read -56.2 ps before the ECO and +9.0 ps in the ECO's estimate after 159 threshold swaps; T17 -31.1 ps after its ECO route | T19 sign-off; T18; T20 and T22 sign-off |
 | throughput | at least 7.95 bursts per cycle | 8.0007 | bench workload in R9's sign-off |
 | port rate | one burst per cycle per port | 1.0000 on every port_rate pattern | bench port_rate in R9's sign-off |
 | first burst | at most 13 core cycles | 10, requests to drained queues included | bench latency in R9's sign-off |
@@ -121,11 +141,11 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 | partition start utilization | 58% | 57.5% of the core at the floorplan (58.0% at the freeze) | R9 |
 | channels between partitions | at most 12 um | 11.664 um | every top since T4 |
 | SLVT share | at most 28% | 7.2% in the partition (1,648 of 22,913, R11); 7.2% block-wide (15,093 of 210,302, T19) | check-targets, clean run |
-| core_clk insertion, skew | 590 ps, 100 ps | T19, slow corner: 222.4 to 495.9 ps, skew 80.9 ps (fast 54.1 ps), pass; T20 234.0 to 500.3 ps, skew 83.7 ps, pass; R11 and R12 alone 167.3 to 263.4 ps, skew 68.4 ps | clock-report, T19 and T20 |
+| core_clk insertion, skew | 590 ps, 100 ps | T19, slow corner: 222.4 to 495.9 ps, skew 80.9 ps (fast 54.1 ps), pass; T20 234.0 to 500.3 ps, skew 83.7 ps, pass; T22 222.5 to 489.9 ps, skew 79.2 ps, pass; R11 and R12 alone 167.3 to 263.4 ps, skew 68.4 ps | clock-report, T19, T20 and T22 |
 | cfg_clk, p_clk, mem_clk trees | 700; 590 and 100; 350 and 80 ps | T19, slow corner: cfg_clk 455.2 to 549.3 ps, pass; p_clk skew 29.1 ps, pass (p_clk0 196.5 to 255.1 ps); mem_clk 201.7 to 299.4 ps, skew 65.6 ps, pass | clock-report, T19 |
-| static IR drop | 2.5% (0.4% partition, 2.1% top) | sam_port R11 and R12 0.343% (2.4 mV); sam_top T19 1.92% (13.5 mV, VSS; VDD 1.90%), pass, estimate; T20 2.25% (15.8 mV, VSS; VDD 2.23%), fail, with both extra M6 straps out of the outer pin channels | R11 and T19 sign-off; T20 sign-off |
-| idle power | at most 15% of full load | 14.1% (14.22 of 100.67 mW, standard cells, typical corner), pass; T20 14.0% (14.10 of 100.93 mW) | idle-power on T19 and T20 |
-| routing layers | partition M1 to M5, top M1 to M7 | partition R11 routed clean on M2 to M5; top on M2 to M7, with 5 router violations after the route stage and 2 after the ECO's route (30 passes), one of them a short on M6 at queue 12's macro pins; the route repair left 1, an M4 spacing violation there, and no short; LVS and DRC pass (T19); T20: 12 after the route stage, 2 after the ECO's route, none after the route repair, LVS and DRC pass | R11, T19 (clean run, 6682617); T20 (368f3ea) |
+| static IR drop | 2.5% (0.4% partition, 2.1% top) | sam_port R11 and R12 0.343% (2.4 mV); sam_top T19 1.92% (13.5 mV, VSS; VDD 1.90%), pass, estimate; T20 2.25% (15.8 mV, VSS; VDD 2.23%), fail, with both extra M6 straps out of the outer pin channels; T22 2.23% (15.6 mV, VDD), fail, VSS passing, with one strap out per channel | R11 and T19 sign-off; T20 and T22 sign-off |
+| idle power | at most 15% of full load | 14.1% (14.22 of 100.67 mW, standard cells, typical corner), pass; T20 14.0% (14.10 of 100.93 mW); T22 13.8% (13.93 of 100.73 mW) | idle-power on T19, T20 and T22 |
+| routing layers | partition M1 to M5, top M1 to M7 | partition R11 routed clean on M2 to M5; top on M2 to M7, with 5 router violations after the route stage and 2 after the ECO's route (30 passes), one of them a short on M6 at queue 12's macro pins; the route repair left 1, an M4 spacing violation there, and no short; LVS and DRC pass (T19); T20: 12 after the route stage, 2 after the ECO's route, none after the route repair, LVS and DRC pass; T22: 12, 10 and 2, LVS passes | R11, T19 (clean run, 6682617); T20 (368f3ea); T22 (eefb1c1) |
 | mutants | 26 of 30, 14 of 20 (top); 85% (partition) | partition 26 of 30 (86.7%), control 20 of 20 (R11); top 30 of 30 (100%), control 19 of 20 (95%) (T19) | R11 and T19 sign-off |
 | CI (`.ci/run`) | about 20 minutes | 11 minutes (652 s) on a clean clone of 420e7f2, whose code this release's records leave unchanged, empty HOME, passed, beside the release run's `--release` judgement; 23 minutes on 6682617 | 420e7f2 |
 | coverage | 90% lines and branches | partition 100%, top 100% lines and branches | R11 and T19 sign-off |
@@ -199,20 +219,36 @@ Known weaknesses, each found by a run or a check and not yet mended:
   the top times hold through that arc; over all 805 such outputs the
   arcs lie 18.9 ps (median) above the earliest path at the fast corner
   (`scripts/view_arcs.tcl`). The top's hold repair, which times the
-  partition by that view, does not see the difference; an early derate
-  on the partition instances at the top, sized from those figures, is
-  the change that the next pass would try.
+  partition by that view, does not see the difference: T22 misses by
+  4.8 ps in flat timing at ten write data pins of queue 3's macro. Since
+  `41ac3a6` the ECO's fast sessions derate the partitions' arcs early by
+  0.85 and pad the slot commands that then miss; T23 is the first run
+  with it.
+- The flow's repairs count the request inputs' 420 ps from the `p_clk`
+  pin, as sign-off does, where the specification and flat timing count
+  from the port registers inside the partitions, about 110 ps later at
+  the slow corner; nothing repairs these wires to the specification's
+  budget, and T22 misses setup by 5.5 ps in flat timing at `u_port3`'s
+  FIFO entry gates from `p3_req_valid`, behind a BUFx2 port buffer that
+  drives 17.2 fF (runs/closure_run5.rst, section 2.2).
 - The route repair stage lays the nets around the ECO route's last
   violations again, and on T20 one crossbar net came back 52.8 ps slower
   (setup -41.5 ps); it now keeps the wires of every net under 60 ps of
-  setup slack, which no run has yet judged, and nothing after it mends
-  setup.
+  setup slack, and T22 met setup after it (+9.8 ps); nothing after it
+  mends setup. T22's repair left two violations after its 30 passes,
+  which fail sign-off's routing check; a second round is in the flow
+  since `f703d5e` and unjudged.
 - The cluster's power grid and the crossbar's routing at the outer pin
   channels pull against each other: T19 kept the extra M6 pairs across
   the channels and ended with one router violation there; T20 left both
   straps out, routed clean and missed the top's IR share (2.23% and
   2.25%); the flow now leaves one strap out, estimated at 2.06% and 1.99%
-  on T20's placement, with half of T20's tracks given back.
+  on T20's placement, with half of T20's tracks given back, and T22
+  built with it reads 2.23% on VDD in sign-off (VSS passes), worst at
+  two clock buffers of queue group 0's gated clock in the west pin
+  channel. The project's grid estimate does not rank grids as sign-off
+  does: on T22's finished database, with the timer's default activity,
+  it reads 2.46% on VDD.
 - Flat timing in shift misses hold by 2.1 ps at the slow corner inside a
   partition, at `u_enable.u_up_sync`'s first stage, which the partition's
   own shift exceptions do not name, and by 30.8 ps at the fast corner on
