@@ -32,6 +32,14 @@ RTL_sam_top  ?= rtl/sam_pkg.sv $(sort $(filter-out rtl/sam_pkg.sv,$(wildcard rtl
 SDC_sam_port ?= constraints/sam_port.sdc
 SDC_sam_top  ?= constraints/sam_top.sdc
 
+# The constraints that the flow's own stages read, from the floorplan to
+# the route repair. The top's adds the request inputs' setup budget as the
+# specification counts it, from the port registers inside the partitions
+# (flow/sam_top/flow.sdc). The finish stage, sign-off and every check read
+# the block's own constraints.
+FLOW_SDC_sam_port ?= $(SDC_sam_port)
+FLOW_SDC_sam_top  ?= flow/sam_top/flow.sdc
+
 # Partition views read by the top. The top is built and finished on the
 # partition's final views. Built on the clock-tree views instead (run T10),
 # it balanced its tree to a partition insertion that routing changed and
@@ -63,7 +71,7 @@ endef
 
 # Stage runs: openroad log and wall time under logs/
 define openroad_stage
-	BLOCK=$(1) BUILD_DIR=$(@D) SDC_FILE=$(SDC_$(1)) HOLD_CORNERS="$(HOLD_CORNERS_$(1))" \
+	BLOCK=$(1) BUILD_DIR=$(@D) SDC_FILE=$(if $(filter 6_finish,$(2)),$(SDC_$(1)),$(FLOW_SDC_$(1))) HOLD_CORNERS="$(HOLD_CORNERS_$(1))" \
 	  ROUTE_PASSES=$(call route_passes,$(1)) ROUTE_KEEP_VIOLATIONS=$(call route_keep,$(1)) \
 	  PARTITION_VIEWS=$(if $(filter 5_eco 6_finish,$(2)),$(PARTITION_VIEWS),$(PARTITION_BUILD_VIEWS)) \
 	  /usr/bin/time -f '$(2) %e s, %M kB' -o $(@D)/logs/$(2).time \
@@ -90,7 +98,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.sum
 	@grep -A3 "Chip area" $(@D)/reports/1_synth_stat.txt | head -4
 
 $(BUILD)/%/2_floorplan.sum: $(BUILD)/%/1_synth.v FORCE
-	$(call input_hash,$< flow/stages/2_floorplan.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(VIEWS_$*))
+	$(call input_hash,$< flow/stages/2_floorplan.tcl $(COMMON_TCL) $(call block_tcl,$*) $(FLOW_SDC_$*) $(if $(filter flow/%,$(FLOW_SDC_$*)),$(SDC_$*)) $(VIEWS_$*))
 
 $(BUILD)/sam_top/2_floorplan.sum: $(VIEWS_sam_top)
 $(BUILD)/sam_top/5_eco.sum: $(FINAL_VIEWS_sam_top)
@@ -101,14 +109,14 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.sum
 	$(call openroad_stage,$*,2_floorplan)
 
 $(BUILD)/%/3_place.sum: $(BUILD)/%/2_floorplan.odb FORCE
-	$(call input_hash,$< flow/stages/3_place.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(VIEWS_$*))
+	$(call input_hash,$< flow/stages/3_place.tcl $(COMMON_TCL) $(call block_tcl,$*) $(FLOW_SDC_$*) $(if $(filter flow/%,$(FLOW_SDC_$*)),$(SDC_$*)) $(VIEWS_$*))
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.sum
 	$(call openroad_stage,$*,3_place)
 	$(call picture,$*,3_place)
 
 $(BUILD)/%/4_cts.sum: $(BUILD)/%/3_place.odb FORCE
-	$(call input_hash,$< flow/stages/4_cts.tcl $(if $(HOLD_CORNERS_$*),flow/stages/4_hold.tcl) $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(VIEWS_$*),$(if $(HOLD_CORNERS_$*),HOLD_CORNERS=$(HOLD_CORNERS_$*)))
+	$(call input_hash,$< flow/stages/4_cts.tcl $(if $(HOLD_CORNERS_$*),flow/stages/4_hold.tcl) $(COMMON_TCL) $(call block_tcl,$*) $(FLOW_SDC_$*) $(if $(filter flow/%,$(FLOW_SDC_$*)),$(SDC_$*)) $(VIEWS_$*),$(if $(HOLD_CORNERS_$*),HOLD_CORNERS=$(HOLD_CORNERS_$*)))
 
 # Hold is repaired in one session a corner, in the order given, on the
 # database that the tree stage wrote. The fast corner
@@ -124,7 +132,7 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.sum
 	  step=$$((step + 1)); name=4_hold_$${step}_$$session; \
 	  mode=func; corner=$$session; \
 	  case $$session in shift_*) mode=shift; corner=$${session#shift_};; esac; \
-	  BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(SDC_$*) CORNERS=$$corner SIGNOFF_MODE=$$mode PARTITION_VIEWS=$(PARTITION_BUILD_VIEWS) \
+	  BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(FLOW_SDC_$*) CORNERS=$$corner SIGNOFF_MODE=$$mode PARTITION_VIEWS=$(PARTITION_BUILD_VIEWS) \
 	    /usr/bin/time -f "$$name %e s, %M kB" -o $(@D)/logs/$$name.time \
 	    openroad -exit -no_init -no_splash -threads $(call block_threads,$*) \
 	    flow/stages/4_hold.tcl > $(@D)/logs/$$name.log 2>&1 || { tail -5 $(@D)/logs/$$name.log; exit 1; }; \
@@ -151,14 +159,14 @@ route_keep     = $(or $(ROUTE_KEEP_VIOLATIONS),$(ROUTE_KEEP_VIOLATIONS_$(1)),0)
 route_settings = $(if $(call route_passes,$(1))$(filter 1,$(call route_keep,$(1))),ROUTE_PASSES=$(call route_passes,$(1)) ROUTE_KEEP_VIOLATIONS=$(call route_keep,$(1)))
 
 $(BUILD)/%/5_route.sum: $(BUILD)/%/4_cts.odb FORCE
-	$(call input_hash,$< flow/stages/5_route.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(VIEWS_$*),$(call route_settings,$*))
+	$(call input_hash,$< flow/stages/5_route.tcl $(COMMON_TCL) $(call block_tcl,$*) $(FLOW_SDC_$*) $(if $(filter flow/%,$(FLOW_SDC_$*)),$(SDC_$*)) $(VIEWS_$*),$(call route_settings,$*))
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sum
 	$(call openroad_stage,$*,5_route)
 
 # Timing repair on the routed database, rerouting only what it changed
 $(BUILD)/%/5_eco.sum: $(BUILD)/%/5_route.odb FORCE
-	$(call input_hash,$< flow/stages/5_extract.tcl flow/stages/5_eco.tcl flow/stages/5_eco_route.tcl $(if $(filter 1,$(call eco_setup,$*)),flow/stages/5_eco_swap.tcl) $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(FINAL_VIEWS_$*),ECO_CORNERS=$(call eco_corners,$*) ECO_REPAIR=$(call eco_repair,$*) ECO_SETUP=$(call eco_setup,$*)$(if $(call route_settings,$*), $(call route_settings,$*)))
+	$(call input_hash,$< flow/stages/5_extract.tcl flow/stages/5_eco.tcl flow/stages/5_eco_route.tcl $(if $(filter 1,$(call eco_setup,$*)),flow/stages/5_eco_swap.tcl) $(COMMON_TCL) $(call block_tcl,$*) $(FLOW_SDC_$*) $(if $(filter flow/%,$(FLOW_SDC_$*)),$(SDC_$*)) $(FINAL_VIEWS_$*),ECO_CORNERS=$(call eco_corners,$*) ECO_REPAIR=$(call eco_repair,$*) ECO_SETUP=$(call eco_setup,$*)$(if $(call route_settings,$*), $(call route_settings,$*)))
 
 # The ECO is the closing stage at both levels. Its first session repairs
 # hold at the fast corner with the slow corner loaded beside it, so that no
@@ -198,10 +206,10 @@ $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.sum
 	  name=$${session/+/_}; mode=func; corners=$${session/+/ }; \
 	  case $$session in shift_*) mode=shift; corners=$${corners#shift_};; esac; \
 	  corner=$${corners%% *}; \
-	  BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(SDC_$*) CORNERS=$$corner ECO_FIRST=$$first PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	  BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(FLOW_SDC_$*) CORNERS=$$corner ECO_FIRST=$$first PARTITION_VIEWS=$(PARTITION_VIEWS) \
 	    openroad -exit -no_init -no_splash -threads $(call block_threads,$*) \
 	    flow/stages/5_extract.tcl > $(@D)/logs/5_extract_$$corner.log 2>&1 || { tail -5 $(@D)/logs/5_extract_$$corner.log; exit 1; }; \
-	  BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(SDC_$*) CORNERS="$$corners" SIGNOFF_MODE=$$mode ECO_FIRST=$$first PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	  BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(FLOW_SDC_$*) CORNERS="$$corners" SIGNOFF_MODE=$$mode ECO_FIRST=$$first PARTITION_VIEWS=$(PARTITION_VIEWS) \
 	    ROUTE_PASSES=$(call route_passes,$*) ROUTE_KEEP_VIOLATIONS=$(call route_keep,$*) \
 	    ECO_REPAIR=$(call eco_repair,$*) ECO_SETUP=$(call eco_setup,$*) \
 	    /usr/bin/time -f "5_eco_$$name %e s, %M kB" -o $(@D)/logs/5_eco_$$name.time \
@@ -210,7 +218,7 @@ $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.sum
 	  cat $(@D)/logs/5_eco_$$name.time; grep '^eco:' $(@D)/logs/5_eco_$$name.log; first=0; \
 	done; \
 	for attempt in 1 2 3 4 5; do \
-	  BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(SDC_$*) CORNERS=slow PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	  BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(FLOW_SDC_$*) CORNERS=slow PARTITION_VIEWS=$(PARTITION_VIEWS) \
 	    ROUTE_PASSES=$(call route_passes,$*) ROUTE_KEEP_VIOLATIONS=$(call route_keep,$*) ECO_ROUTE_ATTEMPT=$$attempt \
 	    /usr/bin/time -f "5_eco_route %e s, %M kB" -o $(@D)/logs/5_eco_route.time \
 	    openroad -exit -no_init -no_splash -threads $(call block_threads,$*) \
@@ -225,7 +233,7 @@ $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.sum
 # With setup sizing on, a last session swaps threshold twins for setup on
 # the routed and extracted wires (5_eco_swap.tcl), which changes no wire.
 define eco_swap
-BLOCK=$(1) BUILD_DIR=$(@D) SDC_FILE=$(SDC_$(1)) CORNERS=slow PARTITION_VIEWS=$(PARTITION_VIEWS) \
+BLOCK=$(1) BUILD_DIR=$(@D) SDC_FILE=$(FLOW_SDC_$(1)) CORNERS=slow PARTITION_VIEWS=$(PARTITION_VIEWS) \
 	  /usr/bin/time -f "5_eco_swap %e s, %M kB" -o $(@D)/logs/5_eco_swap.time \
 	  openroad -exit -no_init -no_splash -threads $(call block_threads,$(1)) \
 	  flow/stages/5_eco_swap.tcl > $(@D)/logs/5_eco_swap.log 2>&1 || { tail -5 $(@D)/logs/5_eco_swap.log; exit 1; }; \
@@ -237,10 +245,10 @@ endef
 # ECO recipe leaves an empty report where its route had nothing to lay, and
 # with no violation the stage copies the database.
 $(BUILD)/%/5_fix.sum: $(BUILD)/%/5_eco.odb FORCE
-	$(call input_hash,$< flow/stages/5_eco_fix.tcl $(COMMON_TCL) $(call block_tcl,$*) $(SDC_$*) $(FINAL_VIEWS_$*),$(call route_settings,$*))
+	$(call input_hash,$< flow/stages/5_eco_fix.tcl $(COMMON_TCL) $(call block_tcl,$*) $(FLOW_SDC_$*) $(if $(filter flow/%,$(FLOW_SDC_$*)),$(SDC_$*)) $(FINAL_VIEWS_$*),$(call route_settings,$*))
 
 $(BUILD)/%/5_fix.odb: $(BUILD)/%/5_fix.sum
-	BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(SDC_$*) CORNERS=slow PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(FLOW_SDC_$*) CORNERS=slow PARTITION_VIEWS=$(PARTITION_VIEWS) \
 	  ROUTE_PASSES=$(call route_passes,$*) ROUTE_KEEP_VIOLATIONS=$(call route_keep,$*) \
 	  /usr/bin/time -f '5_fix %e s, %M kB' -o $(@D)/logs/5_fix.time \
 	  openroad -exit -no_init -no_splash -threads $(call block_threads,$*) \
