@@ -54,7 +54,15 @@ pin edges.
 ============================================
 
 The partition R12 passed its sign-off in the run again (SIGNOFF PASS,
-27 passed). The top's sign-off, read from its log in the run:
+27 passed). The top's sign-off in the run:
+
+.. code-block:: text
+
+   SIGNOFF FAIL sam_top (not signed off): 24 passed;
+       failed: routing, slack, electrical, record; open: ir
+
+Slack and electrical fail only on pending rows that nothing fails under
+any more; read item by item:
 
 =========================  ===============================================
 check                      T22 (sign-off in the run, 1.6d)
@@ -76,6 +84,13 @@ ir                         VDD 2.2313% (15.6 mV at
                            179.5, 114.75 um) against 2.1%, open under its
                            pending row; VSS passes
 routing                    the two router violations of section 1
+drc, lvs                   pass (drc on 212 of the die's 1,058 windows)
+record                     ``cell_area_um2`` 3,665.4 against T19's
+                           recorded 3,529.6 (within 70.6), and 1,227
+                           excepted endpoints against 1,115 (within 2%):
+                           the 112 write pointers' synchronizer first
+                           stages that the shift exceptions name since
+                           ``f0d883d``
 clocks, lvs, grid, power,  pass
 macros, parasitics,
 corners, exceptions, sdc,

@@ -104,12 +104,15 @@ stopped in its ECO route.
 T22 carries all of them, built from synthesis at `f0d883d` and
 `3e57c00` and finished at `eefb1c1`, whose route repair starts with a
 slew step on the ECO route's extraction (runs/closure_run5.rst). It
-ends in SIGNOFF FAIL in its run: setup is met at the slow corner
+ends in SIGNOFF FAIL in its run (24 passed; failed: routing, slack,
+electrical, record; open: ir): setup is met at the slow corner
 (+9.8 ps, the `req_ready` tool row aside), hold in func and shift at the
 fast corner (+11.8 ps, the request-input tool row aside), and no pin is
 over its slew limit, so three rows left the pending list; what fails is
 VDD's static IR drop (2.23% against 2.1%; VSS passes) and two router
-violations that the route repair left after its 30 passes. Flat timing
+violations that the route repair left after its 30 passes; the record
+check fails on the cell area (3,665.4 um2 against T19's 3,529.6) and on
+the 112 excepted endpoints that the new shift exceptions add. Flat timing
 fails by 4.8 ps of hold at queue 3's write data, where sign-off reads
 the partition's view, whose clock-to-output arcs lie up to 20.9 ps
 above the partition's earliest path, and by 5.5 ps of setup on the
@@ -118,9 +121,11 @@ sign-off does, about 110 ps more than the specification gives them.
 T23, started from T22's route, derates the partitions' arcs early in the
 ECO's fast sessions and pads the slot commands that then miss
 (`41ac3a6`), and gives the route repair a second round (`f703d5e`); it
-was in its ECO route when this commit was written. The request inputs'
-budget in the flow's sessions and VDD's drop over the cluster need the
-next top built from synthesis.
+was in its ECO route when this commit was written. Since `4cfa325` the
+flow's stages read `flow/sam_top/flow.sdc`, which counts the request
+inputs' setup budget from the port registers, as the specification
+does; it and VDD's drop over the cluster need the next top built from
+synthesis.
 
 ## Targets and results
 
