@@ -679,3 +679,99 @@ proc balance_clock_branches {} {
   }
   estimate_parasitics -placement
 }
+
+# ----------------------------------------------------------------------------
+# Tree buffers beside the straps, spread apart
+# ----------------------------------------------------------------------------
+
+# The tree's buffers switch every cycle and draw the most current of any
+# cell, and the tree builder sets a branch's buffers close together. On
+# T22 eight BUFx12f of queue group 0's gated clock stood within 2 by 3 um
+# at x 179 to 181 um, in the west pin channel of the queue cluster, where
+# only the core grid's M5 pairs (5.4 um pitch) reach the rails; their
+# 125 uW set VDD's worst drop in sign-off there, 15.6 mV (2.23% against
+# 2.1%), and four BUFx16f of group 2's clock at queue 9's write clock the
+# next (15.4 mV). T19's same buffers stood at x 162 to 167 um and read
+# 11 mV. As in the partition (flow/sam_port/clock.tcl), each tree buffer
+# moves sideways to the nearest M5 strap pair, at most strap_buffer_reach
+# um; buffers that then stand on one pair closer than
+# clock_buffer_spacing um are set that far apart along it, about their
+# mean, before the tree is legalized.
+set strap_buffer_reach   5.5
+set clock_buffer_spacing 2.7
+
+proc place_clock_buffers {} {
+  global strap_buffer_reach clock_buffer_spacing
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+
+  # Strap pair centres from the VDD straps on M5
+  set centres {}
+  foreach wire [[$block findNet VDD] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+      if {[$box getDY] < [$box getDX]} continue
+      lappend centres [expr {[$box xMax] + round(0.036 * $dbu)}]
+    }
+  }
+  set centres [lsort -integer -unique $centres]
+  if {[llength $centres] == 0} {
+    error "place_clock_buffers: no M5 strap of VDD found"
+  }
+
+  set moved 0
+  set total 0.0
+  set on_strap {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set box    [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set best ""
+    foreach strap $centres {
+      if {$best eq "" || abs($strap - $centre) < abs($best - $centre)} {
+        set best $strap
+      }
+    }
+    set shift [expr {$best - $centre}]
+    if {abs($shift) > $strap_buffer_reach * $dbu} continue
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $shift}] $y
+    incr moved
+    set total [expr {$total + abs($shift) / double($dbu)}]
+    dict lappend on_strap $best [list $inst $y]
+  }
+  puts [format "cts: %d clock buffers moved to their strap pairs, %.2f um on average" \
+    $moved [expr {$moved > 0 ? $total / $moved : 0.0}]]
+
+  # Runs of buffers on one pair closer than the spacing, set apart
+  set spacing [expr {round($clock_buffer_spacing * $dbu)}]
+  set spread 0
+  dict for {strap members} $on_strap {
+    set members [lsort -integer -index 1 $members]
+    set run {}
+    foreach member [concat $members [list {}]] {
+      if {$member ne "" && ([llength $run] == 0 ||
+                            [lindex $member 1] - [lindex $run end 1] < $spacing)} {
+        lappend run $member
+        continue
+      }
+      if {[llength $run] > 1} {
+        set sum 0
+        foreach item $run {
+          incr sum [lindex $item 1]
+        }
+        set mean [expr {$sum / double([llength $run])}]
+        set index 0
+        foreach item $run {
+          lassign [[lindex $item 0] getLocation] x y
+          set target [expr {round($mean + ($index - ([llength $run] - 1) / 2.0) * $spacing)}]
+          [lindex $item 0] setLocation $x $target
+          incr index
+          incr spread
+        }
+      }
+      set run [expr {$member eq "" ? {} : [list $member]}]
+    }
+  }
+  puts "cts: $spread clock buffers set $clock_buffer_spacing um apart along their strap pairs"
+}
