@@ -227,19 +227,90 @@ view; the session repairs only the scan ports' nets and pads, so the
 path that reads it was left as it was. The fast session's pads serve
 shift too, where the write data paths run on the same clock branches.
 
-4 State
+T23 was stopped in its ECO route after its sixth pass (4,573, 322, 278,
+50, 46 and 46 violations), to give the machine to T24, which carries
+T23's changes and those of section 5; its figures stand nowhere else.
+
+4 The VDD drop over the cluster
+===============================
+
+T22's two worst VDD nodes are tree buffers. The eight level-four buffers
+of queue group 0's gated clock (BUFx12f, ``clkbuf_4_0_0`` to
+``clkbuf_4_7_0``) stood within 2 by 3 um at x 179.0 to 180.7 um, y 114.2
+to 117.2 um, in the west pin channel of the queue cluster, where only the
+core grid's M5 pairs (5.4 um pitch) reach the rails; sign-off gives each
+14 to 17 uW, some 125 uW in all. The grid there is T19's: the M5, M6 and
+M7 straps within 6 um of the node are the same shapes on both layouts.
+T19's buffers of the same branch stood at x 162.2 to 167.4 um, and its
+drop in that 20 um square was 11 mV. The second node, at queue 9's write
+clock buffer (240.7, 145.5) um, lies beside four BUFx16f of queue group
+2's clock within 5 um.
+
+Since ``ef683b4`` the top's tree stage moves each tree buffer sideways
+to the nearest M5 strap pair, at most 5.5 um, as the partition's does,
+and sets buffers that then stand closer than 2.7 um along one pair apart
+about their mean. A tree-stage trial on T22's placement (four threads)
+moved 253 buffers by 1.12 um on average and set 142 apart: group 0's
+sixteen level-four buffers now stand 2.7 um apart on the pair at
+x 179.0 um, from y 105.8 to 143.1 um. Its slow setup after the tree read
+-0.2 ps (T22's tree stage -1.5 ps, with fourteen threads), and the clock
+skews of its tree report matched T22's within 4 ps.
+
+With the timer's default activity the project's grid estimate gave the
+tree buffers far less power than sign-off does (8.4 mV at group 0's
+buffers on T22's finished database, where sign-off read 15.6 mV), and
+put its worst node on a queue macro; on the trial's tree it read 7.0 mV
+at those buffers against 9.0 mV on T22's, and the same worst figure
+(2.46%). Since this record's commit the estimate gives every tree buffer
+16 uW (``CLOCK_BUFFER_UW``), about what sign-off gave T22's. On the two
+tree databases, with T22's grid:
+
+=====================  ================================  ===============
+tree                   VDD, worst node                   VSS
+=====================  ================================  ===============
+T22's                  3.15% (22.0 mV) at                2.57%
+                       ``clkbuf_4_1_0`` of group 0,
+                       179.5, 114.75 um, as sign-off
+trial, buffers spread  2.48% (17.4 mV) at queue 10's     2.36%
+                       macro
+=====================  ================================  ===============
+
+The estimate reads high against sign-off (2.46% with default activity on
+T22's finished top, where sign-off read 2.23%), but with the tree's
+power it finds sign-off's worst node, and spreading the buffers takes
+that node away: the worst becomes queue 10's macro, which sign-off read
+at 14.1 mV on T22 (2.02%).
+
+5 T24: the next top from synthesis
+==================================
+
+T24 builds the top again from synthesis in a fresh clone of ``ef683b4``,
+on R12's partition stages and the activity run copied from T23's folder,
+with ``make finish-sam_top THREADS=8 THREADS_sam_port=8
+THREADS_sam_top=14`` and then ``make signoff``. Against T22 it carries:
+
+- the flow's constraints file (``4cfa325``), which counts the request
+  inputs' setup budget from the port registers (section 2.2);
+- the tree buffers beside the straps and apart (``ef683b4``, section 4);
+- the ECO's derate of the partitions' arcs and the slot command pads
+  (``41ac3a6``), and the route repair's second round (``f703d5e``),
+  section 3;
+- the route repair's slew step (``eefb1c1``), section 1.
+
+6 State
 =======
 
 T22 is judged and is not the project's best top: T19 keeps that place,
 with fewer open items (two tool rows and one routing violation, against
-T22's two tool rows, two routing violations and VDD's IR drop). T23 was
-in its ECO route when this record was written (violations 4,573, 322,
-278 after its first passes); it goes on in its clone and folder and is
-judged by ``make signoff`` there. Open, besides the two tool rows:
+T22's two tool rows, two routing violations and VDD's IR drop). T24 was
+in its placement when this record was written; it goes on in its clone
+and folder, and ``make signoff`` there judges it. Open, besides the two
+tool rows:
 
-- routing: T22's two violations; T23's route repair has its second round;
-- IR: VDD 2.2313% on T22 against 2.1%, worst at two clock buffers of queue group 0's gated
-  clock in the west pin channel; T23 has T22's grid;
-- flat timing: hold at queue 3's write data (T23's derate and pads), and
-  setup on the request inputs (section 2.2, for the next top built from
-  synthesis).
+- routing: T22's two violations; the route repair's second round is
+  unjudged;
+- IR: VDD 2.2313% on T22 against 2.1%, at tree buffers set close
+  together in the west pin channel; T24 spreads them;
+- flat timing: hold at queue 3's write data (the ECO's derate and pads)
+  and setup on the request inputs (the flow's constraints file), both
+  unjudged.

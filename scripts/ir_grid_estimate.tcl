@@ -7,9 +7,10 @@
 # draws it again with its bump pins, and OpenROAD's static solver reports
 # the worst drop of each supply, fed over the bump pins. Cells draw the
 # power that the timer gives them at the slow corner with its default
-# activity, and each queue macro 7.0 mW, its Liberty's 5.5 mW and the
-# 1.5 mW that the specification's sign-off adds. The figure is an
-# estimate: sign-off's own analysis decides.
+# activity, each queue macro 7.0 mW, its Liberty's 5.5 mW and the
+# 1.5 mW that the specification's sign-off adds, and each clock tree
+# buffer CLOCK_BUFFER_UW (below). The figure is an estimate: sign-off's
+# own analysis decides.
 #
 #   ODB=build/sam_top/3_place.odb PDN=flow/sam_top/pdn.tcl OUT=build/ir/grid \
 #   CORNERS=slow PARTITION_VIEWS=build/sam_port/views_6_final \
@@ -68,6 +69,26 @@ foreach inst [$block_db getInsts] {
 if {$macros != 16} {
   error "ir_grid_estimate: $macros queue macros found, 16 expected"
 }
+
+# The timer's default activity gives the clock trees' buffers far less
+# power than sign-off, which gave T22's BUFx12f tree buffers of queue group
+# 0's gated clock 14 to 17 uW each; with the default, the estimate read
+# 8.4 mV at those buffers on T22's finished top, where sign-off read its
+# worst node, 15.6 mV. Every tree buffer (clkbuf_*) therefore draws
+# CLOCK_BUFFER_UW, 16 uW unless set: on T22's tree database the estimate
+# then puts its worst VDD node on the same buffer as sign-off.
+set clock_buffer_uw 16.0
+if {[info exists ::env(CLOCK_BUFFER_UW)] && $::env(CLOCK_BUFFER_UW) ne ""} {
+  set clock_buffer_uw $::env(CLOCK_BUFFER_UW)
+}
+set tree_buffers 0
+foreach inst [$block_db getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    psm::set_inst_power $inst [sta::cmd_scene] [expr {$clock_buffer_uw * 1e-6}]
+    incr tree_buffers
+  }
+}
+puts "ir_estimate: $tree_buffers tree buffers at $clock_buffer_uw uW"
 foreach net {VDD VSS} {
   set file $::env(OUT)_$net.csv
   analyze_power_grid -net $net -voltage_file $file
