@@ -21,8 +21,8 @@ columns.
 below are those of release 1.0 (commit `c5150aa`, tag `v1.0`), with
 T20's where the table names it. The flow at this commit is that of the
 next pass, whose partition R12 is signed off, whose tops T20 and T22
-failed sign-off, and whose top T23, from T22's route, is not yet judged
-(see "Next pass" below); the release's layouts are rebuilt from the
+failed sign-off, and whose top T24 is not yet built (see "Next pass"
+below); the release's layouts are rebuilt from the
 release commit. Release 1.0 is the clean run of
 runs/closure_run3.rst: `make signoff
 THREADS=8 THREADS_sam_port=8 THREADS_sam_top=14 SIGNOFF_JOBS=4` from a
@@ -63,8 +63,11 @@ level's checks, and on hold in shift (-2.1 ps inside a partition, -30.8 ps
 at `scan_out[34]`); see the weaknesses below.
 
 **Next pass.** The flow at this commit is that of the pass after
-release 1.0 (runs/closure_run4.rst). Against release 1.0 it changes, each
-from a figure of T19 or T20: the partition's timing views give every
+release 1.0 (runs/closure_run4.rst and runs/closure_run5.rst). Against
+release 1.0 it changes, each from a figure of T19, T20 or T22: the
+top's stages read flow constraints that count the request inputs' setup
+budget from the port registers (`4cfa325`); the top's tree stage sets
+its buffers beside the M5 strap pairs and apart (`ef683b4`); the partition's timing views give every
 input pin a 150 ps slew limit (`VIEW_MAX_TRANSITION`); the partition's
 shift exceptions name all five synchronizer first stages and the top's
 the write pointers' synchronizers too (`f0d883d`); the top's ECO pads the
@@ -121,11 +124,17 @@ sign-off does, about 110 ps more than the specification gives them.
 T23, started from T22's route, derates the partitions' arcs early in the
 ECO's fast sessions and pads the slot commands that then miss
 (`41ac3a6`), and gives the route repair a second round (`f703d5e`); it
-was in its ECO route when this commit was written. Since `4cfa325` the
-flow's stages read `flow/sam_top/flow.sdc`, which counts the request
-inputs' setup budget from the port registers, as the specification
-does; it and VDD's drop over the cluster need the next top built from
-synthesis.
+was stopped in its ECO route for T24. T24 builds the top again from
+synthesis at `ef683b4` with all of these and two more: the flow's stages
+read `flow/sam_top/flow.sdc`, which counts the request inputs' setup
+budget from the port registers, as the specification does (`4cfa325`),
+and the tree stage moves each clock tree buffer to the nearest M5 strap
+pair and sets them apart (`ef683b4`), since T22's worst VDD node lay at
+eight BUFx12f of one gated clock within 2 by 3 um. The project's grid
+estimate, which now gives tree buffers their power, finds that node on
+T22's tree (3.15%) and none there on a trial tree with the change
+(2.48%, worst at queue 10's macro, which sign-off read at 2.02% on T22).
+T24 was in its tree stage when this commit was written.
 
 ## Targets and results
 
@@ -253,7 +262,11 @@ Known weaknesses, each found by a run or a check and not yet mended:
   two clock buffers of queue group 0's gated clock in the west pin
   channel. The project's grid estimate does not rank grids as sign-off
   does: on T22's finished database, with the timer's default activity,
-  it reads 2.46% on VDD.
+  it reads 2.46% on VDD. Its worst node was a tree buffer only once the
+  estimate gave tree buffers their power (`3c913bd`): T22's tree set
+  eight BUFx12f of one gated clock within 2 by 3 um in the west pin
+  channel, which the tree stage now spreads along the M5 strap pairs
+  (`ef683b4`), unjudged by sign-off.
 - Flat timing in shift misses hold by 2.1 ps at the slow corner inside a
   partition, at `u_enable.u_up_sync`'s first stage, which the partition's
   own shift exceptions do not name, and by 30.8 ps at the fast corner on
