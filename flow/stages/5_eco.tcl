@@ -398,6 +398,13 @@ if {$repair && $shift_session} {
   pad_scan_outputs BUFx2_ASAP7_75t_R $output_margin_ps
   pad_hold_pins {SI} "scan data" BUFx2_ASAP7_75t_R $hold_margin_ps
   pad_hold_pins {wen_in} "queue macro write enable" BUFx2_ASAP7_75t_R $hold_margin_ps
+  # In shift every clock is scan_clk, and the macros' write data meet a
+  # slot command on other branches than in func: T24's fast shift session
+  # read -6.3 ps at queue 7's write data, derated, after the func
+  # session's pads.
+  if {$corner eq "fast"} {
+    pad_partition_outputs $hold_pad_outputs BUFx2_ASAP7_75t_R $hold_margin_ps
+  }
 } elseif {$repair} {
   buffer_partition_pins BUFx4f_ASAP7_75t_R $corner 20
   repair_design -slew_margin 20
