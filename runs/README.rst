@@ -59,6 +59,7 @@ R12    sam_port  64     signoff    +5.5    0        +6.7   0         0       3,8
 T20r   sam_top   64     route      -37.6   -2,395   \-     0         12      \-          closure_run4.rst
 T20    sam_top   64     signoff    -41.5   -513     \-     0         0       \-          closure_run4.rst
 T22    sam_top   64     signoff    +9.8    0        +11.8  0         2       \-          closure_run5.rst
+T24r   sam_top   64     route      -53.9   -2,433   \-     0         7       \-          closure_run5.rst
 =====  ========  =====  =========  ======  =======  =====  ========  ======  ==========  =======================
 
 Route rows up to R3f give the timing of the clock-tree database that was
@@ -135,8 +136,11 @@ synthesis on R12 at ``f0d883d`` and ``3e57c00`` and finished at
 ``eefb1c1`` with the route repair's slew step; it is judged by its
 sign-off in the run (setup at the slow corner and hold at the fast one
 in func, the tool rows aside; DRC counts the router's violations after
-the route repair). T23 starts from T22's route with the ECO's derate of
-the partitions' arcs and the route repair's second round.
+the route repair). T23 started from T22's route with the ECO's derate of
+the partitions' arcs and the route repair's second round, and was
+stopped in its ECO route for T24. T24r is T24, built from synthesis at
+``ef683b4`` with every change since T22, after its detailed route, on
+the route's own SPEF at the slow corner.
 
 The pictures are the placed partition P11 (``sam_port_place.png``, the port
 FIFO in yellow by the east edge and the skid slots in orange along the band

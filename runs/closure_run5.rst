@@ -297,20 +297,91 @@ THREADS_sam_top=14`` and then ``make signoff``. Against T22 it carries:
   section 3;
 - the route repair's slew step (``eefb1c1``), section 1.
 
+T24 so far, against T22 (fourteen threads for the top, on a machine
+that T24 had to itself from its tree stage on):
+
+==============================  ==================  ==================
+step                            T24                 T22
+==============================  ==================  ==================
+placement, slow setup           -11.0 ps (397 s)    -3.0 ps (306 s)
+tree, slow setup                -15.3 ps (117 s)    -1.5 ps (121 s)
+tree buffers                    254 moved to their  \-
+                                strap pairs (1.20
+                                um on average), 137
+                                set apart
+global route                    no overflow;        no overflow;
+                                -29.6 ps before     -40.9 ps before
+                                repair, +4.2 ps     repair, +25.1 ps
+                                after               after
+detailed route, violations      24,919, 3,395,      27,428, 3,891,
+after passes 1, 2, 3, 13, 30    2,137, 99, 7        2,841, 242 (14th),
+                                                    12
+detailed route, time and peak   4,868 s, 27.3 GB    7,018 s, 25.5 GB
+route's extraction, slow setup  -53.9 ps            -45.6 ps
+==============================  ==================  ==================
+
+Placement and the tree missed at queue 3's write data (the loop) and at
+the channel credit counters (``g_queue[15].u_channel.outstanding``), and
+the repair at global route took the worst from -29.6 ps to +4.2 ps,
+3 endpoints left under its margin at ``g_queue[14]``'s credit counter.
+The request inputs, now budgeted from the port registers, read +44.4 ps
+(``u_port3/req_valid``) to +85.2 ps before that repair: placement's
+repair had already strengthened their wires. The route's seven
+violations are end-of-line keep-outs on M4 at queue 7's read data pins
+(x 217.9 um, y 124.6 to 126.0 um); the route's extraction reads -53.9 ps
+at queue 9's write data, which the ECO's slow session is there to mend
+(T22: -45.6 ps, and +10.4 ps after its swaps).
+
+T24's ECO sessions, at ``ef683b4``:
+
+==========================  ============================================
+session                     T24
+==========================  ============================================
+fast                        34 partition pin buffers, 1,112 pads after
+                            725 slot commands, 1,297 cells in all,
+                            2,206 nets to route; hold +12.0 ps on its
+                            derated estimate
+slow                        6 pin buffers, 31 cells added, 7 resized,
+                            120 threshold swaps; setup -53.5 ps before,
+                            +10.1 ps after on its estimate
+shift fast                  5 scan data pads, 1 write enable pad; hold
+                            -6.3 ps on its derated estimate, at queue
+                            7's write data
+shift slow                  nothing to repair
+==========================  ============================================
+
+The fast shift session left queue 7's and queue 5's write data under
+the margin on the derated view (-6.3 to -1.8 ps): in shift every clock
+is ``scan_clk``, and the write data meet the slot commands on other
+branches than in func, where the func session's pads met the margin.
+Since ``700e003`` the fast shift session pads the slot commands too; a
+trial of that session on T24's ECO database put 310 pads after 291 slot
+commands and left +4.0 ps, at ``g_queue[6].u_arbiter.after_last[5]``.
+T24's ECO had started its route at ``ef683b4`` before that change; its
+route read 5,025, 487, 390, 78, 50 and 50 violations after its first
+six passes.
+
 6 State
 =======
 
 T22 is judged and is not the project's best top: T19 keeps that place,
 with fewer open items (two tool rows and one routing violation, against
-T22's two tool rows, two routing violations and VDD's IR drop). T24 was
-in its placement when this record was written; it goes on in its clone
-and folder, and ``make signoff`` there judges it. Open, besides the two
-tool rows:
+T22's two tool rows, two routing violations and VDD's IR drop). T24 has
+its route (``5_route.odb``, 4,868 s) and was in its ECO route when this
+record was written. Its clone is to be fast-forwarded to ``700e003``,
+which changes the ECO's shift session, so that its ECO runs again with
+it; ``make signoff THREADS=8 THREADS_sam_port=8 THREADS_sam_top=14
+SIGNOFF_JOBS=4`` in the clone then keeps every stage up to the route by
+its content hash and builds the ECO, the route repair, the finish stage
+and sign-off (about 1.5, 1.5 and 1.3 hours on T22's figures). Open,
+besides the two tool rows:
 
 - routing: T22's two violations; the route repair's second round is
   unjudged;
 - IR: VDD 2.2313% on T22 against 2.1%, at tree buffers set close
   together in the west pin channel; T24 spreads them;
-- flat timing: hold at queue 3's write data (the ECO's derate and pads)
-  and setup on the request inputs (the flow's constraints file), both
-  unjudged.
+- flat timing: hold at the queue macros' write data (the ECO's derate
+  and pads, in func and now in shift) and setup on the request inputs
+  (the flow's constraints file), both unjudged;
+- record: T22's cell area and excepted endpoints differ from T19's
+  record; a top that passes is recorded again from the project's root.
