@@ -77,7 +77,7 @@ partition input pin still near its slew limit before its own slew
 repair (`394ed77`), starts its route again in a new session after a
 DRT-1231 stop (`368f3ea`), and in its fast sessions derates the
 partitions' clock-to-output arcs early and pads the slot commands that
-then miss hold (`41ac3a6`); the route repair keeps the wires of every net
+then miss hold (`41ac3a6`, in shift too since `700e003`); the route repair keeps the wires of every net
 under 60 ps of setup slack (`adc4270`), starts with a slew step on the
 ECO route's extraction (`eefb1c1`) and takes a second round around what
 its first leaves (`f703d5e`); each outer pin channel of the
@@ -134,7 +134,12 @@ eight BUFx12f of one gated clock within 2 by 3 um. The project's grid
 estimate, which now gives tree buffers their power, finds that node on
 T22's tree (3.15%) and none there on a trial tree with the change
 (2.48%, worst at queue 10's macro, which sign-off read at 2.02% on T22).
-T24 was in its tree stage when this commit was written.
+T24 has its route (no overflow, 7 router violations after 30 passes,
+-53.9 ps on the route's extraction before the ECO; runs/closure_run5.rst,
+section 5) and was in its ECO route when this commit was written; since
+`700e003` the ECO's fast shift session pads the slot commands as well,
+after T24's read -6.3 ps of hold at queue 7's write data on its derated
+estimate, so T24's ECO runs again with it.
 
 ## Targets and results
 
