@@ -332,6 +332,18 @@ violations are end-of-line keep-outs on M4 at queue 7's read data pins
 at queue 9's write data, which the ECO's slow session is there to mend
 (T22: -45.6 ps, and +10.4 ps after its swaps).
 
+Two readings of T24's route, before its ECO: flat timing at the slow
+corner in func (its netlist written from ``5_route.odb`` and read with
+``5_route.spef``) puts every request input at +19.7 ps or more (worst
+``p1_req_addr[21]`` into ``u_port1``'s FIFO words), where T22's
+finished top read -5.5 ps; its worst setup, -61.5 ps, and its 26 pins
+over their slew limit are the loop into queue 9's write data and the
+wires that the ECO repairs. The grid estimate on the same database, the
+tree buffers at 16 uW, reads 2.47% on VDD (2.35% on VSS), worst at
+queue 10's macro (17.3 mV), with the worst tree buffer, group 2's
+``clkbuf_3_0_0``, at 16.5 mV, where T22's tree read 22.0 mV at group 0's
+(section 4).
+
 T24's ECO sessions, at ``ef683b4``:
 
 ==========================  ============================================
