@@ -249,7 +249,10 @@ Known weaknesses, each found by a run or a check and not yet mended:
   the slow corner; nothing repairs these wires to the specification's
   budget, and T22 misses setup by 5.5 ps in flat timing at `u_port3`'s
   FIFO entry gates from `p3_req_valid`, behind a BUFx2 port buffer that
-  drives 17.2 fF (runs/closure_run5.rst, section 2.2).
+  drives 17.2 fF (runs/closure_run5.rst, section 2.2). Since `4cfa325`
+  the flow's constraints file counts them as the specification does, and
+  T24's route, before its ECO, reads +19.7 ps or more on them in flat
+  timing; sign-off has not yet judged a top built with it.
 - The route repair stage lays the nets around the ECO route's last
   violations again, and on T20 one crossbar net came back 52.8 ps slower
   (setup -41.5 ps); it now keeps the wires of every net under 60 ps of
