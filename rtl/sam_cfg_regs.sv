@@ -123,11 +123,13 @@ module sam_cfg_regs (
     end
   end
 
+  // The holding registers load from the held flags, not the ready pins,
+  // so a reset's asynchronous assertion changes none of their enables.
   always_ff @(posedge clk) begin
-    if (awvalid && awready) begin
+    if (awvalid && !write_address_held) begin
       write_word <= awaddr;
     end
-    if (wvalid && wready) begin
+    if (wvalid && !write_data_held) begin
       write_value <= wdata;
     end
   end
@@ -249,7 +251,7 @@ module sam_cfg_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (arvalid && arready) begin
+    if (arvalid && !read_address_held) begin
       read_word <= araddr;
     end
   end

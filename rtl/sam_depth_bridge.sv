@@ -16,6 +16,7 @@ module sam_depth_bridge (
   logic        acknowledge;
   logic        acknowledge_sync;
   logic        idle;
+  logic        load_allowed;
   logic [95:0] shadow;
 
   // Source side
@@ -39,8 +40,15 @@ module sam_depth_bridge (
     end
   end
 
+  // The shadow's load enable takes the reset through a register, so a
+  // reset's asynchronous assertion never reaches the shadow's bits between
+  // clock edges.
   always_ff @(posedge core_clk) begin
-    if (core_rst_n && idle) begin
+    load_allowed <= core_rst_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (load_allowed && idle) begin
       shadow <= depth_config;
     end
   end

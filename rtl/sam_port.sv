@@ -56,6 +56,8 @@ module sam_port #(
   logic                             port_reset_core_n;
   logic                             port_reset_p_n;
   logic                             core_reset_p_n;
+  logic                             read_reset_async_n;
+  logic                             read_reset_q;
   logic                             read_reset_n;
   logic                             write_reset_n;
 
@@ -135,8 +137,20 @@ module sam_port #(
     .rst_n_sync (core_reset_p_n)
   );
 
-  // Either reset clears both ends of the FIFO
-  assign read_reset_n  = core_reset_n & port_reset_core_n;
+  // Either reset clears both ends of the FIFO. The core_clk side takes it
+  // through one more register, so the read side's pointers, the read
+  // enable, the clock gate and the idle flag all see it change at a clock
+  // edge and at the same one. The request register, which only the core
+  // reset clears, then never samples an enable that a port reset is
+  // changing. The register still blocks reads before the write side's reset
+  // can reach the read side through the two-stage pointer synchronizer.
+  assign read_reset_async_n = core_reset_n & port_reset_core_n;
+
+  always_ff @(posedge core_clk) begin
+    read_reset_q <= read_reset_async_n;
+  end
+
+  assign read_reset_n  = read_reset_q | scan_mode;
   assign write_reset_n = port_reset_p_n & core_reset_p_n;
 
   // ==========================================================================

@@ -44,7 +44,11 @@ module sam_port_fifo (
   // Write side
   // ==========================================================================
 
-  assign accept          = req_valid & req_ready;
+  // The push follows the registered ready, not the pin: a reset's
+  // asynchronous assertion then changes no enable of the pointer or the
+  // words. A word pushed at the first edge inside a reset is never read,
+  // since the read side is held before its pointer crosses.
+  assign accept          = req_valid & ready_q;
   assign write_bin_next  = write_bin + 4'd1;
   assign write_gray_next = write_bin_next ^ (write_bin_next >> 1);
   assign full_pattern    = {~read_gray_sync[3:2], read_gray_sync[1:0]};

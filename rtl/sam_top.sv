@@ -292,6 +292,10 @@ module sam_top (
   assign queue_write_reset_n = core_reset_n & mem_reset_core_n;
   assign queue_read_reset_n = mem_reset_n & core_reset_mem_n;
 
+  // Each queue's read side takes its reset through one more mem_clk
+  // register (g_queue below), so the read strobe that the queue macro and
+  // the channel's read_pending sample never changes between clock edges.
+
   // ==========================================================================
   // Port partitions
   // ==========================================================================
@@ -633,6 +637,12 @@ module sam_top (
       .queue_cmd (queue_cmd[q])
     );
 
+    logic read_reset_q;
+
+    always_ff @(posedge mem_clk_root) begin
+      read_reset_q <= queue_read_reset_n;
+    end
+
     sam_queue u_queue (
       .write_clk   (group_clk[q/4]),
       .write_rst_n (queue_write_reset_n),
@@ -641,7 +651,7 @@ module sam_top (
       .accept      (queue_accept[q]),
       .occupied    (queue_occupied[q]),
       .read_clk    (mem_clk_root),
-      .read_rst_n  (queue_read_reset_n),
+      .read_rst_n  (read_reset_q | scan_mode),
       .read_ready  (queue_ready[q]),
       .read        (queue_read[q]),
       .read_data   (queue_data[q])
