@@ -13,7 +13,9 @@ reference model.
 1 Clocks
 ========
 
-The block has the clocks below. All periods are nominal.
+The block has the clocks below. All periods are nominal. No clock may run
+faster. Any clock may run slower, at any ratio to the others; the cycle
+counts and minimum lengths of sections 5 to 7 hold at the nominal periods.
 
 ==============  =========  ===================================================
 clock           period     notes
@@ -82,8 +84,10 @@ A command is transferred in every ``mem_clk`` cycle in which
 ``ch<c>_cmd_valid`` is 1. There is no ready signal. The block sends a command
 only while the number of commands that it has sent and not yet had credited is
 below the channel's credit depth (section 5.4). Each ``ch<c>_credit`` pulse
-returns one slot. A credit that arrives when no command is outstanding is
-ignored.
+returns one slot. A command counts as outstanding from the ``mem_clk`` edge
+that launches it, and a credit sampled at an edge lets the next command
+launch at the second edge after it. A credit that arrives when no command is
+outstanding is ignored.
 
 2.3 Configuration port
 ----------------------
@@ -116,10 +120,11 @@ port                                      dir  width  note
 
 The slave handles one write and one read at a time. The write address and
 write data may arrive in either order or together. The response is sent once
-both have been accepted, and the next write address is not accepted until the
-response has been taken. Reads are handled the same way. A write and a read
-are independent of each other, and their order is free. Bits 1 and 0 of an
-address are ignored. Every write writes the whole word.
+both have been accepted, and the next write address is accepted from the
+cycle after the one in which the response is taken. Reads are handled the
+same way. A write and a read are independent of each other, and their order
+is free. Bits 1 and 0 of an address are ignored. Every write writes the whole
+word.
 
 The response codes are OKAY (00) for a completed access, SLVERR (10) for a
 refused hash matrix write (section 5.2) and DECERR (11) for an address that
@@ -228,7 +233,7 @@ address         name               kind  reset       content
                                                      disabled and idle
 0x00C           ``HASH_STATUS``    RO    0x1         bit 0: a hash write is
                                                      allowed now
-0x040 + 4i      ``PORT_ERR<i>``    RC    0           bits 15 to 0: requests
+0x040 + 4i      ``PORT_ERR<i>``    WC    0           bits 15 to 0: requests
                                                      of port i with bad
                                                      parity, saturating at
                                                      0xFFFF; any write clears
@@ -246,8 +251,9 @@ address         name               kind  reset       content
 
 A disabled port holds ``p<i>_req_ready`` at 0 and accepts nothing. Requests
 that were accepted before the disable took effect are processed in full.
-Disabling takes effect on the port's ``p_clk`` side within 20 ``p_clk``
-cycles of the write response, and enabling likewise. The enable crosses by a
+From the 21st rising edge of ``p_clk<i>`` after the ``cfg_clk_out`` edge
+that takes the write response, a disabled port's ``p<i>_req_ready`` is 0 and
+an enabled port's is 1 while its FIFO has room. The enable crosses by a
 four-phase handshake, so a change written while the previous one is still
 crossing waits for it.
 
@@ -255,8 +261,8 @@ crossing waits for it.
 disabled, its ``p_clk`` side has acknowledged that ``p<i>_req_ready`` is held
 at 0, every request accepted before that has been read from the port FIFO,
 and no burst of the port is in the split, hash or table stages or in a skid
-slot. The bit rises within 250 ``core_clk`` cycles of the disable's write
-response, once the port's traffic has drained and its queues accept it. Once
+slot. The bit rises within 250 ``core_clk`` cycles of the later of the
+disable's write response and the queue write of the port's last burst. Once
 set while the port stays disabled, the bit stays set. It falls in
 the cycle after ``PORT_ENABLE`` bit ``i`` is written to 1. The acknowledgement
 needs running ``p_clk<i>``, so a port whose host clock is stopped never
@@ -283,10 +289,10 @@ clearing write and a count fall in one cycle, the counter reads 1 afterwards.
 ----------------
 
 ``CREDIT_DEPTH<c>`` is the number of command slots of channel ``c``'s
-controller. The ``mem_clk`` side holds its own copy of the 16 depths, which is
-set to 8 by ``mem_rst_n`` and is refreshed from the registers continuously. A
-write takes effect on the ``mem_clk`` side within 24 ``mem_clk`` cycles of its
-write response, and at no time is a value other than the old or the new one
+controller. The ``mem_clk`` side holds its own copy of the 16 depths, which
+is refreshed from the registers continuously and holds their values again
+before the first command after a ``mem_rst_n``. A write takes effect on the
+``mem_clk`` side within 24 ``mem_clk`` cycles of its write response, and at no time is a value other than the old or the new one
 used. The block sends on channel ``c`` only while its outstanding count is
 below the depth in use. Lowering the depth below the outstanding count stops
 the channel until enough credits return. A depth of 0 stops the channel.
@@ -335,7 +341,11 @@ outstanding                                      transfer; nothing is lost
 6.2 Latency and throughput
 --------------------------
 
-Without contention, and with every clock gate closed beforehand, the first
+A command leaves at the ``mem_clk`` edge after which ``ch<c>_cmd_valid`` is 1
+with it.
+
+Without contention, and after the block has held no request or command for
+20 ``core_clk`` cycles, which closes every gate, the first
 burst of an accepted request is written into its queue at most 13
 ``core_clk`` cycles after the ``p_clk`` edge that accepted it. The queue
 write is not visible at the ports. The read side puts a command on
@@ -343,7 +353,8 @@ write is not visible at the ports. The read side puts a command on
 write, so a bench that measures at the channel ports and subtracts three
 ``mem_clk`` periods obtains an upper bound of the queue-write latency.
 
-Without contention, and with every clock gate closed beforehand, the first
+Without contention, and after the block has held no request or command for
+20 ``core_clk`` cycles, which closes every gate, the first
 command of an accepted request leaves on ``ch<c>_cmd_valid`` no earlier than
 10.26 ns after the ``p_clk`` edge that accepted it, at the nominal clock
 periods. The lower bound holds because both regional gates take one cycle to
@@ -362,8 +373,12 @@ block sustains at least 7.95 bursts per ``core_clk`` cycle.
 ========
 
 Each reset is asserted asynchronously and released inside the block through a
-two-stage synchronizer in each domain that it covers. The effect of each
-reset alone, and its minimum assertion time, are given below.
+two-stage synchronizer in each domain that it covers. The read sides of the
+port FIFOs and the queues take it through one more register, so it stops
+their reads at a clock edge. The effect of each reset alone, and its minimum
+assertion time, are given below. The minimum lengths assume that the clocks
+of both ends of every FIFO and queue that the reset covers run at their
+nominal periods through it.
 
 =================  ==================  =======================================
 reset              minimum length      effect when asserted alone
@@ -381,25 +396,32 @@ reset              minimum length      effect when asserted alone
 ``mem_rst_n``      8 ``mem_clk``       every queue (pointers and contents),
                    cycles              the credit counters and the channel
                                        output registers are reset. Commands in
-                                       queues are discarded. Bursts in the
-                                       partitions wait and are sent after the
-                                       reset. The channel controllers are
-                                       reset by the same signal.
+                                       queues are discarded. A burst granted
+                                       at the first ``core_clk`` edge after
+                                       the assertion is discarded with them.
+                                       Bursts in the partitions wait and are
+                                       sent after the reset. The channel
+                                       controllers are reset by the same
+                                       signal.
 ``p_rst_n<i>``     8 ``p_clk<i>``      port i's FIFO (pointers and contents)
                    cycles              is reset. Requests still in the FIFO are
-                                       discarded. Requests already read from
-                                       it are processed in full.
+                                       discarded. Requests read from it up to
+                                       the first ``core_clk`` edge after the
+                                       assertion are processed in full.
 =================  ==================  =======================================
 
 While any reset that covers either end of a port FIFO or a queue is asserted,
 and until its release has passed the synchronizers at both ends, that FIFO
-or queue takes no transfer: ``p<i>_req_ready`` is 0, a queue is not written
-and a channel is not read. The first access after a reset ends is accepted
-as soon as ``p<i>_req_ready`` is 1. ``p<i>_req_ready`` falls as soon as a
-reset covering the port FIFO is asserted, without waiting for a clock edge.
-``ch<c>_cmd_valid`` is 0 from the first ``mem_clk`` edge after ``mem_rst_n`` is
-asserted. A command whose credit was taken before ``core_rst_n`` asserted
-leaves within two ``mem_clk`` cycles.
+or queue takes no transfer: ``p<i>_req_ready`` is 0, and after the first
+edge of the reset on its clock, a port FIFO is not read and a queue is
+neither written nor read. An edge that falls within a register's setup time
+of the assertion counts as before it. The first access after a reset ends
+is accepted as soon as ``p<i>_req_ready`` is 1. ``p<i>_req_ready`` falls as
+soon as a reset covering the port FIFO is asserted, without waiting for a
+clock edge. ``ch<c>_cmd_valid`` is 0 from the first ``mem_clk`` edge after
+``mem_rst_n`` is asserted. A command whose credit was taken up to the first
+``mem_clk`` edge after ``core_rst_n`` asserted leaves by the second
+``mem_clk`` edge after the assertion.
 
 The reset values seen at the outputs are ``p<i>_req_ready`` = 0,
 ``ch<c>_cmd_valid`` = 0, ``cfg_awready`` = ``cfg_wready`` = ``cfg_arready``
@@ -452,3 +474,6 @@ rising edge of ``core_clk`` is empty after that edge and stays empty for at
 least one cycle. The top raises ``slot_grant``
 bit q only while ``slot_valid`` bit q is 1. All ``cfg_`` and ``stat_``
 signals are on ``core_clk``; the top moves them to and from ``cfg_clk``.
+At the partition the 20 ``p_clk`` cycles of section 5.1 count from the
+``core_clk`` edge at which ``cfg_enable`` changes, and ``stat_idle`` falls at
+the first ``core_clk`` edge at which ``cfg_enable`` is 1.
