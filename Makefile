@@ -432,6 +432,7 @@ CI_THREADS ?= 8
 ci:
 	$(MAKE) -j 2 function-sam_top ci-flow
 	$(MAKE) function-sam_port
+	$(MAKE) reset-crossing
 
 ci-flow:
 	$(MAKE) place-sam_port THREADS=$(CI_THREADS)
@@ -488,6 +489,43 @@ bench-fails:
 	grep -q '^BENCH FAIL' $(BENCH_BAD)/latency.log
 	grep -q '^ERROR .* after its queue filled and drained' $(BENCH_BAD)/latency.log
 	@echo "bench port rate and latency checks fail on the bad input as they must"
+
+# The reset crossing run models flops that take a reset between clock edges
+# by depositing into the device, which no run of the bench may do. It runs
+# in a wrapper of the bench, once for each seed.
+CROSSING_DIR   := $(BUILD)/reset_crossing
+CROSSING_BAD   := $(BUILD)/reset_crossing_bad
+CROSSING_BENCH := tests/cases/reset_crossing_tb.sv
+CROSSING_SEEDS ?= 1 2 3
+
+.PHONY: reset-crossing reset-crossing-fails
+reset-crossing:
+	rm -rf $(CROSSING_DIR) && mkdir -p $(CROSSING_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O1 --top-module reset_crossing_tb \
+	  -Mdir $(CROSSING_DIR)/obj --build-jobs $(THREADS) $(CELL_MODELS) \
+	  $(RTL_sam_top) $(BENCH_FILES) $(CROSSING_BENCH) > $(CROSSING_DIR)/build.log 2>&1 || \
+	  { tail -5 $(CROSSING_DIR)/build.log; exit 1; }
+	for seed in $(CROSSING_SEEDS); do \
+	  log=$(CROSSING_DIR)/seed_$$seed.log; \
+	  $(CROSSING_DIR)/obj/Vreset_crossing_tb +test=reset_crossing +seed=$$seed +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  grep -E '^(NOTE .*(registers crossed|reads under way)|ERROR|BENCH)' $$log; \
+	  grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log || exit 1; \
+	done
+
+# The reset crossing run must fail on a bad input: a copy of the RTL in
+# which each reset reaches the read enables between clock edges.
+reset-crossing-fails:
+	rm -rf $(CROSSING_BAD) && mkdir -p $(CROSSING_BAD)
+	cp -r rtl $(CROSSING_BAD)/rtl
+	patch -s -d $(CROSSING_BAD) -p1 < tests/cases/reset_crossing_unmended.patch
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O1 --top-module reset_crossing_tb \
+	  -Mdir $(CROSSING_BAD)/obj --build-jobs $(THREADS) $(CELL_MODELS) \
+	  $(addprefix $(CROSSING_BAD)/,$(RTL_sam_top)) $(BENCH_FILES) $(CROSSING_BENCH) > $(CROSSING_BAD)/build.log 2>&1 || \
+	  { tail -5 $(CROSSING_BAD)/build.log; exit 1; }
+	$(CROSSING_BAD)/obj/Vreset_crossing_tb +test=reset_crossing +period_ns=$(BENCH_PERIOD) > $(CROSSING_BAD)/reset_crossing.log 2>&1
+	grep -q '^BENCH FAIL' $(CROSSING_BAD)/reset_crossing.log
+	grep -Eq '^ERROR reset crossing: [0-9]+ repeated and [0-9]+ unrequested commands' $(CROSSING_BAD)/reset_crossing.log
+	@echo "bench reset crossing check fails on the bad input as it must"
 
 # ----------------------------------------------------------------------------
 # Clock report and specification targets

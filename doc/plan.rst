@@ -122,7 +122,11 @@ domain that it covers. ``core_rst_n`` covers ``core_clk`` and ``cfg_clk``,
 write sides of the port FIFOs. A port FIFO or queue is reset by the reset of
 either of its domains, and those resets are also synchronized into the other
 end's clock. All other registers use synchronous resets, because the ASAP7
-scan flop has no reset. The effect of each reset alone and its minimum length
+scan flop has no reset. A synchronizer's output falls between clock edges,
+so a register that the reset does not clear must never sample logic that it
+drives. The read sides of the port FIFOs and of the queues, the partition's
+clock gate enable and idle flag, and the depth shadow's load enable therefore
+take the reset through one more register on their own clock. The effect of each reset alone and its minimum length
 are given in section 7 of the interface specification.
 
 A reset must last for its synchronizer depth plus two edges of the slowest
@@ -788,3 +792,25 @@ check, given the RTL activity of each version on the final layouts R7 and
 T12, reads 13.65 mW idle in both cases, against 102.84 mW of full load before
 and 103.07 mW after (13.3% and 13.2%). Those layouts do not hold the new
 compare, so the figures are estimates until the block is rebuilt.
+
+10.4 Reset crossings
+--------------------
+
+A reset synchronizer's output falls at once when its raw reset asserts, and
+it drove the load enables of registers that the same reset does not clear.
+A port reset changed the read enable that the partition's request register
+samples, so its bits could take two different FIFO words. A core reset
+changed the queue read strobe that the queue macro and the channel's
+``read_pending`` sample on paths of different length, so the last command
+could leave twice. The depth shadow's load enable and the register file's
+holding registers had the same form. Each of them now takes the reset
+through a register on its own clock, and only ``p<i>_req_ready`` and the
+AXI4-Lite ready and valid outputs keep an asynchronous path from a reset.
+The FIFO's push follows its registered ready, so a word pushed at the first
+edge of a reset is never read. One register keeps the whole read side in
+step, and it blocks reads before the write side's reset can cross the
+two-stage pointer synchronizer.
+
+The read sides now stop one edge later than before, as section 7 of the
+interface specification states. The reason is the bench's reset crossing
+run, which fails on the RTL before the change.

@@ -34,6 +34,7 @@ package sam_scoreboard_pkg;
     expected_t       expected [PORTS][CHANNELS][$];
     request_record_t requests [$];
     logic [33:0]     location_owner [bit [49:0]];
+    real             departure [bit [67:0]];
 
     // Settings
     real core_period;
@@ -47,6 +48,8 @@ package sam_scoreboard_pkg;
     int  bursts_expected;
     int  commands_checked;
     int  bursts_discarded;
+    int  repeated_commands;
+    int  unrequested_commands;
     real last_command_time;
     real window_start;
     real window_end;
@@ -60,25 +63,27 @@ package sam_scoreboard_pkg;
     int  latency_channel [$];
 
     function new(real core_period, real mem_period);
-      this.core_period       = core_period;
-      this.mem_period        = mem_period;
-      this.matrix            = '0;
-      this.epoch             = 0;
-      this.probe             = 1'b0;
-      this.errors            = 0;
-      this.requests_accepted = 0;
-      this.bad_requests      = 0;
-      this.bursts_expected   = 0;
-      this.commands_checked  = 0;
-      this.bursts_discarded  = 0;
-      this.last_command_time = 0.0;
-      this.window_start      = 1.0e12;
-      this.window_end        = 1.0e12;
-      this.window_commands   = 0;
-      this.latency_samples   = 0;
-      this.latency_worst     = 0;
-      this.latency_sum       = 0.0;
-      this.latency_worst_at  = "";
+      this.core_period          = core_period;
+      this.mem_period           = mem_period;
+      this.matrix               = '0;
+      this.epoch                = 0;
+      this.probe                = 1'b0;
+      this.errors               = 0;
+      this.requests_accepted    = 0;
+      this.bad_requests         = 0;
+      this.bursts_expected      = 0;
+      this.commands_checked     = 0;
+      this.bursts_discarded     = 0;
+      this.repeated_commands    = 0;
+      this.unrequested_commands = 0;
+      this.last_command_time    = 0.0;
+      this.window_start         = 1.0e12;
+      this.window_end           = 1.0e12;
+      this.window_commands      = 0;
+      this.latency_samples      = 0;
+      this.latency_worst        = 0;
+      this.latency_sum          = 0.0;
+      this.latency_worst_at     = "";
     endfunction
 
     function void error(real now, string message);
@@ -154,6 +159,7 @@ package sam_scoreboard_pkg;
         window_commands++;
 
       if (command[41:38] == 4'hB) begin
+        unrequested_commands++;
         error(now, $sformatf("ch%0d: command from a request with bad parity (tag %h): %s",
                              channel, command[41:30], describe(command)));
         return;
@@ -164,7 +170,17 @@ package sam_scoreboard_pkg;
         if (match < 0 && expected[port][channel][j].command == command)
           match = j;
 
+      // A command that left before on this channel is told apart from one
+      // that nobody requested, such as a mix of two requests.
+      if (match < 0 && departure.exists({4'(channel), command})) begin
+        repeated_commands++;
+        error(now, $sformatf("ch%0d: command repeated, first out at %0.3f ns: %s",
+                             channel, departure[{4'(channel), command}], describe(command)));
+        return;
+      end
+
       if (match < 0) begin
+        unrequested_commands++;
         if (expected[port][channel].size() == 0)
           error(now, $sformatf("ch%0d: unexpected command, none pending from port %0d: %s",
                                channel, port, describe(command)));
@@ -185,6 +201,7 @@ package sam_scoreboard_pkg;
       end
       entry = expected[port][channel].pop_front();
       commands_checked++;
+      departure[{4'(channel), command}] = launch;
       requests[entry.request].seen++;
 
       if (entry.stale_after > 0.0 && launch > entry.stale_after)

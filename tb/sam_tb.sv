@@ -16,7 +16,7 @@ module sam_tb;
   // The bench times its waits and checks in core_period, port_period and
   // mem_period. The pin clocks run at their own periods, which differ from
   // those in the scan run, where every clock root takes scan_clk, and for
-  // the port clocks in the latency and reset_port runs.
+  // the port clocks in the latency, reset_port and reset_crossing runs.
   real core_period = 0.941;
   real port_period = 0.941;
   real mem_period  = 1.0;
@@ -1697,6 +1697,258 @@ module sam_tb;
   endtask
 
   // ==========================================================================
+  // Run: resets a few picoseconds before a capturing edge
+  // ==========================================================================
+
+  // Each reset falls 2 to 9 ps before an edge of the clock that captures a
+  // read: core_clk for a port reset, where the split reads the port FIFO,
+  // and mem_clk for a core or memory reset, where the channels read their
+  // queues. A zero-delay simulation samples every register cleanly at that
+  // edge. An outer bench that models the crossing inside the device
+  // (tests/cases/reset_crossing_tb.sv) is triggered 1 ps before each reset
+  // by crossing_ahead. It sets crossing_skip to move the reset to a later
+  // edge until a read is under way, gives the port FIFO's fill and keeps the
+  // counts below.
+  event                crossing_ahead;
+  int                  crossing_reset      = 0;
+  bit                  crossing_skip       = 1'b0;
+  int                  crossing_fifo_words = -1;
+  bit                  crossing_model      = 1'b0;
+  int                  crossing_reads      = 0;
+  int                  crossing_injections = 0;
+  logic [PORTS-1:0]    crossing_ports      = '0;
+  logic [CHANNELS-1:0] crossing_channels   = '0;
+
+  localparam int CROSSING_PORT_RESETS = 24;
+  localparam int CROSSING_CORE_RESETS = 10;
+  localparam int CROSSING_MEM_RESETS  = 8;
+  localparam int CROSSING_TRIES       = 400;
+
+  // An edge within a register's setup time of the reset counts as before
+  // it, so the split may still read at the first two core_clk edges.
+  localparam int CROSSING_LATE_READS  = 2;
+
+  // Requests of a port still open when its reset fell, in acceptance order
+  int  open_request  [$];
+  int  reset_port    [$];
+  int  reset_words   [$];
+  int  reset_first   [$];
+  int  reset_count   [$];
+  real reset_at      [$];
+  int  request_mark  [PORTS] = '{default: 0};
+  int  crossings     = 0;
+  int  reads_lost    = 0;
+  int  reads_partial = 0;
+  int  reads_late    = 0;
+  int  false_parity  = 0;
+
+  // A p_clk edge within a few ps of a reset covering the port FIFO would
+  // meet the reset in the host model, or change the FIFO's fill after it
+  // was read.
+  function automatic bit port_edge_near(input int port);
+    real next_edge;
+
+    next_edge = last_port_edge[port] + port_pin_period[port];
+    return next_edge < $realtime + 0.004 || $realtime - last_port_edge[port] < 0.002;
+  endfunction
+
+  // Stops 1 ps before the reset, which falls 2 to 9 ps before the edge
+  task automatic crossing_place(input int which, output bit placed);
+    real period;
+    real lead;
+    bit  near;
+
+    placed = 1'b0;
+    for (int n = 0; n < CROSSING_TRIES && !placed; n++) begin
+      if (which < PORTS) begin
+        @(posedge core_clk);
+        period = core_pin_period;
+      end else begin
+        @(posedge mem_clk);
+        period = mem_pin_period;
+      end
+      lead = 0.001 * real'(2 + rng.below(8));
+      #(period - lead - 0.001);
+
+      near = 1'b0;
+      for (int i = 0; i < PORTS; i++)
+        if ((which == i || which == PORTS) && port_edge_near(i))
+          near = 1'b1;
+      if (near)
+        continue;
+
+      crossing_reset      = which;
+      crossing_skip       = 1'b0;
+      crossing_fifo_words = -1;
+      -> crossing_ahead;
+      #0.001;
+      placed = !crossing_skip;
+    end
+    if (placed)
+      crossings++;
+    else
+      fail($sformatf("%s: no edge with a read under way in %0d tries",
+                     which < PORTS ? $sformatf("p_rst_n%0d", which) : which == PORTS ? "core_rst_n" : "mem_rst_n",
+                     CROSSING_TRIES));
+  endtask
+
+  task automatic crossing_port_reset(input int port);
+    bit placed;
+
+    crossing_place(port, placed);
+    if (!placed)
+      return;
+
+    reset_port.push_back(port);
+    reset_words.push_back(crossing_fifo_words);
+    reset_first.push_back(open_request.size());
+    reset_at.push_back($realtime);
+    for (int r = request_mark[port]; r < sb.requests.size(); r++)
+      if (sb.requests[r].port == port && sb.requests[r].seen < sb.requests[r].bursts)
+        open_request.push_back(r);
+    reset_count.push_back(open_request.size() - reset_first[$]);
+    request_mark[port] = sb.requests.size();
+    port_reset_pulse(port);
+  endtask
+
+  // A request read before the reset comes out in full. Those still in the
+  // FIFO come out in full or not at all, in order, and only the first
+  // CROSSING_LATE_READS of them at all.
+  task automatic check_port_outcomes();
+    int  request;
+    int  words;
+    int  count;
+    int  seen;
+    int  bursts;
+    int  late;
+    bit  in_fifo;
+    bit  dropped;
+    int  read_whole;
+    int  fifo_words;
+    int  fifo_whole;
+
+    read_whole = 0;
+    fifo_words = 0;
+    fifo_whole = 0;
+    for (int e = 0; e < reset_port.size(); e++) begin
+      words   = reset_words[e];
+      count   = reset_count[e];
+      late    = 0;
+      dropped = 1'b0;
+      if (words > count)
+        fail($sformatf("p_rst_n%0d at %0.3f ns: FIFO held %0d words with %0d requests of the port open",
+                       reset_port[e], reset_at[e], words, count));
+
+      for (int j = 0; j < count; j++) begin
+        request = open_request[reset_first[e] + j];
+        seen    = sb.requests[request].seen;
+        bursts  = sb.requests[request].bursts;
+        in_fifo = words >= 0 && j >= count - words;
+
+        if (seen != 0 && seen != bursts) begin
+          reads_partial++;
+          fail($sformatf("p_rst_n%0d at %0.3f ns: request accepted at %0.3f ns came out in part, %0d of %0d bursts",
+                         reset_port[e], reset_at[e], sb.requests[request].accepted, seen, bursts));
+        end else if (words >= 0 && !in_fifo && seen != bursts) begin
+          reads_lost++;
+          fail($sformatf("p_rst_n%0d at %0.3f ns: request accepted at %0.3f ns and read before the reset never came out",
+                         reset_port[e], reset_at[e], sb.requests[request].accepted));
+        end else if (seen == bursts && dropped) begin
+          reads_late++;
+          fail($sformatf("p_rst_n%0d at %0.3f ns: request accepted at %0.3f ns came out after an earlier one was dropped",
+                         reset_port[e], reset_at[e], sb.requests[request].accepted));
+        end
+
+        if (seen == bursts && in_fifo)
+          late++;
+        if (seen == bursts && words >= 0 && !in_fifo)
+          read_whole++;
+        if (seen == 0)
+          dropped = 1'b1;
+      end
+      if (words > 0)
+        fifo_words += words;
+      fifo_whole += late;
+
+      if (late > CROSSING_LATE_READS) begin
+        reads_late++;
+        fail($sformatf("p_rst_n%0d at %0.3f ns: %0d of the %0d requests in the FIFO came out",
+                       reset_port[e], reset_at[e], late, words));
+      end
+    end
+    if (crossing_model)
+      note($sformatf("%0d port resets: %0d open requests read before them came out in full, %0d of %0d in the FIFOs came out",
+                     reset_port.size(), read_whole, fifo_whole, fifo_words));
+    else
+      note($sformatf("%0d port resets: FIFO fill not known without the crossing model", reset_port.size()));
+  endtask
+
+  task automatic test_reset_crossing();
+    bit          placed;
+    logic [31:0] value;
+    int          crossed [3];
+
+    program_random_matrix();
+    enable_ports(8'hFF);
+    stream = '1;
+    wait_core(200);
+
+    // Port resets at a FIFO read
+    for (int n = 0; n < CROSSING_PORT_RESETS; n++) begin
+      wait_core(20 + rng.below(40));
+      crossing_port_reset((n + rng.below(2)) % PORTS);
+    end
+    stop_streams();
+    crossed[0] = crossing_injections;
+    wait_drain(3000, "port resets at a FIFO read");
+    check_port_outcomes();
+    for (int i = 0; i < PORTS; i++) begin
+      read_value(REG_PORT_ERR + 12'(4 * i), value);
+      if (value != 32'(bad_accepted[i])) begin
+        false_parity += int'(value) - bad_accepted[i];
+        fail($sformatf("PORT_ERR%0d reads %0d after the port resets, with %0d requests of bad parity accepted",
+                       i, value, bad_accepted[i]));
+      end
+    end
+
+    // Core resets at a queue read
+    stream = '1;
+    for (int n = 0; n < CROSSING_CORE_RESETS; n++) begin
+      wait_core(60 + rng.below(60));
+      crossing_place(PORTS, placed);
+      if (placed) begin
+        core_reset_pulse();
+        enable_ports(8'hFF);
+      end
+    end
+    crossed[1] = crossing_injections - crossed[0];
+
+    // Memory resets at a queue read
+    for (int n = 0; n < CROSSING_MEM_RESETS; n++) begin
+      wait_core(40 + rng.below(40));
+      crossing_place(PORTS + 1, placed);
+      if (placed)
+        mem_reset_pulse(1'b0);
+    end
+    stop_streams();
+    crossed[2] = crossing_injections - crossed[0] - crossed[1];
+    wait_drain(3000, "resets at a queue read");
+
+    note($sformatf("%0d resets a few ps before a capturing edge, %0d reads under way at them (ports %h, channels %h)",
+                   crossings, crossing_reads, crossing_ports, crossing_channels));
+    if (crossing_model)
+      note($sformatf("registers crossed by the model: %0d at port resets, %0d at core resets, %0d at memory resets",
+                     crossed[0], crossed[1], crossed[2]));
+    else
+      note("no crossing model attached");
+    if (sb.repeated_commands + sb.unrequested_commands + false_parity + reads_lost + reads_partial + reads_late != 0) begin
+      $display("ERROR reset crossing: %0d repeated and %0d unrequested commands, %0d false parity errors, %0d requests read before a port reset lost, %0d cut short, %0d out of order or read after it",
+               sb.repeated_commands, sb.unrequested_commands, false_parity, reads_lost, reads_partial, reads_late);
+      sb.errors++;
+    end
+  endtask
+
+  // ==========================================================================
   // Run: registers
   // ==========================================================================
 
@@ -2437,7 +2689,7 @@ module sam_tb;
         port_pin_period[i] = port_period * (1.0 + 0.0014 * (real'(i) - 3.5));
 
     // Even ports faster than core_clk and odd ports slower, by 0.5%
-    if (test_name == "reset_port")
+    if (test_name == "reset_port" || test_name == "reset_crossing")
       for (int i = 0; i < PORTS; i++)
         port_pin_period[i] = port_period * ((i % 2 == 0) ? 0.995 : 1.005);
 
@@ -2449,14 +2701,15 @@ module sam_tb;
     clocks_ready = 1'b1;
 
     case (test_name)
-      "workload":     run_limit_ns = 8000.0;
-      "registers":    run_limit_ns = 12000.0;
-      "latency":      run_limit_ns = 9000.0;
-      "hotspot":      run_limit_ns = 9000.0;
-      "port_rate":    run_limit_ns = 12000.0;
-      "scan":         run_limit_ns = 6000.0;
-      "reset_all":    run_limit_ns = 5000.0;
-      default:        run_limit_ns = 6000.0;
+      "workload":       run_limit_ns = 8000.0;
+      "registers":      run_limit_ns = 12000.0;
+      "latency":        run_limit_ns = 9000.0;
+      "hotspot":        run_limit_ns = 9000.0;
+      "port_rate":      run_limit_ns = 12000.0;
+      "scan":           run_limit_ns = 6000.0;
+      "reset_all":      run_limit_ns = 5000.0;
+      "reset_crossing": run_limit_ns = 9000.0;
+      default:          run_limit_ns = 6000.0;
     endcase
 
     $display("RUN %s: core_clk %0.3f ns, p_clk %0.3f ns, mem_clk %0.3f ns", test_name, core_period,
@@ -2472,22 +2725,23 @@ module sam_tb;
 
     start_run();
     case (test_name)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "reset_core":   test_reset_core();
-      "reset_mem":    test_reset_mem();
-      "reset_port":   test_reset_port();
-      "reset_all":    test_reset_all();
-      "reset_sweep":  test_reset_sweep();
+      "workload":       test_workload();
+      "latency":        test_latency();
+      "reset_core":     test_reset_core();
+      "reset_mem":      test_reset_mem();
+      "reset_port":     test_reset_port();
+      "reset_all":      test_reset_all();
+      "reset_sweep":    test_reset_sweep();
+      "reset_crossing": test_reset_crossing();
       "registers": begin
         test_registers();
         credit_depth_changes();
       end
-      "hash_guard":   test_hash_guard();
-      "hotspot":      test_hotspot();
-      "port_rate":    test_port_rate();
-      "scan":         test_scan();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "hash_guard":     test_hash_guard();
+      "hotspot":        test_hotspot();
+      "port_rate":      test_port_rate();
+      "scan":           test_scan();
+      default:          fail($sformatf("unknown test %s", test_name));
     endcase
     check_final_idle();
     finish_run();

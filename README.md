@@ -390,8 +390,17 @@ design, bench, coverage and mutants of `sam_top`; lock, design, bench and
 coverage of `sam_port`), the partition's flow through placement with the
 project's checks of the placed database (constraints that match nothing,
 unconstrained endpoints, illegal macros, unconnected supplies, the floorplan
-and scan rules, and the floorplan check's failure on a bad input), and
-`signoff run --early` on the placed partition and the synthesized top.
+and scan rules, and the floorplan check's failure on a bad input),
+`signoff run --early` on the placed partition and the synthesized top, and
+the bench's reset crossing run (`make reset-crossing`). That run asserts
+each reset a few picoseconds before a capturing edge while a port FIFO or
+a queue is read, and lets every register whose load enable the reset
+changed between its fall and the edge take the old and the new value in
+random mixes, by deposits from a wrapper of the bench
+(`tests/cases/reset_crossing_tb.sv`), since no run of the bench itself may
+reach into the design. It checks that no request is mixed, repeated or
+lost and no command repeated or unrequested. `make reset-crossing-fails`
+shows it failing on the RTL before `8de8389`.
 
 The flow runs by level and stage, and the top is built and finished on
 the partition's final views (`views_6_final`):
