@@ -12,7 +12,7 @@ T16 (runs/closure_pass.rst), in the closure run's sign-off of R10 and T17
 (runs/closure_run2.rst, bench passed), in the clean run's sign-off of
 R11 and T19 (runs/closure_run3.rst, bench passed at both levels, in the
 run and from the project's root), and runs in CI.
-Rows C1 to C4 come from the review of the changes made after the RTL freeze
+Rows C1 to C5 come from the review of the changes made after the RTL freeze
 (plan, section 10), where a change with no fault still has a row that lists
 the cases worked.
 
@@ -251,6 +251,31 @@ the cases worked.
        the cycle of its grant, which A1 ruled out for timing.
      - Not covered. The heaviest channel in ``+test=port_rate`` takes 5 of
        12 bursts. The README lists the case as a known weakness.
+   * - C5
+     - Reset crossings (plan, section 10.4). A port reset that falls just
+       before a ``core_clk`` edge while the split reads the FIFO changed
+       the request register's load enable between edges, so its bits could
+       take two words. A core reset just before a ``mem_clk`` edge changed
+       the queue read strobe, so ``read_pending`` could take 1 while the
+       macro kept its last word, and that command left twice. Worked for
+       the change: a port reset, a core reset and a memory reset at the
+       edge of a read, each register behind the crossing taking the old or
+       the new enable. The FIFO's write pointer, reset by the same raw
+       reset on ``p_clk``, reaches the read side's compare two ``core_clk``
+       edges after it at the earliest, one edge after the read side's
+       register has blocked reads.
+     - serious
+     - Each reset reaches the read sides of the port FIFOs and queues, the
+       partition's gate enable and idle flag and the depth shadow's enable
+       through a register on their own clock. The FIFO pushes on its
+       registered ready. The register file's holding registers load from
+       their held flags.
+     - ``make reset-crossing`` (in CI), which fails on the RTL before the
+       change (``make reset-crossing-fails``: 32 repeated and 7 unrequested
+       commands, 4 false parity errors on seed 1), and the twelve bench
+       runs. The depth shadow and the holding registers are not modelled by
+       the run. The read side's register samples an asynchronous fall with
+       one stage and about one cycle to resolve, which no run models.
 
 Two later changes to the architecture were reviewed the same way. Their rows
 are below.
