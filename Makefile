@@ -185,14 +185,17 @@ ECO_CORNERS_sam_top  ?= fast slow shift_fast shift_slow
 eco_corners = $(or $(ECO_CORNERS),$(ECO_CORNERS_$(1)))
 
 # ECO_REPAIR=0 passes the routed database on unchanged, and ECO_SETUP=0
-# leaves setup sizing out. The partition's ECO is off: on the clean run's
-# routed partition it added 39 hold and sizing cells, and its route of the
-# changed nets then stopped at its pass bound with 60 violations and the
-# slow corner at -6.0 ps, where the routed database had none and +8.1 ps.
+# leaves setup sizing out. The partition's ECO repairs nothing that needs a
+# new route: on the clean run's routed partition it added 39 hold and
+# sizing cells, and its route of the changed nets then stopped at its pass
+# bound with 60 violations and the slow corner at -6.0 ps, where the routed
+# database had none and +8.1 ps. Its setup is mended by threshold swaps on
+# the routed and extracted wires alone (5_eco_swap.tcl), since R13 left
+# its route at -24.8 ps on 48 slot command registers.
 ECO_REPAIR ?=
 ECO_SETUP  ?=
 ECO_REPAIR_sam_port ?= 0
-ECO_SETUP_sam_port  ?= 0
+ECO_SETUP_sam_port  ?= 1
 ECO_REPAIR_sam_top  ?= 1
 ECO_SETUP_sam_top   ?= 1
 eco_repair = $(or $(ECO_REPAIR),$(ECO_REPAIR_$(1)),0)

@@ -82,5 +82,8 @@ set route_slew_margin     20
 set shift_pad_outputs   {req_ready scan_out*}
 set shift_pad_margin_ps 25
 
-# Chains 0 to 2 on core_clk, 3 on p_clk, as the scan ports are numbered
-set scan_chain_args  {-chains {core_clk {0 1 2} p_clk {3}}}
+# Chains 0 to 2 on core_clk, 3 on p_clk, as the scan ports are numbered.
+# The scan inputs have no load when buffer_ports runs, so each gets its own
+# buffer at stitching. Without it R13's scan_in[3] reached its first
+# register bare, which sign-off's port buffer check fails.
+set scan_chain_args  {-chains {core_clk {0 1 2} p_clk {3}} -input_buffer BUFx2_ASAP7_75t_R}
