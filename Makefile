@@ -166,7 +166,7 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sum
 
 # Timing repair on the routed database, rerouting only what it changed
 $(BUILD)/%/5_eco.sum: $(BUILD)/%/5_route.odb FORCE
-	$(call input_hash,$< flow/stages/5_extract.tcl flow/stages/5_eco.tcl flow/stages/5_eco_route.tcl $(if $(filter 1,$(call eco_setup,$*)),flow/stages/5_eco_swap.tcl) $(COMMON_TCL) $(call block_tcl,$*) $(FLOW_SDC_$*) $(if $(filter flow/%,$(FLOW_SDC_$*)),$(SDC_$*)) $(FINAL_VIEWS_$*),ECO_CORNERS=$(call eco_corners,$*) ECO_REPAIR=$(call eco_repair,$*) ECO_SETUP=$(call eco_setup,$*)$(if $(call route_settings,$*), $(call route_settings,$*)))
+	$(call input_hash,$< flow/stages/5_extract.tcl flow/stages/5_eco.tcl flow/stages/5_eco_route.tcl $(if $(filter 1,$(call eco_setup,$*)),flow/stages/5_eco_swap.tcl) $(COMMON_TCL) $(call block_tcl,$*) $(FLOW_SDC_$*) $(if $(filter flow/%,$(FLOW_SDC_$*)),$(SDC_$*)) $(FINAL_VIEWS_$*),ECO_CORNERS=$(call eco_corners,$*) ECO_REPAIR=$(call eco_repair,$*) ECO_SETUP=$(call eco_setup,$*) ECO_INPUT_PADS=$(ECO_INPUT_PADS_$*)$(if $(call route_settings,$*), $(call route_settings,$*)))
 
 # The ECO is the closing stage at both levels. Its first session repairs
 # hold at the fast corner with the slow corner loaded beside it, so that no
@@ -196,6 +196,12 @@ ECO_REPAIR ?=
 ECO_SETUP  ?=
 ECO_REPAIR_sam_port ?= 0
 ECO_SETUP_sam_port  ?= 1
+
+# Hold margin (ps) under which an ECO that repairs nothing pads the
+# registers behind the block's inputs, in front of their pins alone. R14
+# missed shift hold at the fast corner by 2.5 ps at release_valid[1] from
+# slot_grant[1], whose setup slack at the slow corner was 38.6 ps.
+ECO_INPUT_PADS_sam_port := 5
 ECO_REPAIR_sam_top  ?= 1
 ECO_SETUP_sam_top   ?= 1
 eco_repair = $(or $(ECO_REPAIR),$(ECO_REPAIR_$(1)),0)
@@ -213,6 +219,7 @@ $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.sum
 	    openroad -exit -no_init -no_splash -threads $(call block_threads,$*) \
 	    flow/stages/5_extract.tcl > $(@D)/logs/5_extract_$$corner.log 2>&1 || { tail -5 $(@D)/logs/5_extract_$$corner.log; exit 1; }; \
 	  BLOCK=$* BUILD_DIR=$(@D) SDC_FILE=$(FLOW_SDC_$*) CORNERS="$$corners" SIGNOFF_MODE=$$mode ECO_FIRST=$$first PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	    ECO_INPUT_PADS=$(ECO_INPUT_PADS_$*) \
 	    ROUTE_PASSES=$(call route_passes,$*) ROUTE_KEEP_VIOLATIONS=$(call route_keep,$*) \
 	    ECO_REPAIR=$(call eco_repair,$*) ECO_SETUP=$(call eco_setup,$*) \
 	    /usr/bin/time -f "5_eco_$$name %e s, %M kB" -o $(@D)/logs/5_eco_$$name.time \

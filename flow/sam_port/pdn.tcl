@@ -20,6 +20,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # side (0.69% drop there, run R4). At 10.704 um the tenth fits.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.704 -offset 0.3
 
+# A second pair stands midway between every other two, at 5.65 um and each
+# 21.408 um after. R13 and R14 dropped 0.43% on VDD at (69.6, 55.9), in the
+# hash stage's command registers and output buffers midway between the
+# pairs at 64.5 and 75.2 um, where the rails carried half of the 3.0 mV.
+# A halved pitch would double the via stacks on M3 as well.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 21.408 -offset 5.652
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

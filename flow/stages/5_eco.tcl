@@ -405,6 +405,34 @@ if {$repair && $shift_session} {
   if {$corner eq "fast"} {
     pad_partition_outputs $hold_pad_outputs BUFx2_ASAP7_75t_R $hold_margin_ps
   }
+} elseif {!$repair && [info exists ::env(ECO_INPUT_PADS)] && $::env(ECO_INPUT_PADS) ne "" && $corner eq "fast"} {
+
+  # A block whose ECO repairs nothing still pads the registers behind its
+  # inputs that miss hold on the routed wires, in front of the register's
+  # pin alone, so that only the failing path takes the delay and a few
+  # short nets are routed again.
+  set input_hold_pad_margin_ps $::env(ECO_INPUT_PADS)
+  set inputs [all_inputs -no_clocks]
+  set input_pins {}
+  foreach path [find_timing_paths -from $inputs -path_delay min \
+                  -slack_max $input_hold_pad_margin_ps -group_path_count 5000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![catch {get_property $pin lib_pin_name}]} {
+      lappend input_pins [get_full_name $pin]
+    }
+  }
+  set added 0
+  foreach pin_name [lsort -unique $input_pins] {
+    set base [string map {[ _ ] _ . _ / _ $ _} $pin_name]_pad
+    for {set step 0} {$step < 4} {incr step} {
+      set path [find_timing_paths -from $inputs -to [get_pins $pin_name] -path_delay min]
+      if {[llength $path] == 0 || [get_property $path slack] >= $input_hold_pad_margin_ps} break
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin_name] \
+        -buffer_name ${base}_$step -net_name ${base}_${step}_net
+      incr added
+    }
+  }
+  puts "eco: $added buffers in front of [llength [lsort -unique $input_pins]] input register pins"
 } elseif {$repair} {
   buffer_partition_pins BUFx4f_ASAP7_75t_R $corner 20
   repair_design -slew_margin 20
