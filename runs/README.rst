@@ -60,6 +60,9 @@ T20r   sam_top   64     route      -37.6   -2,395   \-     0         12      \- 
 T20    sam_top   64     signoff    -41.5   -513     \-     0         0       \-          closure_run4.rst
 T22    sam_top   64     signoff    +9.8    0        +11.8  0         2       \-          closure_run5.rst
 T24r   sam_top   64     route      -53.9   -2,433   \-     0         7       \-          closure_run5.rst
+R13    sam_port  64     signoff    -24.8   -379     +1.2   0         0       3,853       closure_run6.rst
+R14    sam_port  64     signoff    \-      \-       -2.5   0         0       \-          closure_run6.rst
+R15    sam_port  64     signoff    +10.2   0        +2.3   0         0       3,852       closure_run6.rst
 =====  ========  =====  =========  ======  =======  =====  ========  ======  ==========  =======================
 
 Route rows up to R3f give the timing of the clock-tree database that was
@@ -145,9 +148,15 @@ the route's own SPEF at the slow corner.
 The pictures are the placed partition P11 (``sam_port_place.png``, the port
 FIFO in yellow by the east edge and the skid slots in orange along the band
 edge), the placed top T4 (``sam_top_place_density.png`` and
-``sam_top_place_congestion.png``), the finished partition R8
+``sam_top_place_congestion.png``), the finished partition R15
 (``sam_port_route.png``), the finished top T19 (``sam_top_route.png``), and
 T8's wires over the queue cluster (``sam_top_route_cluster.png``).
+
+R13 to R15 are the partition on the reset crossing change (``8de8389``),
+and their hold column is sign-off's worst over both modes at the fast
+corner; R14's sign-off was stopped after its IR and slack checks
+(``closure_run6.rst``). R15 is the first partition of the current RTL to
+pass sign-off.
 
 The first whole sign-off pass, on R4 and T9, is recorded in
 ``first_pass.rst``.

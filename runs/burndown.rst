@@ -21,6 +21,7 @@ R10,T18  594b5dc    0 / 2  0 / 3  0 / 0        0 / 0   0 / 0  0 / 4    0 / 0    
 R11,T19  6682617    0 / 2  0 / 3  0 / 0        0 / 0   0 / 0  0 / 1    0 / 0     1
 R12,T20  368f3ea    0 / 3  0 / 4  0 / 2        0 / 0   0 / 2  0 / 1    0 / 0     1
 R12,T22  eefb1c1    0 / 2  0 / 3  0 / 0        0 / 0   0 / 1  0 / 2    0 / 0     1
+R15,T25  fb23baf    0 / -  0 / -  0 / -        0 / -   0 / -  0 / -    0 / -     -
 =======  =========  =====  =====  ===========  ======  =====  =======  ========  ===========
 
 The classes hold these sign-off checks: setup (``setup``, ``output_setup``),
@@ -137,3 +138,10 @@ items are the two rules that the route repair's two last violations
 break. The one own script that fails is flat timing: hold at queue 3's
 write data through the partition's view, and setup on the request inputs,
 which the flow's repairs count as sign-off does.
+
+The last row is the first pass on the reset crossing change
+(``closure_run6.rst``). Its partition R15 was judged at ``fb23baf`` in its
+run, where only the record check failed, since it compares with R12's
+figures. A dash stands where its top T25, still in detailed routing when
+this row was written, gave nothing to count, and no own script was run on
+either level.

@@ -17,13 +17,28 @@ around the queue cluster at the band's centre, with the crossbar's wires
 on M6 and M7 between them and the denser power mesh over the cluster's
 columns.
 
-**Status: the partition is signed off, the top is not.** The figures
-below are those of release 1.0 (commit `c5150aa`, tag `v1.0`), with
-T20's where the table names it. The flow at this commit is that of the
-next pass, whose partition R12 is signed off, whose tops T20 and T22
-failed sign-off, and whose top T24 is not yet built (see "Next pass"
-below); the release's layouts are rebuilt from the
-release commit. Release 1.0 is the clean run of
+**Status: the partition of the current RTL passes sign-off in its run;
+the top of the current RTL is not yet built.** The RTL changed at
+`8de8389`, where every register that a reset does not clear came to see
+that reset only through a register on its own clock (plan, section 10.4).
+Release 1.0's layouts R11 and T19, and every later run up to R12 and T24,
+hold the RTL before that change, and the figures below that name them
+describe those layouts. On the current RTL, the partition R15, built at
+`fb23baf` after R13 and R14 failed (runs/closure_run6.rst), passes every
+check of its sign-off in its run but the record check, which compares
+with R12's figures: setup +10.2 ps at the slow corner, hold +6.6 ps in
+func and +2.3 ps in shift at the fast one, IR drop 0.258%, mutants 26 of
+30. The top T25, built on R15's views from synthesis at `fb23baf`, was in
+its detailed route when this commit was written, with no overflow and
+setup met after the repair at global route; its ECO, route repair, finish
+and sign-off have not run. The picture above is T19's, of the RTL before
+`8de8389`.
+
+**Release 1.0 and the pass after it.** The figures below are those of
+release 1.0 (commit `c5150aa`, tag `v1.0`), with T20's where the table
+names it. That pass's partition R12 is signed off, its tops T20 and T22
+failed sign-off, and its top T24 was never finished (see "Next pass"
+below); the release's layouts are rebuilt from the release commit. Release 1.0 is the clean run of
 runs/closure_run3.rst: `make signoff
 THREADS=8 THREADS_sam_port=8 THREADS_sam_top=14 SIGNOFF_JOBS=4` from a
 fresh clone of `6682617` into an empty build folder, stopped once during
@@ -62,7 +77,7 @@ partition input pins above the kit's 320 ps slew limit, unseen by either
 level's checks, and on hold in shift (-2.1 ps inside a partition, -30.8 ps
 at `scan_out[34]`); see the weaknesses below.
 
-**Next pass.** The flow at this commit is that of the pass after
+**Next pass.** The flow at this commit carries the pass after
 release 1.0 (runs/closure_run4.rst and runs/closure_run5.rst). Against
 release 1.0 it changes, each from a figure of T19, T20 or T22: the
 top's stages read flow constraints that count the request inputs' setup
@@ -134,12 +149,12 @@ eight BUFx12f of one gated clock within 2 by 3 um. The project's grid
 estimate, which now gives tree buffers their power, finds that node on
 T22's tree (3.15%) and none there on a trial tree with the change
 (2.48%, worst at queue 10's macro, which sign-off read at 2.02% on T22).
-T24 has its route (no overflow, 7 router violations after 30 passes,
+T24 reached its route (no overflow, 7 router violations after 30 passes,
 -53.9 ps on the route's extraction before the ECO; runs/closure_run5.rst,
-section 5) and was in its ECO route when this commit was written; since
-`700e003` the ECO's fast shift session pads the slot commands as well,
-after T24's read -6.3 ps of hold at queue 7's write data on its derated
-estimate, so T24's ECO runs again with it.
+section 5) and was never finished; since `700e003` the ECO's fast shift
+session pads the slot commands as well, after T24's read -6.3 ps of hold
+at queue 7's write data on its derated estimate. T25 carries all of these
+on the current RTL.
 
 ## Targets and results
 
@@ -148,7 +163,7 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock, slow corner | 941 ps | sam_port R11 and R12 +5.5 ps (sign-off); sam_top T19: every register and macro endpoint met in sign-off at the slow corner (+9.8 ps), the `req_ready` outputs, counted from the clock pin, aside (tool row, -135.3 ps); T20 -41.5 ps into queue 1's write data after its route repair (`req_ready` -147.6 ps); T22 +9.8 ps (`req_ready` -134.0 ps) | R11 and T19 sign-off, clean run at 6682617; R12 and T20 sign-off (368f3ea); T22 sign-off (eefb1c1) |
+| clock, slow corner | 941 ps | sam_port R11 and R12 +5.5 ps (sign-off); sam_top T19: every register and macro endpoint met in sign-off at the slow corner (+9.8 ps), the `req_ready` outputs, counted from the clock pin, aside (tool row, -135.3 ps); T20 -41.5 ps into queue 1's write data after its route repair (`req_ready` -147.6 ps); T22 +9.8 ps (`req_ready` -134.0 ps); on the current RTL, sam_port R15 +10.2 ps (sign-off in its run) | R11 and T19 sign-off, clean run at 6682617; R12 and T20 sign-off (368f3ea); T22 sign-off (eefb1c1); R15 sign-off in its run (fb23baf) |
 | arbitration loop | 941 ps | T19 +9.8 ps in sign-off (`u_port6`'s slot valid into queue 0's macro); T20 -41.5 ps (`u_port6`'s slot valid into queue 1's macro), +11.2 ps before its route repair laid one crossbar net again; T22 +9.8 ps in sign-off (`u_port0` into queue 9's macro); its route, as T18's, read -56.2 ps before the ECO and +9.0 ps in the ECO's estimate after 159 threshold swaps; T17 -31.1 ps after its ECO route | T19 sign-off; T18; T20 and T22 sign-off |
 | throughput | at least 7.95 bursts per cycle | 8.0007 | bench workload in R9's sign-off |
 | port rate | one burst per cycle per port | 1.0000 on every port_rate pattern | bench port_rate in R9's sign-off |
@@ -162,14 +177,39 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 | SLVT share | at most 28% | 7.2% in the partition (1,648 of 22,913, R11); 7.2% block-wide (15,093 of 210,302, T19) | check-targets, clean run |
 | core_clk insertion, skew | 590 ps, 100 ps | T19, slow corner: 222.4 to 495.9 ps, skew 80.9 ps (fast 54.1 ps), pass; T20 234.0 to 500.3 ps, skew 83.7 ps, pass; T22 222.5 to 489.9 ps, skew 79.2 ps, pass; R11 and R12 alone 167.3 to 263.4 ps, skew 68.4 ps | clock-report, T19, T20 and T22 |
 | cfg_clk, p_clk, mem_clk trees | 700; 590 and 100; 350 and 80 ps | T19, slow corner: cfg_clk 455.2 to 549.3 ps, pass; p_clk skew 29.1 ps, pass (p_clk0 196.5 to 255.1 ps); mem_clk 201.7 to 299.4 ps, skew 65.6 ps, pass | clock-report, T19 |
-| static IR drop | 2.5% (0.4% partition, 2.1% top) | sam_port R11 and R12 0.343% (2.4 mV); sam_top T19 1.92% (13.5 mV, VSS; VDD 1.90%), pass, estimate; T20 2.25% (15.8 mV, VSS; VDD 2.23%), fail, with both extra M6 straps out of the outer pin channels; T22 2.23% (15.6 mV, VDD), fail, VSS passing, with one strap out per channel | R11 and T19 sign-off; T20 and T22 sign-off |
+| static IR drop | 2.5% (0.4% partition, 2.1% top) | sam_port R11 and R12 0.343% (2.4 mV); sam_top T19 1.92% (13.5 mV, VSS; VDD 1.90%), pass, estimate; T20 2.25% (15.8 mV, VSS; VDD 2.23%), fail, with both extra M6 straps out of the outer pin channels; T22 2.23% (15.6 mV, VDD), fail, VSS passing, with one strap out per channel; on the current RTL, sam_port R15 0.258% (1.8 mV, VSS; VDD 0.241%), pass | R11 and T19 sign-off; T20 and T22 sign-off; R15 sign-off in its run (fb23baf) |
 | idle power | at most 15% of full load | 14.1% (14.22 of 100.67 mW, standard cells, typical corner), pass; T20 14.0% (14.10 of 100.93 mW); T22 13.8% (13.93 of 100.73 mW) | idle-power on T19, T20 and T22 |
 | routing layers | partition M1 to M5, top M1 to M7 | partition R11 routed clean on M2 to M5; top on M2 to M7, with 5 router violations after the route stage and 2 after the ECO's route (30 passes), one of them a short on M6 at queue 12's macro pins; the route repair left 1, an M4 spacing violation there, and no short; LVS and DRC pass (T19); T20: 12 after the route stage, 2 after the ECO's route, none after the route repair, LVS and DRC pass; T22: 12, 10 and 2, LVS passes | R11, T19 (clean run, 6682617); T20 (368f3ea); T22 (eefb1c1) |
-| mutants | 26 of 30, 14 of 20 (top); 85% (partition) | partition 26 of 30 (86.7%), control 20 of 20 (R11); top 30 of 30 (100%), control 19 of 20 (95%) (T19) | R11 and T19 sign-off |
+| mutants | 26 of 30, 14 of 20 (top); 85% (partition) | partition 26 of 30 (86.7%), control 20 of 20 (R11); top 30 of 30 (100%), control 19 of 20 (95%) (T19); on the current RTL, partition R15 26 of 30, control 20 of 20; top passes in `make function-sam_top`, one survivor of the change listed below | R11 and T19 sign-off; R15 sign-off in its run; function-sam_top at 42b649e |
 | CI (`.ci/run`) | about 20 minutes | 8.5 minutes (508 s) on a clean clone of 0f017b3, empty HOME, passed; 11 minutes (652 s) on 420e7f2, beside the release run's `--release` judgement; 23 minutes on 6682617 | 0f017b3; 420e7f2 |
-| coverage | 90% lines and branches | partition 100%, top 100% lines and branches | R11 and T19 sign-off |
+| coverage | 90% lines and branches | partition 100%, top 100% lines and branches; on the current RTL, R15 and `make function-sam_top` pass | R11 and T19 sign-off; R15 sign-off in its run; function-sam_top at 42b649e |
 
 Known weaknesses, each found by a run or a check and not yet mended:
+
+- The read sides of the port FIFOs and queues take an asynchronously
+  asserted reset through one register on their own clock (`8de8389`).
+  That register samples a signal that can fall anywhere in the cycle, and
+  it has about one cycle to resolve before the read enable uses it, where
+  the block's other synchronizers have two stages. A second stage would
+  let the write side's reset cross the pointer synchronizer before reads
+  stop. No run models a metastable sample.
+- The reset crossing run (`make reset-crossing`) models the registers
+  behind the split's read enable, the channels' read strobes and the
+  queue macros' read enables. It does not model the depth shadow or the
+  register file's holding registers, whose enables are expressions with
+  no net to observe, nor a reset that falls just after an edge. On the
+  current RTL it finds no enable that changes between edges, so it can
+  show only that the change holds, not that every crossing is gone.
+- The top's mutant run on the current RTL (`make function-sam_top`)
+  passes, and one mutant of the change survives: `load_allowed` of the
+  depth bridge stuck at 1. The register file cannot change the depths
+  while `core_rst_n` holds `cfg_clk` stopped, so the shadow loads the same
+  values with or without the enable, and no test at the ports can tell
+  them apart.
+- R15 meets hold in shift at the fast corner by 2.3 ps at `release_valid[1]`
+  from `slot_grant[1]`, where the flow's extraction reads +6.8 ps, so the
+  ECO's input pads (5 ps margin) were not added; R14 missed there by
+  2.5 ps.
 
 - The crossbar's loop from a partition's slot valid through the arbiter,
   a column and the pair merge into a queue macro's write data ran 291 ps
@@ -361,8 +401,12 @@ items (`signoff/pending`).
 
 ## RTL freeze
 
-The RTL is frozen at commit `8f899fc`. All bench runs reach 100% of lines
-and branches at both levels, and CI keeps that check. The frozen RTL gives a
+The RTL was frozen at commit `8f899fc` and has changed since only for a
+reason from a report, a review or a failing test, each recorded in plan
+section 10; the latest change is `8de8389` (reset crossings, section
+10.4). All bench runs reach 100% of lines and branches at both levels on
+the current RTL (R15's sign-off and `make function-sam_top`), and CI
+keeps that check. The frozen RTL gives a
 partition of 99.36 x 66.96 um (6,653.15 um2) at 58% starting utilization
 and a die of 455.76 x 227.88 um (103,858.59 um2) with 11.664 um channels.
 A later RTL change needs a reason from a report, a review or a failing test,
