@@ -121,7 +121,7 @@ The figures below are sign-off's.
 ==================================  ==============  ==============
 figure                              R12             R15
 ==================================  ==============  ==============
-setup, func, slow corner            +5.5 ps         +10.2 ps
+setup, func, slow corner            +5.5 ps         +7.6 ps
 hold, func, fast corner             +6.7 ps         +6.6 ps
 hold, shift, fast corner            +5.8 ps (R11)   +2.3 ps
 IR drop, VDD and VSS                0.343%          0.241%, 0.258%
@@ -129,6 +129,12 @@ standard-cell area                  3,824 um2       3,852 um2
 wire length                         172,430 um      165,960 um
 mutants (all, control)              26 of 30, 100%  26 of 30, 100%
 ==================================  ==============  ==============
+
+Setup is the worst of the registers (+10.2 ps, from ``refill_entry[2]`` to
+``slot_cmd[671]``) and the outputs (+7.6 ps at ``slot_cmd[185]``). From the
+project's root, ``signoff run signoff/sam_port.toml -D build=BUILD
+--record`` on R15 ends in SIGNOFF PASS (27 passed), and the record
+(``runs/signoff.csv``) now holds R15's figures.
 
 Shift hold at the fast corner is again worst at ``release_valid[1]`` from
 ``slot_grant[1]``, where the flow's extraction read +6.8 ps and sign-off

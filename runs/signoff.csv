@@ -6,19 +6,19 @@ sam_port,bench_idle_start_ns,4599.14
 sam_port,bench_load_end_ns,4473.04
 sam_port,bench_load_start_ns,614.944
 sam_port,bench_port_rate,1
-sam_port,cell_area_um2,3824
+sam_port,cell_area_um2,3852.09
 sam_port,core_area_um2,6298.56
 sam_port,die_area_um2,6653.15
 sam_port,excepted_endpoints,233
 sam_port,exceptions,12
-sam_port,hold_slack_ns,0.005762
+sam_port,hold_slack_ns,0.00231
 sam_port,max_delays_ns,0.941
 sam_port,period_ns,0.941
-sam_port,power_mw,7.44251
-sam_port,setup_slack_ns,0.005544
-sam_port,synth_cells,21669
-sam_port,timed_endpoints,24955
-sam_port,wire_length_um,172430
+sam_port,power_mw,7.42855
+sam_port,setup_slack_ns,0.007552
+sam_port,synth_cells,21653
+sam_port,timed_endpoints,24958
+sam_port,wire_length_um,165959
 sam_top,bench_bursts_per_cycle,8.0007
 sam_top,bench_first_burst_cycles,10
 sam_top,bench_idle_end_ns,5562.72

@@ -26,7 +26,9 @@ hold the RTL before that change, and the figures below that name them
 describe those layouts. On the current RTL, the partition R15, built at
 `fb23baf` after R13 and R14 failed (runs/closure_run6.rst), passes every
 check of its sign-off in its run but the record check, which compares
-with R12's figures: setup +10.2 ps at the slow corner, hold +6.6 ps in
+with R12's figures, and ends in SIGNOFF PASS (27 passed) from the
+project's root with `--record`, which writes its figures to the record: setup +7.6 ps at the slow corner (an output; +10.2 ps at
+the registers), hold +6.6 ps in
 func and +2.3 ps in shift at the fast one, IR drop 0.258%, mutants 26 of
 30. The top T25, built on R15's views from synthesis at `fb23baf`, was in
 its detailed route when this commit was written, with no overflow and
@@ -163,7 +165,7 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock, slow corner | 941 ps | sam_port R11 and R12 +5.5 ps (sign-off); sam_top T19: every register and macro endpoint met in sign-off at the slow corner (+9.8 ps), the `req_ready` outputs, counted from the clock pin, aside (tool row, -135.3 ps); T20 -41.5 ps into queue 1's write data after its route repair (`req_ready` -147.6 ps); T22 +9.8 ps (`req_ready` -134.0 ps); on the current RTL, sam_port R15 +10.2 ps (sign-off in its run) | R11 and T19 sign-off, clean run at 6682617; R12 and T20 sign-off (368f3ea); T22 sign-off (eefb1c1); R15 sign-off in its run (fb23baf) |
+| clock, slow corner | 941 ps | sam_port R11 and R12 +5.5 ps (sign-off); sam_top T19: every register and macro endpoint met in sign-off at the slow corner (+9.8 ps), the `req_ready` outputs, counted from the clock pin, aside (tool row, -135.3 ps); T20 -41.5 ps into queue 1's write data after its route repair (`req_ready` -147.6 ps); T22 +9.8 ps (`req_ready` -134.0 ps); on the current RTL, sam_port R15 +7.6 ps at `slot_cmd[185]`, +10.2 ps at the registers (sign-off) | R11 and T19 sign-off, clean run at 6682617; R12 and T20 sign-off (368f3ea); T22 sign-off (eefb1c1); R15 sign-off in its run (fb23baf) |
 | arbitration loop | 941 ps | T19 +9.8 ps in sign-off (`u_port6`'s slot valid into queue 0's macro); T20 -41.5 ps (`u_port6`'s slot valid into queue 1's macro), +11.2 ps before its route repair laid one crossbar net again; T22 +9.8 ps in sign-off (`u_port0` into queue 9's macro); its route, as T18's, read -56.2 ps before the ECO and +9.0 ps in the ECO's estimate after 159 threshold swaps; T17 -31.1 ps after its ECO route | T19 sign-off; T18; T20 and T22 sign-off |
 | throughput | at least 7.95 bursts per cycle | 8.0007 | bench workload in R9's sign-off |
 | port rate | one burst per cycle per port | 1.0000 on every port_rate pattern | bench port_rate in R9's sign-off |
