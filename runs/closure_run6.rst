@@ -134,7 +134,9 @@ Setup is the worst of the registers (+10.2 ps, from ``refill_entry[2]`` to
 ``slot_cmd[671]``) and the outputs (+7.6 ps at ``slot_cmd[185]``). From the
 project's root, ``signoff run signoff/sam_port.toml -D build=BUILD
 --record`` on R15 ends in SIGNOFF PASS (27 passed), and the record
-(``runs/signoff.csv``) now holds R15's figures.
+(``runs/signoff.csv``) now holds R15's figures. With ``--release``, which
+compares with that record and allows nothing open, it ends in SIGNOFF
+PASS (28 passed).
 
 Shift hold at the fast corner is again worst at ``release_valid[1]`` from
 ``slot_grant[1]``, where the flow's extraction read +6.8 ps and sign-off

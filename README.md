@@ -17,8 +17,8 @@ around the queue cluster at the band's centre, with the crossbar's wires
 on M6 and M7 between them and the denser power mesh over the cluster's
 columns.
 
-**Status: the partition of the current RTL passes sign-off in its run;
-the top of the current RTL is not yet built.** The RTL changed at
+**Status: the partition of the current RTL is signed off; the top of
+the current RTL is not yet built.** The RTL changed at
 `8de8389`, where every register that a reset does not clear came to see
 that reset only through a register on its own clock (plan, section 10.4).
 Release 1.0's layouts R11 and T19, and every later run up to R12 and T24,
@@ -27,7 +27,8 @@ describe those layouts. On the current RTL, the partition R15, built at
 `fb23baf` after R13 and R14 failed (runs/closure_run6.rst), passes every
 check of its sign-off in its run but the record check, which compares
 with R12's figures, and ends in SIGNOFF PASS (27 passed) from the
-project's root with `--record`, which writes its figures to the record: setup +7.6 ps at the slow corner (an output; +10.2 ps at
+project's root with `--record`, which writes its figures to the record,
+and with `--release` (28 passed): setup +7.6 ps at the slow corner (an output; +10.2 ps at
 the registers), hold +6.6 ps in
 func and +2.3 ps in shift at the fast one, IR drop 0.258%, mutants 26 of
 30. The top T25, built on R15's views from synthesis at `fb23baf`, was in
