@@ -150,5 +150,16 @@ T25 is the top built from synthesis on R15's views at ``fb23baf``, with
 every change of the previous pass (``runs/closure_run5.rst``, section 5).
 Placement read -15.7 ps, the tree stage -31.3 ps, and global route
 -65.2 ps before its repair and 0.0 ps after, with no overflow (M3 at
-24.8%, M6 at 23.3%). Its detailed route was running when this record was
-written.
+24.8%, M6 at 23.3%). Its detailed route, bounded at 30 passes and sharing
+the machine with R15's root sign-off runs and CI, left these violations
+after its first 24 passes, the last at 01:20 UTC, 125 minutes in:
+
+.. code-block:: text
+
+   26721 3820 2512 982 822 728 601 528 444 403 226 122 71 69 69 69 27 33 33
+   25 25 19 19 17
+
+The route was still running when this record was written, and the ECO,
+the route repair, the finish, sign-off of the top and the project's own
+checks of both levels had not run. They continue from the saved stages
+with the run's own command in its clone.
