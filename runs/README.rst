@@ -63,6 +63,7 @@ T24r   sam_top   64     route      -53.9   -2,433   \-     0         7       \- 
 R13    sam_port  64     signoff    -24.8   -379     +1.2   0         0       3,853       closure_run6.rst
 R14    sam_port  64     signoff    \-      \-       -2.5   0         0       \-          closure_run6.rst
 R15    sam_port  64     signoff    +7.6    0         +2.3   0         0       3,852       closure_run6.rst
+T25r   sam_top   64     route      -97.9   -8,719   \-     0         20      \-          closure_run6.rst
 =====  ========  =====  =========  ======  =======  =====  ========  ======  ==========  =======================
 
 Route rows up to R3f give the timing of the clock-tree database that was

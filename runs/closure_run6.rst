@@ -151,15 +151,19 @@ every change of the previous pass (``runs/closure_run5.rst``, section 5).
 Placement read -15.7 ps, the tree stage -31.3 ps, and global route
 -65.2 ps before its repair and 0.0 ps after, with no overflow (M3 at
 24.8%, M6 at 23.3%). Its detailed route, bounded at 30 passes and sharing
-the machine with R15's root sign-off runs and CI, left these violations
-after its first 24 passes, the last at 01:20 UTC, 125 minutes in:
+the machine with R15's root sign-off runs and CI, took 9,048 s and 27.3 GB
+and left these violations after each pass:
 
 .. code-block:: text
 
    26721 3820 2512 982 822 728 601 528 444 403 226 122 71 69 69 69 27 33 33
-   25 25 19 19 17
+   25 25 19 19 17 17 24 24 21 21 20
 
-The route was still running when this record was written, and the ECO,
-the route repair, the finish, sign-off of the top and the project's own
-checks of both levels had not run. They continue from the saved stages
-with the run's own command in its clone.
+On the route's own extraction the slow corner read -97.9 ps (TNS
+-8,719 ps), worst at queue 9's write data (``wdata_in[43]``), against
+T24's -53.9 ps at the same kind of endpoint; the ECO's slow sessions and
+threshold swaps are the stages that mend these. The ECO had started when
+this record was written, and the ECO route, the route repair, the finish,
+sign-off of the top and the project's own checks of both levels had not
+run. They continue from the saved stages with the run's own command in
+its clone.

@@ -32,9 +32,11 @@ and with `--release` (28 passed): setup +7.6 ps at the slow corner (an output; +
 the registers), hold +6.6 ps in
 func and +2.3 ps in shift at the fast one, IR drop 0.258%, mutants 26 of
 30. The top T25, built on R15's views from synthesis at `fb23baf`, was in
-its detailed route when this commit was written (17 violations after 24
-of its 30 passes), with no global-route overflow and setup met after the
-repair at global route; its ECO, route repair, finish and sign-off, and
+its ECO when this commit was written: its detailed route left 20
+violations after 30 passes and read -97.9 ps of setup on its own
+extraction at queue 9's write data (T24: -53.9 ps), after no global-route
+overflow and setup met at global route; its ECO, route repair, finish
+and sign-off, and
 the project's own checks of both levels, have not run, so the reset crossing change is not yet signed off at the
 top. The picture above is T19's, of the RTL before
 `8de8389`.
