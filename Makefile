@@ -165,7 +165,11 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sum
 	$(call openroad_stage,$*,5_route)
 
 # Timing repair on the routed database, rerouting only what it changed
+# Its sessions write 5_eco.odb one after another, so a run stopped between
+# them leaves a database that is newer than its hash. A marker stands while
+# the recipe runs, and a marker found here starts the ECO again.
 $(BUILD)/%/5_eco.sum: $(BUILD)/%/5_route.odb FORCE
+	@if [ -e $(@D)/5_eco.incomplete ]; then rm -f $@ $(@D)/5_eco.odb; echo "ECO stopped before its end, run again: $(@D)"; fi
 	$(call input_hash,$< flow/stages/5_extract.tcl flow/stages/5_eco.tcl flow/stages/5_eco_route.tcl $(if $(filter 1,$(call eco_setup,$*)),flow/stages/5_eco_swap.tcl) $(COMMON_TCL) $(call block_tcl,$*) $(FLOW_SDC_$*) $(if $(filter flow/%,$(FLOW_SDC_$*)),$(SDC_$*)) $(FINAL_VIEWS_$*),ECO_CORNERS=$(call eco_corners,$*) ECO_REPAIR=$(call eco_repair,$*) ECO_SETUP=$(call eco_setup,$*) ECO_INPUT_PADS=$(ECO_INPUT_PADS_$*)$(if $(call route_settings,$*), $(call route_settings,$*)))
 
 # The ECO is the closing stage at both levels. Its first session repairs
@@ -211,7 +215,7 @@ eco_setup  = $(or $(ECO_SETUP),$(ECO_SETUP_$(1)),0)
 # a session of its own. A last session routes the nets whose wires the
 # repairs destroyed.
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.sum
-	@rm -f $@ $(@D)/reports/5_eco_drc.rpt; first=1; for session in $(call eco_corners,$*); do \
+	@rm -f $@ $(@D)/reports/5_eco_drc.rpt; touch $(@D)/5_eco.incomplete; first=1; for session in $(call eco_corners,$*); do \
 	  name=$${session/+/_}; mode=func; corners=$${session/+/ }; \
 	  case $$session in shift_*) mode=shift; corners=$${corners#shift_};; esac; \
 	  corner=$${corners%% *}; \
@@ -238,7 +242,7 @@ $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_eco.sum
 	done; \
 	test $$status -eq 0 || { tail -5 $(@D)/logs/5_eco_route.log; exit 1; }; \
 	test -f $(@D)/reports/5_eco_drc.rpt || : > $(@D)/reports/5_eco_drc.rpt; \
-	$(if $(filter 1,$(call eco_setup,$*)),$(call eco_swap,$*)) touch $@
+	$(if $(filter 1,$(call eco_setup,$*)),$(call eco_swap,$*)) touch $@; rm -f $(@D)/5_eco.incomplete
 
 # With setup sizing on, a last session swaps threshold twins for setup on
 # the routed and extracted wires (5_eco_swap.tcl), which changes no wire.
