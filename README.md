@@ -188,7 +188,7 @@ figure, with the run and commit that made it. Run records are in `runs/`.
 | idle power | at most 15% of full load | 14.1% (14.22 of 100.67 mW, standard cells, typical corner), pass; T20 14.0% (14.10 of 100.93 mW); T22 13.8% (13.93 of 100.73 mW) | idle-power on T19, T20 and T22 |
 | routing layers | partition M1 to M5, top M1 to M7 | partition R11 routed clean on M2 to M5; top on M2 to M7, with 5 router violations after the route stage and 2 after the ECO's route (30 passes), one of them a short on M6 at queue 12's macro pins; the route repair left 1, an M4 spacing violation there, and no short; LVS and DRC pass (T19); T20: 12 after the route stage, 2 after the ECO's route, none after the route repair, LVS and DRC pass; T22: 12, 10 and 2, LVS passes | R11, T19 (clean run, 6682617); T20 (368f3ea); T22 (eefb1c1) |
 | mutants | 26 of 30, 14 of 20 (top); 85% (partition) | partition 26 of 30 (86.7%), control 20 of 20 (R11); top 30 of 30 (100%), control 19 of 20 (95%) (T19); on the current RTL, partition R15 26 of 30, control 20 of 20; top passes in `make function-sam_top`, one survivor of the change listed below | R11 and T19 sign-off; R15 sign-off in its run; function-sam_top at 42b649e |
-| CI (`.ci/run`) | about 20 minutes | 11.6 minutes (696 s) on a clean clone of cba91a4, empty HOME, passed, with the reset crossing run and beside T25's route at a lower priority; 8.5 minutes (508 s) on 0f017b3; 11 minutes (652 s) on 420e7f2, beside the release run's `--release` judgement; 23 minutes on 6682617 | cba91a4; 0f017b3; 420e7f2 |
+| CI (`.ci/run`) | about 20 minutes | 13.9 minutes (832 s) on a clean clone of 56fb5fd on a new machine, empty HOME and no other environment but PATH, FLOW_HOME and PYTHON_EXE, passed, beside the partition's flow at a lower priority; 11.6 minutes (696 s) on a clean clone of cba91a4, empty HOME, passed, with the reset crossing run and beside T25's route at a lower priority; 8.5 minutes (508 s) on 0f017b3; 11 minutes (652 s) on 420e7f2, beside the release run's `--release` judgement; 23 minutes on 6682617 | 56fb5fd; cba91a4; 0f017b3; 420e7f2 |
 | coverage | 90% lines and branches | partition 100%, top 100% lines and branches; on the current RTL, R15 and `make function-sam_top` pass | R11 and T19 sign-off; R15 sign-off in its run; function-sam_top at 42b649e |
 
 Known weaknesses, each found by a run or a check and not yet mended:
