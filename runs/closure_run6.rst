@@ -167,3 +167,29 @@ this record was written, and the ECO route, the route repair, the finish,
 sign-off of the top and the project's own checks of both levels had not
 run. They continue from the saved stages with the run's own command in
 its clone.
+
+5 R16 and T26: both levels again on a new machine
+=================================================
+
+The machine that held T25's build folder was replaced while T25 was in
+its route repair, so its stages after the route were lost. R16 and T26
+are R15 and T25 built again from synthesis in a fresh clone of
+``56fb5fd``, whose changes since ``fb23baf`` are records and the ECO
+stage's marker (a file that stands while the ECO's sessions run, so that
+an ECO stopped between sessions runs again), with the same command. The
+top's synthesis was started beside the partition's flow, since it does
+not read the partition's views; every later stage of the top ran after
+the partition's finish.
+
+R16's stages took the times of R15 (route 1,487 s, ended clean; ECO
+threshold swaps 15 cells, slow setup +10.1 ps on the flow's extraction),
+and its sign-off in the run ends in SIGNOFF PASS (27 passed), its record
+check now comparing with R15's figures. Each of the 20 figures that the
+record holds for the partition equals R15's to its last recorded digit
+(setup +7.6 ps, hold +2.3 ps in shift, wire length 165,960 um).
+
+T26's global route has no overflow, with M3 at 24.8% and M6 at 23.3% as
+on T25; the setup repair there started at -60.9 ps, at queue 9's write
+data, and ended at +6.9 ps, at queue 14's credit counter, on the repair's
+own estimate. Its detailed route left T25's violations after its first
+three passes (26,721, 3,820 and 2,512).
