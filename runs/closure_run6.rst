@@ -191,5 +191,32 @@ record holds for the partition equals R15's to its last recorded digit
 T26's global route has no overflow, with M3 at 24.8% and M6 at 23.3% as
 on T25; the setup repair there started at -60.9 ps, at queue 9's write
 data, and ended at +6.9 ps, at queue 14's credit counter, on the repair's
-own estimate. Its detailed route left T25's violations after its first
-three passes (26,721, 3,820 and 2,512).
+own estimate. Its route (global and detailed), with the machine to
+itself from its detailed route on, took 10,352 s and 27.4 GB
+and left T25's violations after every one of its 30 passes, 20 after the
+last. Its ECO sessions gave T25's figures:
+
+==========================  ============================================
+session                     T26 (as T25)
+==========================  ============================================
+fast                        hold -29.3 ps before, +12.0 ps after on its
+                            derated estimate; 34 partition pin buffers
+                            and the slot command pads
+slow                        setup -98.1 ps before, +10.0 ps after on its
+                            estimate; 5 pin buffers, 30 cells added, 1
+                            resized, 110 threshold swaps
+shift fast                  hold -59.2 ps before, -1.9 ps after; 16
+                            scan data buffers, 5 write enable buffers
+                            and the slot command pads
+shift slow                  nothing to repair (setup 431.0 ps, hold
+                            16.7 ps)
+==========================  ============================================
+
+The ECO route laid 3,787 nets again (global route 135 s, detailed route
+1,817 s) and left 2 violations. On its extraction the slow corner read
+-202.8 ps at ``p3_req_ready``, an output whose budget the flow counts
+from the clock pin as sign-off does (the tool row on the pending list),
+and -48.7 ps at the registers and macros; the threshold swap session
+then swapped 27 cells and left +10.0 ps, hold +20.6 ps, and 6 pins over
+their slew limit for the route repair's slew step. All of this equals
+T25's figures at the same stages.
