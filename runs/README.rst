@@ -64,6 +64,8 @@ R13    sam_port  64     signoff    -24.8   -379     +1.2   0         0       3,8
 R14    sam_port  64     signoff    \-      \-       -2.5   0         0       \-          closure_run6.rst
 R15    sam_port  64     signoff    +7.6    0         +2.3   0         0       3,852       closure_run6.rst
 T25r   sam_top   64     route      -97.9   -8,719   \-     0         20      \-          closure_run6.rst
+R16    sam_port  64     signoff    +7.6    0        +2.3   0         0       3,852       closure_run6.rst
+T26r   sam_top   64     route      -97.9   -8,719   \-     0         20      \-          closure_run6.rst
 =====  ========  =====  =========  ======  =======  =====  ========  ======  ==========  =======================
 
 Route rows up to R3f give the timing of the clock-tree database that was
@@ -157,7 +159,10 @@ R13 to R15 are the partition on the reset crossing change (``8de8389``),
 and their hold column is sign-off's worst over both modes at the fast
 corner; R14's sign-off was stopped after its IR and slack checks
 (``closure_run6.rst``). R15 is the first partition of the current RTL to
-pass sign-off.
+pass sign-off. R16 and T26 are R15 and T25 built again from synthesis
+on a new machine, at ``56fb5fd``, after T25's build folder was lost in
+its route repair; every figure that both runs gave is the same. T25r and
+T26r give the route on its own SPEF at the slow corner.
 
 The first whole sign-off pass, on R4 and T9, is recorded in
 ``first_pass.rst``.

@@ -144,4 +144,7 @@ The last row is the first pass on the reset crossing change
 run, where only the record check failed, since it compares with R12's
 figures. A dash stands where its top T25, still in detailed routing when
 this row was written, gave nothing to count, and no own script was run on
-either level.
+either level. T25's build folder was lost in its route repair; R16 and
+T26, the same two levels built again at ``56fb5fd``, repeat their
+figures, R16's sign-off passing in its run, and T26 was in its route
+repair, not yet counted, when this note was written.

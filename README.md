@@ -18,7 +18,8 @@ on M6 and M7 between them and the denser power mesh over the cluster's
 columns.
 
 **Status: the partition of the current RTL is signed off; the top of
-the current RTL is not yet built.** The RTL changed at
+the current RTL is routed and in its route repair, not yet finished or
+signed off.** The RTL changed at
 `8de8389`, where every register that a reset does not clear came to see
 that reset only through a register on its own clock (plan, section 10.4).
 Release 1.0's layouts R11 and T19, and every later run up to R12 and T24,
@@ -31,15 +32,20 @@ project's root with `--record`, which writes its figures to the record,
 and with `--release` (28 passed): setup +7.6 ps at the slow corner (an output; +10.2 ps at
 the registers), hold +6.6 ps in
 func and +2.3 ps in shift at the fast one, IR drop 0.258%, mutants 26 of
-30. The top T25, built on R15's views from synthesis at `fb23baf`, was in
-its ECO when this commit was written: its detailed route left 20
-violations after 30 passes and read -97.9 ps of setup on its own
-extraction at queue 9's write data (T24: -53.9 ps), after no global-route
-overflow and setup met at global route; its ECO, route repair, finish
-and sign-off, and
-the project's own checks of both levels, have not run, so the reset crossing change is not yet signed off at the
-top. The picture above is T19's, of the RTL before
-`8de8389`.
+30. R16, R15 built again from synthesis on a new machine at `56fb5fd`,
+ends in SIGNOFF PASS in its run (27 passed) with every recorded figure
+equal to R15's. The top T25, built on R15's views at `fb23baf`, lost its
+build folder in its route repair; T26, T25 built again at `56fb5fd` on
+R16, repeats T25's figures through its ECO: its detailed route left 20
+violations after 30 passes in 10,352 s and read -97.9 ps of setup on its
+own extraction at queue 9's write data, and its ECO route left 2
+violations and, after the routed threshold swaps, +10.0 ps of setup at
+the slow corner on the flow's extraction (the `req_ready` outputs aside,
+which the flow counts from the clock pin as sign-off does). Its route
+repair, finish and sign-off, and the project's own checks of both levels
+on the finished layouts, had not run to their end when this commit was
+written, so the reset crossing change is not yet signed off at the top.
+The picture above is T19's, of the RTL before `8de8389`.
 
 **Release 1.0 and the pass after it.** The figures below are those of
 release 1.0 (commit `c5150aa`, tag `v1.0`), with T20's where the table
