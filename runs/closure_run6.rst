@@ -220,3 +220,21 @@ and -48.7 ps at the registers and macros; the threshold swap session
 then swapped 27 cells and left +10.0 ps, hold +20.6 ps, and 6 pins over
 their slew limit for the route repair's slew step. All of this equals
 T25's figures at the same stages.
+
+The route repair (``5_fix``) laid again the wires of 51 nets in the two
+windows around the ECO route's violations, 16 nets under 60 ps of slack
+keeping theirs, and left these violations after each of its first twelve
+passes, about four minutes a pass:
+
+.. code-block:: text
+
+   1410 254 159 71 59 59 20 20 17 16 16 9
+
+Its further passes, the finish, sign-off of the top and the project's
+own checks of both levels on the finished layouts had not run when this
+record was written; the session that ran them ended, and every run with
+it, before they could. With T26's build folder, ``make signoff
+THREADS=8 THREADS_sam_port=8 THREADS_sam_top=14 SIGNOFF_JOBS=4`` in its
+clone keeps every saved stage by its content hash and runs the route
+repair again; on a new machine the same command builds both levels from
+synthesis, which took about 4.5 hours to this point.

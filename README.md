@@ -42,9 +42,9 @@ own extraction at queue 9's write data, and its ECO route left 2
 violations and, after the routed threshold swaps, +10.0 ps of setup at
 the slow corner on the flow's extraction (the `req_ready` outputs aside,
 which the flow counts from the clock pin as sign-off does). Its route
-repair, finish and sign-off, and the project's own checks of both levels
-on the finished layouts, had not run to their end when this commit was
-written, so the reset crossing change is not yet signed off at the top.
+repair had left 9 violations after 12 of its 30 passes, and it, the finish and sign-off,
+and the project's own checks of both levels on the finished layouts, had
+not run to their end when this commit was written, so the reset crossing change is not yet signed off at the top.
 The picture above is T19's, of the RTL before `8de8389`.
 
 **Release 1.0 and the pass after it.** The figures below are those of
