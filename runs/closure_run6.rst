@@ -237,4 +237,4 @@ it, before they could. With T26's build folder, ``make signoff
 THREADS=8 THREADS_sam_port=8 THREADS_sam_top=14 SIGNOFF_JOBS=4`` in its
 clone keeps every saved stage by its content hash and runs the route
 repair again; on a new machine the same command builds both levels from
-synthesis, which took about 4.5 hours to this point.
+synthesis, which took about 4.5 hours up to the route repair.
