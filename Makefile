@@ -143,16 +143,22 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.sum
 # the command line set both levels. The partition's route is bounded at
 # twelve passes and keeps what violations remain, which takes it to GDS and
 # sign-off as it is (runs/sam_port_route.rst). Run R5 was down to 52 after
-# four passes of five to seven minutes each. The top's route is bounded at
-# thirty: the clean run's top (T14) came to 3 violations in 22 passes
-# (about 100 minutes) and stood at 2 from its 39th to its 43rd, so the
-# route keeps what is left and the ECO route lays the nets named in its
-# last violation report again (flow/stages/5_eco_route.tcl).
+# four passes of five to seven minutes each. The top's route keeps what
+# is left, and the ECO route lays the nets named in its last violation
+# report again (flow/stages/5_eco_route.tcl). The top's route, ECO route
+# and route repair are bounded at seventeen passes. The clean run's top
+# (T14) came to 3 violations in 22 passes and stood at 2 from its 39th to
+# its 43rd. On T25 and T27 the seventeenth pass took the route from 69
+# and 66 violations to 27 and 21, and the thirteen passes after it, of 1
+# to 7 minutes each with one or two workers busy, left 20 and 13; T27's
+# ECO route stood at 14 after its seventeenth pass and 11 after its
+# twenty-seventh. With thirty passes a stage, a build of both levels from
+# synthesis took about eight hours (runs/closure_run6.rst, section 6).
 ROUTE_PASSES          ?=
 ROUTE_KEEP_VIOLATIONS ?=
 ROUTE_PASSES_sam_port          ?= 12
 ROUTE_KEEP_VIOLATIONS_sam_port ?= 1
-ROUTE_PASSES_sam_top           ?= 30
+ROUTE_PASSES_sam_top           ?= 17
 ROUTE_KEEP_VIOLATIONS_sam_top  ?= 1
 route_passes   = $(or $(ROUTE_PASSES),$(ROUTE_PASSES_$(1)))
 route_keep     = $(or $(ROUTE_KEEP_VIOLATIONS),$(ROUTE_KEEP_VIOLATIONS_$(1)),0)

@@ -482,8 +482,10 @@ violations remain (`ROUTE_PASSES_sam_port`, `ROUTE_KEEP_VIOLATIONS_sam_port`);
 R6 to R9 routed clean. At the top, global routing gives the tenth of
 nets with the least slack the upper layers first (resistance-aware layer
 assignment), and setup and slew are repaired there with margins for what
-extraction adds. The top's detailed route is bounded at thirty passes and
-keeps what is left (`ROUTE_PASSES_sam_top`), and the ECO's route lays the
+extraction adds. The top's detailed route, the ECO's route and the route repair's
+first round are bounded at seventeen passes each and keep what is left
+(`ROUTE_PASSES_sam_top`; with thirty, a build of both levels took about
+eight hours), and the ECO's route lays the
 nets named in the route's last violation report again with the nets that
 the ECO changed. The ECO stage is the top's closing stage: hold at the fast
 corner, slew and threshold swaps for setup at the slow corner on extracted
