@@ -93,6 +93,24 @@ set route_slew_margin         20
 # the tenth of nets with the least slack on the upper layers first.
 set route_critical_nets       10
 
+# The queue cluster's extra M7 strap pairs (pdn.tcl), one every 1.8 um
+# over the cluster's columns for the die's full height, leave 0.616 um
+# between pairs, and a signal wire keeps 72 nm from a strap (the layer's
+# spacing to wide metal), so the detailed router has 14 of the 53 M7
+# tracks in 3.42 um there. The global router counts the tracks that no
+# strap covers, about 20, less the tenth held back on every layer. On
+# T28's guides the M7 wires crossing u_port2 at x 211.6 to 221.8 um and
+# u_port4 at 235.5 to 242.3 um asked for 11 to 17 tracks in each 3.42 um,
+# and the routes of T20, T22, T27 and T28 kept violations on M7 over
+# u_port2 between x 204 and 218 um after their last passes (T28 after its
+# twelfth). M7 is held back by 37% instead of 10%, which leaves the
+# global router about 12.6 tracks in 3.42 um there. The share is the
+# layer's, not the columns' alone: a region adjustment over the columns
+# (set_global_routing_region_adjustment) wrapped the capacity of an edge
+# with no free track to 65,533 (GRT-0114). M7 carried 7.1% of its
+# capacity on T28's global route, so the share costs it little elsewhere.
+set route_adjustments         {M2 0.25 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.37}
+
 # The ECO sizes for setup by threshold swaps alone, which keep every wire.
 # On T12's routed top, sizing that changed outlines rerouted 2,658 nets,
 # and the crossbar's rerouted wires took its worst path from -212 to
