@@ -455,7 +455,11 @@ if {$count > 0 && $destroyed == 0} {
   error "5_eco_fix: no wire lay in the windows of the ECO route's report"
 }
 if {$count == 0 && [dict size $slew_nets] == 0} {
+  # The copy keeps its source's date, which is older than the stage's
+  # hash file, so it takes the time of the copy; otherwise make runs the
+  # stage again at every call.
   file copy -force $build_dir/5_eco.odb $build_dir/5_fix.odb
+  file mtime $build_dir/5_fix.odb [clock seconds]
   puts "fix: nothing to repair, 5_eco.odb copied"
   exit 0
 }
