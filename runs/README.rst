@@ -68,6 +68,9 @@ R16    sam_port  64     signoff    +7.6    0        +2.3   0         0       3,8
 T26r   sam_top   64     route      -97.9   -8,719   \-     0         20      \-          closure_run6.rst
 R17    sam_port  64     signoff    +7.6    0        +2.3   0         0       3,852       closure_run6.rst
 T27r   sam_top   64     route      -101.4  -8,960   \-     0         13      \-          closure_run6.rst
+R18    sam_port  64     signoff    +7.6    0        +2.3   0         0       3,852       closure_run6.rst
+T28r   sam_top   64     route      -97.9   -8,728   \-     0         27      \-          closure_run6.rst
+T29r   sam_top   64     route      -82.4   -5,667   \-     0         5       \-          closure_run6.rst
 =====  ========  =====  =========  ======  =======  =====  ========  ======  ==========  =======================
 
 Route rows up to R3f give the timing of the clock-tree database that was
@@ -169,6 +172,12 @@ the same two levels built again on a further new machine at
 ``7a177c9``, after T26's build folder was lost in its route repair: R17
 repeats R15's figures and passes sign-off in its run, and T27's detailed
 route parted from T25's and T26's in its first pass (T27r).
+R18 and T28 are the two levels built again at ``fc9e700`` on the next
+new machine, with the top's route stages bounded at seventeen passes:
+R18 repeats R15's figures and passes sign-off in its run, and T28's
+detailed route repeated T25's to its seventeenth pass (T28r). T29 is
+the top built again at ``4f1a3bf``, whose global route holds back 37%
+of M7 over T28's 10% (T29r).
 
 The first whole sign-off pass, on R4 and T9, is recorded in
 ``first_pass.rst``.

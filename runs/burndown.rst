@@ -151,4 +151,11 @@ in its route repair as well; R17 and T27, the same two levels built again
 at ``7a177c9``, give R15's figures at the partition, whose sign-off
 passes in its run, and at the top a detailed route that parted from
 T26's (13 violations left where T26 left 20); T27 was in its ECO route, not
-yet counted, when this note was written.
+yet counted, when this note was written. R18 and T28, built again at ``fc9e700``
+on the next machine, give R15's figures at the partition, whose
+sign-off passes in its run, and at the top a detailed route that
+repeated T25's to its seventeenth pass (27 violations left); T28 was
+stopped when its ECO had started, so that T29, the top built with 37% of
+M7 held back in its global route, could take the machine; T29's route left 5 violations in half T28's
+time, and its ECO had not run. No top of the reset crossing change has
+been counted.

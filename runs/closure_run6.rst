@@ -329,3 +329,150 @@ outlives the session that starts it; with this run's build folder,
 SIGNOFF_JOBS=4`` in its clone keeps every saved stage by its content
 hash and starts the ECO again from the routed database (its marker
 stands), which repeats what it had done.
+
+7 R18, T28 and T29: a bounded route, and M7 over the cluster's columns
+=======================================================================
+
+The machine that held T27's build folder was replaced during its ECO
+route. R18 and T28 are both levels built again from synthesis in a fresh
+clone, started at 21:41 UTC with the same command, at ``fc9e700``,
+whose one change to the flow bounds the top's route, ECO route and route
+repair at seventeen passes (``ROUTE_PASSES_sam_top``): with thirty, a
+build from synthesis had taken about eight hours (section 6).
+
+R18's stages took R17's times (route 1,472 s) and its sign-off in the
+run ends in SIGNOFF PASS (27 passed), every one of the 22 figures of its
+record check equal to R15's (setup +7.552 ps, hold +2.31 ps, wire length
+165,960 um, 21,653 synthesised cells). The top's route started at 22:35,
+54 minutes after the run.
+
+7.1 T28's route
+---------------
+
+T28's global route and its repair gave T26's and T27's figures (no
+overflow, M3 at 24.8% and M6 at 23.3%; setup -60.9 ps before the repair,
+at queue 9's write data, and +6.9 ps after). Its detailed route
+repeated T25's pass for pass, this time, to the seventeenth:
+
+.. code-block:: text
+
+   26721 3820 2512 982 822 728 601 528 444 403 226 122 71 69 69 69 27
+
+The route took 9,389 s and 26.0 GB, its detailed route 2 hours 10
+minutes: the first two passes 13 min 31 s and 15 min 32 s, the
+fourteenth to sixteenth 9 min 19 s to 9 min 40 s each at 1.1 times
+their elapsed time in processor time (one worker busy), and the
+seventeenth 7 min 50 s at ten. The bound therefore saved little of the
+route's time on this run, whose passes were slower than T27's. On the
+route's own extraction the slow corner reads -97.9 ps (TNS -8,727.5 ps),
+T25's figure.
+
+Of the 27 violations left, 12 are shorts and spacing violations on M7
+over ``u_port2`` at x 213.6 to 220.8 um, y 11.7 to 21.8 um, between queue
+read data nets and the supply straps, and 15 lie on M4 and M6 at the
+pin edges of queues 0 and 1 (x 177.8 um), 4 and 5 (207.9 um) and 12
+and 13 (267.8 um). After its thirteenth pass the route had 69, about
+half of them on M7 and V6 over ``u_port2`` between x 205 and 222 um and
+the rest at the same pin edges. T20, T22 and T27 also kept violations
+on M7 over ``u_port2`` between x 204 and 218 um after their last
+passes.
+
+7.2 Why M7 over u_port2
+-----------------------
+
+Over the queue cluster's columns (x 157.0 to 298.7 um) the power grid
+lays five extra M7 strap pairs in every 10.8 um, one pair every 1.8 um,
+for the die's full height (``flow/sam_top/pdn.tcl``), so 0.616 um lie
+between pairs. A signal wire keeps 72 nm from a strap, the layer's
+spacing to wide metal, so only 14 of the 53 M7 tracks in each 3.42 um
+band of columns can carry a wire there, where the global router counts
+about 20 that no strap covers, less the tenth held back on every layer.
+Over the partitions M7 is the one vertical layer. ``scripts/track_demand.py``
+counts, for each 3.42 um band, the nets whose M7 guides cross a given
+height against the tracks a wire can use. On T28's guides, at y = 16 um
+(over ``u_port2`` and ``u_port4``, south of the band):
+
+==============  ============  ============  ==========
+band from x     T28 demand    trial demand  usable
+==============  ============  ============  ==========
+208.14 um       6             8             14
+211.56 um       14            10            14
+214.98 um       15            11            14
+218.40 um       17            13            14
+235.50 um       11            7             11
+238.92 um       15            9             12
+242.34 um       1             11            14
+==============  ============  ============  ==========
+
+so the global route asked more M7 tracks than the detailed router can
+use in the two bands beside the channel between ``u_port2`` and
+``u_port4``, the first of them where T20 to T28 kept their M7 violations.
+
+From ``4f1a3bf`` the top's global route holds back 37% of M7 instead of
+10% (``route_adjustments`` in ``flow/sam_top/setup.tcl``), which leaves
+it about 12.6 of its 20 counted tracks in each band over the columns. A
+region adjustment over the columns alone (``set_global_routing_region_adjustment``)
+was tried first and stopped: its log gave GRT-0114, an edge with no
+free track whose reduced capacity wrapped to 65,533, so the share is
+the whole layer's. M7 carried 7.1% of its capacity on T28's global
+route. The trial column of the table is a global route of T28's tree
+database with that share alone, without the repair (17 min at four
+threads): no overflow, M7 at 9.9% of its lowered capacity, 1,043,528 um
+of wire against T28's 1,040,047 um, and at y = 45 um the bands from
+211.56 to 218.40 um ask 8, 9 and 7 tracks where T28's asked 13, 14 and
+12. The share does not reach the queue macros' pin edges, whose
+violations are on M4 and M6.
+
+7.3 T29
+-------
+
+T28's build was stopped when its ECO had started, and T29, the top
+built again at ``4f1a3bf`` in the same clone, took the machine. The
+top's settings file is an input of every stage of the top, so T29
+started again from synthesis on R18's views.
+It read -15.7 ps at placement and -31.3 ps after the tree stage, as
+T25 and T28 did. Its global route gave the trial's figures (no overflow,
+M7 at 9.9%, 1,043,528 um), and its repair started at -36.9 ps, at queue
+8's write data, where T28's started at -60.9 ps, and ended at -0.6 ps on
+the stage's report (T28: 0.0 ps). Its detailed route, with the machine
+to itself but for the project's CI run in its global route, left these
+violations after each pass:
+
+.. code-block:: text
+
+   26860 3695 2460 740 585 479 423 401 363 300 177 95 27 26 26 26 5
+
+The detailed route took 1 hour 12 minutes where T28's took 2 hours 10
+minutes, and the route stage 6,044 s and 26.2 GB where T28's took
+9,389 s: passes 4 to 12 took 1.5 to 6 minutes each where T28's took 3
+to 9, and passes 13 to 16 about one minute each, where T28's fourteenth
+to sixteenth took 9.5 minutes each. After its eleventh and twelfth
+passes no violation lay on M7, M6 or V6 over ``u_port2`` or ``u_port4``,
+where T28 then had about 38 bounding boxes; every one was at the queue
+cluster's pin channels (x 178, 207 to 211 and 248 um, M2 to M6) or at
+three west-edge pins on M6. The 5 left after the seventeenth pass are
+three on M4 at queue 4's pin edge (x 207.8 to 207.9 um, y 96.6 to
+99.1 um), where the pin edges' violations have stood since T14, and two
+on M6 at x 248.9 to 249.7 um, y 125.0 to 127.6 um, over queue 10's
+pins, between crossbar command nets and a clock net. On the route's own
+extraction the slow corner reads -82.4 ps (TNS -5,666.7 ps), at queue
+9's write data (``wdata_in[31]``), against T28's -97.9 ps (TNS
+-8,727.5 ps); the ECO's slow session and threshold swaps are the stages
+that mend these.
+
+T29's ECO, ECO route, route repair, finish and sign-off, and the
+project's own checks of both levels on the finished layouts, had not
+run when this record was written, 5 hours 38 minutes after the run
+started; the session ends, and every run with it, before they can. On
+this machine a build from synthesis now reaches the end of the top's
+route in about 3 hours 20 minutes (54 minutes to the top's placement,
+16 minutes of the top's placement and tree stages, 1 hour 41 minutes of
+route), where T27 took about 4 hours 15 minutes and T28 about 3 hours 30
+minutes with its bound. With T29's ECO route and route repair at T26's
+pace (30 minutes and about an hour) and 1 hour 15 minutes of finish and
+sign-off, a whole build and judgement would take about 6 to 6.5 hours.
+The ECO's route and the route repair still route their nets globally
+with no layer held back.
+
+The project's test command (``.ci/run``, with an empty HOME, in a fresh
+clone of ``d7e5ea9``) passed in 840 s during T29's global route.

@@ -18,8 +18,7 @@ on M6 and M7 between them and the denser power mesh over the cluster's
 columns.
 
 **Status: the partition of the current RTL is signed off; the top of
-the current RTL is routed and in its ECO route, not yet finished or
-signed off.** The RTL changed at
+the current RTL is routed, not yet finished or signed off.** The RTL changed at
 `8de8389`, where every register that a reset does not clear came to see
 that reset only through a register on its own clock (plan, section 10.4).
 Release 1.0's layouts R11 and T19, and every later run up to R12 and T24,
@@ -41,21 +40,31 @@ through its ECO, whose route left 2 violations and, after the routed
 threshold swaps, +10.0 ps of setup at the slow corner on the flow's
 extraction (the `req_ready` outputs aside, which the flow counts from
 the clock pin as sign-off does). R17 and T27 are both levels built again
-from synthesis at `7a177c9` on a further new machine. R17 ends in
-SIGNOFF PASS in its run (27 passed) with R15's figures. T27's detailed
-route parted from T25's and T26's in its first pass and left 13
-violations after its 30 passes in 9,128 s, reading -101.4 ps of setup on
-its own extraction (the ECO's slow session -101.5 ps, at queue 9's
-write data); its ECO sessions reached
-+10.1 ps of setup and +12.0 ps of fast hold on their own estimates.
-Its ECO route, laying 3,639 nets again, had left 11 violations after 27
-of its 30 passes, in 119 minutes, and its route repair, finish and
-sign-off, and the project's own checks of both levels on the finished
-layouts, had not run when this commit was written, so the reset crossing change is not yet signed off
-at the top. Building both levels from synthesis to a judged top takes
-about eight hours here (runs/closure_run6.rst, section 6),
-longer than a working session, so the top's sign-off needs a build
-folder that outlives the session that starts it.
+from synthesis at `7a177c9` on a further new machine; T27's route left
+13 violations after 30 passes in 9,128 s, and its build folder was lost
+with the machine during its ECO route. R18 and T28 are both levels built
+again from synthesis at `fc9e700` on the next new machine, with the
+top's route stages bounded at seventeen passes. R18 ends in SIGNOFF PASS
+in its run (27 passed) with R15's figures. T28's detailed route repeated
+T25's pass for pass and left 27 violations after its 17 passes
+(9,389 s), reading -97.9 ps of setup at the slow corner on its own
+extraction before the ECO: 12 violations on M7 over `u_port2`, where the
+queue cluster's strap pairs leave the detailed router 14 of every 53 M7
+tracks and the global router counted about 20, and 15 at queue macros'
+pin edges (runs/closure_run6.rst, section 7). T29 is the top built
+again at `4f1a3bf`, whose global route holds back 37% of M7; its detailed route
+left 5 violations after its 17 passes, none on M7 over the partitions,
+in 1 hour 12 minutes where T28's took 2 hours 10 minutes, and read
+-82.4 ps of setup on its own extraction before the ECO. T29's ECO and
+the stages after it had not run when this commit was written.
+No top of the current RTL has yet reached the end of its ECO route, its
+finish or its sign-off, so the reset crossing change is not yet signed
+off at the top. A build of both levels from synthesis to a judged top
+took about eight hours here with thirty route passes, and with T29's
+route it would take about 6 to 6.5 hours (runs/closure_run6.rst,
+section 7.3); the machine has been replaced between sessions, so the
+top's sign-off needs a session that runs the whole build or a build
+folder that outlives its session.
 The picture above is T19's, of the RTL before `8de8389`.
 
 **Release 1.0 and the pass after it.** The figures below are those of
@@ -324,6 +333,17 @@ Known weaknesses, each found by a run or a check and not yet mended:
   mends setup. T22's repair left two violations after its 30 passes,
   which fail sign-off's routing check; a second round is in the flow
   since `f703d5e` and unjudged.
+- The top's detailed route spends most of its time at a few spots, with
+  one worker busy: on T28 its fourteenth to sixteenth passes took about
+  9.5 minutes each and stayed at 69 violations, about half of them on M7
+  over `u_port2`, where the queue cluster's strap pairs leave the
+  detailed router 14 of every 53 M7 tracks and the global router counted
+  about 20, and the rest at the queue macros' pin edges on M4 and M6.
+  Since `4f1a3bf` the top's global route holds back 37% of M7, and
+  T29's route left none there, 5 in all after its 17 passes, in half
+  T28's time; nothing yet answers the pin edges, where every top route
+  since T14 has kept violations. The ECO's route and the route repair
+  route their nets globally with no layer held back, as before.
 - The cluster's power grid and the crossbar's routing at the outer pin
   channels pull against each other: T19 kept the extra M6 pairs across
   the channels and ended with one router violation there; T20 left both
@@ -482,7 +502,10 @@ violations remain (`ROUTE_PASSES_sam_port`, `ROUTE_KEEP_VIOLATIONS_sam_port`);
 R6 to R9 routed clean. At the top, global routing gives the tenth of
 nets with the least slack the upper layers first (resistance-aware layer
 assignment), and setup and slew are repaired there with margins for what
-extraction adds. The top's detailed route, the ECO's route and the route repair's
+extraction adds. The top's global route holds back 37% of M7 and a tenth
+of M3 to M6 (`route_adjustments`), since the queue cluster's M7 strap
+pairs leave the detailed router fewer tracks over the cluster's columns
+than the global router counts (`scripts/track_demand.py`). The top's detailed route, the ECO's route and the route repair's
 first round are bounded at seventeen passes each and keep what is left
 (`ROUTE_PASSES_sam_top`; with thirty, a build of both levels took about
 eight hours), and the ECO's route lays the
