@@ -71,6 +71,8 @@ T27r   sam_top   64     route      -101.4  -8,960   \-     0         13      \- 
 R18    sam_port  64     signoff    +7.6    0        +2.3   0         0       3,852       closure_run6.rst
 T28r   sam_top   64     route      -97.9   -8,728   \-     0         27      \-          closure_run6.rst
 T29r   sam_top   64     route      -82.4   -5,667   \-     0         5       \-          closure_run6.rst
+R19    sam_port  64     signoff    +7.6    0        +2.3   0         0       3,852       closure_run6.rst
+T30e   sam_top   64     eco        -167.9  \-       \-     \-        3       \-          closure_run6.rst
 =====  ========  =====  =========  ======  =======  =====  ========  ======  ==========  =======================
 
 Route rows up to R3f give the timing of the clock-tree database that was
@@ -178,6 +180,12 @@ R18 repeats R15's figures and passes sign-off in its run, and T28's
 detailed route repeated T25's to its seventeenth pass (T28r). T29 is
 the top built again at ``4f1a3bf``, whose global route holds back 37%
 of M7 over T28's 10% (T29r).
+R19 and T30 are both levels built again at ``99627d6`` on the next new
+machine: R19 repeats R15's figures and passes sign-off in its run, and
+T30 repeated T29 to the end of its route. T30e gives T30's ECO route,
+its violations and its setup at the slow corner on the route's own
+extraction after the routed threshold swaps; its route repair stopped
+with DRT-1231 in its first pass, so T30 was not finished.
 
 The first whole sign-off pass, on R4 and T9, is recorded in
 ``first_pass.rst``.

@@ -157,5 +157,9 @@ sign-off passes in its run, and at the top a detailed route that
 repeated T25's to its seventeenth pass (27 violations left); T28 was
 stopped when its ECO had started, so that T29, the top built with 37% of
 M7 held back in its global route, could take the machine; T29's route left 5 violations in half T28's
-time, and its ECO had not run. No top of the reset crossing change has
-been counted.
+time, and its ECO had not run. R19 and T30, built again at ``99627d6``,
+give R15's figures at the partition, whose sign-off passes in its run,
+and at the top T29's route; T30's ECO route left 3 violations and
+-167.9 ps of setup after its threshold swaps, and its route repair
+stopped with DRT-1231 in its first pass, so T30 was not finished. No top
+of the reset crossing change has been counted.

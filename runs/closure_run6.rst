@@ -476,3 +476,86 @@ with no layer held back.
 
 The project's test command (``.ci/run``, with an empty HOME, in a fresh
 clone of ``d7e5ea9``) passed in 840 s during T29's global route.
+
+8 R19 and T30: the route repair stops at a pin without access point
+====================================================================
+
+The machine that held T29's build folder was replaced before its ECO.
+R19 and T30 are both levels built again from synthesis in a fresh clone
+of ``99627d6``, started at 06:58 UTC with ``make signoff THREADS=8
+THREADS_sam_port=8 THREADS_sam_top=14 SIGNOFF_JOBS=4`` and the top's
+synthesis beside it.
+
+R19 repeats R18: its sign-off in the run ends in SIGNOFF PASS (27
+passed), every figure of its record check equal to R15's (setup
++7.552 ps, hold +2.31 ps, wire length 165,960 um, 21,653 synthesised
+cells). The top's route started 56 minutes after the run.
+
+T30 repeated T29 to the end of its route: -15.7 ps at placement, -31.3 ps
+after the tree stage, the same global route (1,043,528 um, no overflow),
+and the same violations after each of the detailed route's 17 passes,
+5 after the last; the route stage took 6,225 s and 25.6 GB. Its ECO
+sessions then gave:
+
+==========================  ============================================
+session                     T30
+==========================  ============================================
+fast                        hold -24.8 ps before, +12.0 ps after on its
+                            derated estimate; 1,463 cells added (pin
+                            buffers and slot command pads), 52 s
+slow                        setup -81.3 ps before, +10.1 ps after on its
+                            estimate; 7 pin buffers, 34 cells added, 17
+                            resized, 144 threshold swaps, 98 nets to
+                            route again, 58 s
+shift fast                  hold -88.5 ps before, -11.1 ps after on its
+                            derated estimate; 6 scan data buffers, 5
+                            write enable buffers, 436 buffers after 381
+                            slot command outputs, 32 s
+shift slow                  nothing to repair (setup 465.6 ps, hold
+                            20.6 ps)
+==========================  ============================================
+
+The ECO route laid 3,032 nets again (global route 94.8 s, detailed route
+1,759.4 s, stage 1,913 s and 25.1 GB); its log reports these violations
+after each pass:
+
+.. code-block:: text
+
+   7151 660 558 29 7 6 6 3 3 3 3 3 3 3
+
+The 3 left are on M4 at queue 4's pin edge (x 207.8 to 207.9 um, y 96.6
+to 102.2 um), where T29's route had left three. On the ECO route's
+extraction the slow corner reads -264.1 ps, and after the routed
+threshold swaps (32 cells) -167.9 ps, with 39 pins over their slew
+limit. The worst paths are no longer the crossbar's: they are the
+configuration register ``cfg_hash_row[2]`` into ``u_port7`` (-167.9 ps),
+``u_port6`` (-158.8 ps) and ``u_port5`` (-107.4 ps). On that path the
+slow session's long-wire repeater ``wire15116`` (BUFx4f at 216.3,
+96.4 um) drives ``net15115``, whose pins lie within 76 by 17 um and
+whose routed wire is 220.7 um long and reaches y = 151.0 um: the wire
+alone takes 168.3 ps and the slew at the next buffer is 505.3 ps. The
+slow session judged that net on its placement estimate, and the ECO
+route's global route, which holds back no layer share, took it round
+the cluster.
+
+The route repair's slew step found ``u_port4/cfg_hash_row[2]`` at
+519.4 ps against the partition view's 150 ps and buffered it at the
+partition's north edge (2 cells added, 4 nets to route again), and its
+first round destroyed the wires of 87 nets in the three windows round
+the ECO route's violations, 50 nets under 60 ps keeping theirs. Its
+detailed route then stopped in its first pass, 5 minutes in, with
+DRT-1231: ``ch9_cmd_data[2]$_DFFE_PP_/SE`` has no access point. The ECO
+route answers this stop with a new session that routes again
+(``ECO_ROUTE_ATTEMPT`` in ``flow/stages/5_eco_route.tcl``); the route repair
+has no such answer, so the stage failed and the top's finish did not
+run. The top's sign-off in the run, started on the layout that was not
+there, ends in SIGNOFF FAIL (5 passed, every layout check failed for
+want of a finished database), and it judges nothing of T30.
+
+The stop was read at 12:30 UTC, 5.5 hours after the run started, and a
+route repair, finish and sign-off of the top take about 2.5 hours, so
+T30's route repair was not run again in that session. Two weaknesses stand
+open from this run: the route repair stops where the ECO route would
+start again, and the ECO's slow session repairs on placement estimates
+nets that the ECO route can lay far longer, here on a path that the
+route stage had left with slack.

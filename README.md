@@ -55,8 +55,16 @@ pin edges (runs/closure_run6.rst, section 7). T29 is the top built
 again at `4f1a3bf`, whose global route holds back 37% of M7; its detailed route
 left 5 violations after its 17 passes, none on M7 over the partitions,
 in 1 hour 12 minutes where T28's took 2 hours 10 minutes, and read
--82.4 ps of setup on its own extraction before the ECO. T29's ECO and
-the stages after it had not run when this commit was written.
+-82.4 ps of setup on its own extraction before the ECO. R19 and T30 are
+both levels built again from synthesis at `99627d6` on the next new
+machine: R19 ends in SIGNOFF PASS in its run with R15's figures, and T30
+repeated T29's route. T30's ECO route left 3 violations at queue 4's pin
+edge and -167.9 ps of setup at the slow corner after its threshold swaps,
+on the configuration path `cfg_hash_row[2]` into `u_port5` to `u_port7`,
+whose repeater net the ECO route laid 220.7 um long; its route repair
+stopped in its first pass with DRT-1231 (a pin without access point),
+which the ECO route answers with a new session and the route repair does
+not, so T30 was not finished (runs/closure_run6.rst, section 8).
 No top of the current RTL has yet reached the end of its ECO route, its
 finish or its sign-off, so the reset crossing change is not yet signed
 off at the top. A build of both levels from synthesis to a judged top
@@ -333,6 +341,16 @@ Known weaknesses, each found by a run or a check and not yet mended:
   mends setup. T22's repair left two violations after its 30 passes,
   which fail sign-off's routing check; a second round is in the flow
   since `f703d5e` and unjudged.
+- The route repair stops when its detailed route meets a pin without an
+  access point (DRT-1231), where the ECO route starts a new session: T30's
+  repair stopped so in its first pass, on `ch9_cmd_data[2]$_DFFE_PP_/SE`,
+  and T30 was not finished.
+- The ECO's slow session judges the nets it adds on placement estimates,
+  and the ECO route can lay them far longer: on T30 the repeater net of
+  `cfg_hash_row[2]`, whose pins lie within 76 by 17 um, was routed
+  220.7 um long round the queue cluster, and that path, which had slack
+  after the route stage, read -167.9 ps after the ECO route's threshold
+  swaps.
 - The top's detailed route spends most of its time at a few spots, with
   one worker busy: on T28 its fourteenth to sixteenth passes took about
   9.5 minutes each and stayed at 69 violations, about half of them on M7
